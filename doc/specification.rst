@@ -1,0 +1,526 @@
+Lomma-MSCH specification
+========================
+
+Lomma-MSCH schedules DRAM commands for the eight x16 LPDDR5X channels of an
+application processor. It is built as one block, ``msch``, on ASAP7 at 800 MHz
+(1.25 ns). The block holds eight copies of one hardened channel partition,
+``msch_channel``, and the shared top logic in a spine between the two rows of
+partitions.
+
+Each channel queues requests per bank and issues ACT, PRE, RD and WR commands to
+its back end. Requests are grouped into batches. At the start of a batch every
+channel marks, for each source and bank, up to a programmable cap of the oldest
+requests, and reports each source's load. The top combines the eight reports,
+ranks the 16 sources shortest job first and broadcasts one rank order to every
+channel. Commands are chosen by mark, then row hit, then rank, then age. A new
+batch starts when every channel has drained its marked requests or the batch
+timeout expires. The priority order and the per-source, per-bank load
+accounting follow the PAR-BS scheduler as described in *Thread Cluster Memory
+Scheduling* (Kim, Papamichael, Mutlu, Harchol-Balter, MICRO 2010), sections on
+PAR-BS and on the meta-controller. As there, a channel keeps using the previous
+ranks while the next ones are computed.
+
+Ports, registers and the outcome of every case in which requests meet on one
+address, bank or resource are listed in *Lomma-MSCH interface*.
+
+
+Levels, clocks and resets
+-------------------------
+
+=====================================  ===========================================
+Item                                   Name
+=====================================  ===========================================
+Block top (sign-off level)             ``msch``
+Channel partition (hardened once,      ``msch_channel``
+placed eight times)
+Partition instances                    ``u_channel0`` to ``u_channel7``
+Spine column nodes                     ``u_column0`` to ``u_column3``; column c
+                                       serves channels c and c+4
+Core clock                             ``clk``, 1.25 ns
+APB clock                              ``pclk``, 10 ns, asynchronous to ``clk``
+Resets                                 ``rst_n`` (core), ``presetn`` (APB), active
+                                       low, asynchronous at the block's ports
+Modes                                  ``func``; ``shift`` with both clocks at
+                                       10 ns and ``scan_en`` at 1
+=====================================  ===========================================
+
+Every flop is reset synchronously or not at all, because no ASAP7 scan flop has
+an asynchronous reset. Each block reset passes through its own two-flop
+synchronizer at the west end of the spine. The synchronized core reset is
+retimed through one flop in each column node and through two flops inside each
+partition before it fans out. The batch controller's reset is retimed through
+three flops, so the controller leaves reset in the same cycle as the partitions
+and never sends a mark that a partition in reset would lose.
+
+A reset asserted at a port takes effect after its synchronizer, so it must be
+held for at least two edges of its clock. While the logic behind a port is in
+reset the port accepts nothing: ``req_ready`` is low while the partition is in
+reset, and ``apb_pready`` is low while the synchronized APB reset is active.
+
+
+Request format
+--------------
+
+The 64-bit request header:
+
+=========  ===========  ================================================
+Bits       Field        Use
+=========  ===========  ================================================
+[5:0]      column       64-byte unit within the row
+[9:6]      bank         one of 16 banks
+[27:10]    row          18-bit row
+[28]       write        1 for a write, 0 for a read
+[31:29]    qos          carried to the back end, not used in scheduling
+[47:32]    tag          carried to the back end
+[51:48]    source       one of 16 sources
+[63:52]    reserved     ignored
+=========  ===========  ================================================
+
+``req_mask`` is the byte mask of the 64-byte write burst (BL32 on x16). It is
+stored with every request and returned with every WR. Two requests are to the
+same address when bank, row and column are equal.
+
+
+Command format
+--------------
+
+``cmd_data`` is 48 bits. Fields that a command type does not use are zero.
+
+=========  ===========  ====================  =========================================
+Bits       Field        Commands              Content
+=========  ===========  ====================  =========================================
+[1:0]      type         all                   0 ACT, 1 PRE, 2 RD, 3 WR
+[5:2]      bank         all                   bank
+[23:6]     row          ACT                   row being opened
+[11:6]     column       RD, WR                header column
+[27:12]    tag          RD, WR                header tag
+[31:28]    source       RD, WR                header source
+[34:32]    qos          RD, WR                header QoS
+[40:35]    reserved     all                   zero
+[44:41]    rank         all                   rank of the request the command serves
+[45]       rank epoch   all                   rank epoch in force at the pick
+[46]       batch        all                   partition's batch parity at the pick
+[47]       marked       all                   the request the command serves is marked
+=========  ===========  ====================  =========================================
+
+``cmd_mask`` carries the stored byte mask with every WR and is zero with every
+other command. The priority fields [47:41] let the back end see the scheduling
+class of each command (for example to postpone refresh behind marked work) and
+give the testbench the state that decided each pick. Every command, ACT and PRE
+included, is issued on behalf of one queued request, the bank winner, and
+carries that request's priority fields.
+
+
+Partition
+---------
+
+Units
+~~~~~
+
+=====================  ===================================================================
+Unit                   Content
+=====================  ===================================================================
+Intake                 two-entry request buffer, slot allocation, SRAM writes
+Queue state            16 x ENTRIES entries in flops, per-bank age order, bank state
+Header and mask SRAMs  two 1R1W macros behind ``msch_sram_1r1w``
+Marking unit           marks on ``batch_mark``, per-source load counts, ``batch_drained``
+Bank pickers (16)      each bank's best entry by mark, row hit, rank, age
+Channel picker         one command per cycle among the 16 bank winners, bank and channel
+and timers             timers, bank state update in the same cycle
+Command output         issue register, SRAM read stage, output register under ``cmd_ready``
+=====================  ===================================================================
+
+ENTRIES, the number of entries per bank, is a parameter from 3 to 6. The SRAMs
+hold 16 x ENTRIES words of 64 bits, rounded up to 64 (fakeregfile_64x64) or 128
+words (fakeregfile_128x64). The word of slot s of bank b is b x ENTRIES + s.
+
+All partition inputs are registered on entry, except ``cmd_ready``, and all
+outputs are driven from registers. In the cycle descriptions below an input
+"arrives in cycle n" when its input register holds it in cycle n, which is the
+cycle after the edge at which the pin was sampled.
+
+Entry state
+~~~~~~~~~~~
+
+Each entry holds, in flops:
+
+=============  ======  ========================================================
+Field          Bits    Meaning
+=============  ======  ========================================================
+valid          1       entry holds a request that has not been picked for RD/WR
+reserved       1       entry was picked and its SRAM word has not been read yet
+row            18      request row
+source         4       request source
+write          1       request is a write
+age            4       saturating age count for comparisons across banks
+mark           1       request is marked in the current batch
+hit            1       row equals the bank's open row
+rank           4       rank of the request's source
+=============  ======  ========================================================
+
+Within a bank, entries are ordered exactly by arrival with an age matrix. Across
+banks, age is compared by the saturating age count: every valid entry's count
+rises by one in each cycle in which a free-running two-bit age prescaler is 3,
+and stops at 15. The prescaler is 0 in the first cycle after the partition's
+reset ends. A new entry's count is 0.
+
+Bank state
+~~~~~~~~~~
+
+Each bank has ``open``, ``unknown`` (open to a row that the partition does not
+know), ``open_row`` and three 6-bit wait counters:
+
+==============  ===========================  =================================
+Counter         Loaded on                    Value loaded
+==============  ===========================  =================================
+``act_wait``    PRE to the bank              tRP - 1
+``col_wait``    ACT to the bank              tRCD - 1
+``pre_wait``    ACT / RD / WR to the bank    tRAS - 1 on ACT; on RD the larger of
+                                             its value and tRTP - 1; on WR the
+                                             larger of its value and tWR - 1
+==============  ===========================  =================================
+
+The channel has ``rrd_wait`` (tRRD - 1 on ACT), four activate-window counters
+used in turn (tFAW - 1 on ACT into the counter at the window pointer, which then
+advances), ``ccd_wait`` (tCCD - 1 on RD or WR), ``rd_wait`` (tWTR - 1 on WR)
+and ``wr_wait`` (tRTW - 1 on RD). A parameter of 0 loads 0. Every counter that is
+not loaded falls by one per cycle until 0, except in stalled cycles, in which it
+holds. A command of a kind constrained by a parameter T after a command picked
+in cycle t can therefore be picked at cycle t + T at the earliest, counting only
+cycles that are not stalled.
+
+Bank winners
+~~~~~~~~~~~~
+
+In every cycle each bank picker chooses the bank's best valid entry from the
+entry state of that cycle, and the choice is registered as the bank winner for
+the next cycle. Entries compare by:
+
+1. mark (marked first),
+2. hit (row hit first),
+3. rank (lower rank value first),
+4. age (older first, exactly, by the bank's age matrix).
+
+The winner's command is RD or WR (by its write flag) if its hit bit is set; else
+PRE if the bank is open or unknown; else ACT of the winner's row. The winner
+register also holds the winner's priority key, its row and slot, and, for every
+pair of banks, which of the two winners comes first in the channel order.
+
+Channel pick
+~~~~~~~~~~~~
+
+In cycle n the channel picker considers the 16 registered winners. Winner b is
+eligible when it is valid and none of these holds:
+
+* ``bank_blocked[b]`` arrived high in cycle n;
+* bank b issued a command in cycle n - 1;
+* its command's counters are not zero: ACT needs ``act_wait``, ``rrd_wait`` and
+  the activate-window counter at the pointer; PRE needs ``pre_wait``; RD needs
+  ``col_wait``, ``ccd_wait`` and ``rd_wait``; WR needs ``col_wait``,
+  ``ccd_wait`` and ``wr_wait``;
+* it is a column command barred by a turnaround hold (below).
+
+Among eligible winners the channel picker takes the first in the channel order:
+mark, hit, rank, then the larger age count, then the lower bank index. The pick
+fires unless the cycle is stalled. A cycle is stalled when ``cmd_valid`` is high
+and ``cmd_ready`` is low; in a stalled cycle nothing is picked, no counter moves
+and the command output holds.
+
+**Turnaround hold.** A marked WR winner whose bank is eligible but for a nonzero
+``wr_wait`` (tRTW after a read) bars every RD winner that comes after it in the
+channel order, until the WR issues or stops being such a winner. A marked RD
+winner waiting only for ``rd_wait`` (tWTR) bars later WR winners in the same way.
+``ccd_wait`` is not part of the test, since it delays both directions alike.
+Without the hold a stream of lower-priority reads every tCCD would reload tRTW
+for ever and the marked write would never issue, and the channel would never
+drain.
+
+**Updates in the firing cycle.** When winner b fires in cycle n, at the end of
+cycle n:
+
+* RD or WR: the entry's valid bit clears and its reserved bit sets; counters load
+  as listed above.
+* ACT: bank b becomes open to the winner's row (``unknown`` clears), and every
+  valid entry of bank b takes hit = (its row equals that row).
+* PRE: bank b becomes closed (``open`` and ``unknown`` clear), and every entry of
+  bank b takes hit = 0.
+
+A request written in cycle n into bank b takes its hit bit from bank b's state
+after these updates: equal to the ACT's row if an ACT to b fires in cycle n, 0
+if a PRE to b fires, and otherwise (open, known, equal row). It never carries a
+hit bit from the state before the update.
+
+Because a winner is chosen from the entry state one cycle before its pick, a pick
+reflects marks, ranks, arrivals and age counts as they stood one cycle earlier.
+No bank can fire twice in a row, so a winner is never stale with respect to its
+own bank's issue.
+
+Blocked banks
+~~~~~~~~~~~~~
+
+``bank_blocked[b]`` is the back end's claim on bank b, for example for a
+per-bank refresh. From the cycle in which it arrives high, bank b is not picked.
+Commands to bank b picked before that cycle still leave the port in order, up to
+three cycles later plus any stalled cycles; the back end must execute them, and
+then precharges the bank itself. In every cycle in which it arrives high, bank b
+is made closed and known and every hit bit of bank b is cleared, and requests
+written to bank b take hit = 0. The back end lowers ``bank_blocked[b]`` only
+with the bank precharged and tRP met; the first command to bank b after that is
+therefore ACT, with ``act_wait`` at 0.
+
+Command output
+~~~~~~~~~~~~~~
+
+A pick fired in cycle n is registered in the issue register in cycle n + 1. For
+RD and WR the issue register drives the SRAMs' read address in that cycle and the
+words are read at its end; the reserved bit of the slot clears at the same edge.
+The read stage holds the command in cycle n + 2 with the SRAM data, and the
+output register drives ``cmd_valid``, ``cmd_data`` and ``cmd_mask`` from cycle
+n + 3. The three stages move together: in a stalled cycle every stage, the
+SRAMs' read enable, the pick and every counter hold. Commands therefore leave
+the port exactly as far apart as they were picked, counted in cycles that were
+not stalled, and the LPDDR5X spacing guaranteed at the pick holds at the port
+whatever ``cmd_ready`` does.
+
+``cmd_ready`` is the one input that is not registered before use: it decides the
+stall in the cycle in which it is sampled. A command is taken in each cycle in
+which ``cmd_valid`` and ``cmd_ready`` are both high, exactly once.
+
+A slot whose request issued stays out of allocation until its reserved bit
+clears, so a word is never read and written at the same edge. The project's SRAM
+models give X for the read data of a word read and written at one edge, and hold
+the read data in cycles without a read.
+
+Intake
+~~~~~~
+
+The intake buffer holds two requests. ``req_ready`` is a register: it is high in
+a cycle when the buffer holds at most one request at its start. A request taken
+at the edge ending cycle a is in the buffer in cycle a + 1. The buffer's head is
+written into its bank's lowest free slot (valid and reserved both clear) in the
+first cycle in which one exists; at the end of that cycle the entry state is set
+(age count 0, mark 0, hit as above, rank as below, youngest in its bank) and both
+SRAM words are written. With free slots the intake accepts one request per cycle,
+and a request accepted at the end of cycle a can be picked in cycle a + 3 and
+leave the port in cycle a + 6. A full bank stops the buffer at its head, so
+requests to other banks wait behind it.
+
+Marking and load report
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A mark arrives as a one-cycle ``batch_mark`` with ``batch_parity``. In the cycle
+m in which it arrives, every valid entry e is marked if fewer than cap valid
+entries of its bank with the same source are older than e, and unmarked
+otherwise. The marks and the parity are written at the end of cycle m. An entry
+written in cycle m is unmarked, and an entry picked for RD or WR in cycle m is
+cleared, though it still counts as an older entry in that cycle's marking. A mark
+replaces all earlier marks.
+
+From the marks as written, in cycle m + 1 the marking unit counts for each
+source and bank the marked entries, and in cycle m + 2 takes for each source the
+largest bank count (``batch_load_max``, 3 bits) and the total over banks
+(``batch_load_total``, 7 bits). The report is on the ports with
+``batch_load_valid`` high for one cycle in cycle m + 3, and holds until the next
+report.
+
+``batch_drained`` is high in cycle k + 1 when no valid entry is marked in cycle
+k, and ``batch_drained_parity`` gives the parity that the marks of cycle k
+belong to. After reset ``batch_drained`` is 1 and its parity 0.
+
+Ranks
+~~~~~
+
+A rank order arrives as ``batch_rank`` (4 bits a source, rank 0 first) with a
+one-cycle ``batch_rank_valid``. In the cycle r in which it arrives, every valid
+entry takes the rank of its source, the partition's rank table is replaced and
+the rank epoch bit toggles, all at the end of cycle r. A request written in cycle
+r takes its source's new rank. After reset the rank table gives source s the
+rank s and the epoch is 0.
+
+Reset of the partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition reset empties the queues, the intake buffer and the command output.
+After it every bank is open to an unknown row with ``pre_wait`` at 63 and every
+other counter at 0, because the DRAM may still hold rows opened before the reset
+and the last write's recovery may not have passed. A request to such a bank
+first causes a PRE, no earlier than 63 cycles after the reset, then an ACT after
+tRP. 63 cycles covers every programmable tRAS, tWR, tRTP, tRRD and tFAW.
+
+
+Top
+---
+
+Units
+~~~~~
+
+===================  ===================  =================================================
+Unit                 Place                Content
+===================  ===================  =================================================
+APB slave            west end, ``pclk``   registers, identification, status
+Configuration        west end             four-phase handshake ``pclk`` to ``clk``, transfer
+crossing                                  copy, core shadow registers
+Reset synchronizers  west end             two flops for ``rst_n`` on ``clk`` and for
+                                          ``presetn`` on ``pclk``
+Column nodes (4)     spine, under the     retime mark, ranks, configuration and reset to both
+                     gap between          partitions; combine the two load reports; combine
+                     channels c, c+4      the two drained flags
+Load combine         spine                column pairs, then the two halves at the middle
+Batch controller     middle               timeout, new-batch decision, mark pulse and parity
+Rank sorter          middle               ranks the 16 sources, three cycles
+===================  ===================  =================================================
+
+Batch protocol
+~~~~~~~~~~~~~~
+
+Column node c registers the drained flag and parity of channels c and c+4 and
+reports them drained, with the parity of channel c, when both are drained with
+equal parities. The middle registers the AND of the four columns with all four
+parities equal. The batch controller starts a new batch in a cycle in which the
+middle reports drained with the controller's own current parity, or in which the
+timeout counter reaches the programmed timeout. It then pulses ``batch_mark``
+with the toggled parity for one cycle and restarts the timeout counter. Drained
+flags with the old parity, which are in flight for several cycles after a mark,
+never match and never start another batch. A timeout of 0 turns the timeout off.
+
+Each report is combined as it travels to the middle: in each column node the two
+partitions' reports, between columns 0 and 1 and between columns 2 and 3 the two
+column reports, and at the middle the two halves. A combined report is the
+largest ``load_max`` and the sum of ``load_total`` for each source; at the middle
+the total is 10 bits.
+
+The rank sorter orders the 16 sources by largest bank load, then total load,
+then source index, smallest first, and gives each source its position (0 to 15)
+as its rank. It takes three cycles: pairwise comparison, partial counts, final
+counts. Its result goes to all eight partitions at once through the column
+nodes.
+
+Batch turnover
+~~~~~~~~~~~~~~
+
+Turnover is counted from the cycle in which the last marked request of a batch is
+picked in any channel to the cycle in which every channel holds the new marks and
+the new ranks. It must be at most 30 cycles.
+
+======================================================  ======================  ======
+Step                                                    Where                   Cycles
+======================================================  ======================  ======
+pick of the last marked request                         partition               1
+drained flag computed and registered                    partition               1
+drained AND over the column                             column node             1
+drained AND over the block                              middle                  1
+new-batch decision, mark pulse register                 batch controller        1
+mark register                                           column node             1
+mark input register                                     partition               1
+marks written                                           partition               1
+per-source, per-bank counts                             partition               1
+largest and total, report register                      partition               1
+column combine                                          column node             1
+pair combine                                            spine                   1
+middle combine                                          middle                  1
+comparison, partial counts, final counts                rank sorter             3
+rank register                                           column node             1
+rank input register                                     partition               1
+ranks written                                           partition               1
+total                                                                           19
+======================================================  ======================  ======
+
+The 11 spare cycles are for retiming stages that the layout may need. The
+testbench measures turnover at the ports from the priority fields of
+``cmd_data``, which adds the pick-to-port latency and the wait for the first
+pick after the change.
+
+Configuration
+~~~~~~~~~~~~~
+
+The APB registers hold the cap, the timeout and the ten timing parameters. An
+APB write always completes at once and marks the registers dirty. When the
+registers are dirty and no transfer is in progress (request low and the
+synchronized acknowledge low), the ``pclk`` side copies all registers into its
+transfer copy, clears dirty and raises its request. The core loads its shadow
+registers from the transfer copy in the cycle after it first sees the
+synchronized request high with its acknowledge low, and raises its acknowledge.
+The ``pclk`` side lowers the request when it sees the acknowledge, and the core
+lowers the acknowledge when it sees the request low. The transfer copy changes
+only while both request and synchronized acknowledge are low, so it is stable
+whenever the core can load it. The synchronizers of both directions have no
+reset.
+
+The core shadows reach the partitions through the column nodes' configuration
+registers and the partitions' input registers, two cycles later. A new timing
+parameter applies to every counter loaded from then on; counters already running
+finish with the value they were loaded with.
+
+Outcome of each reset alone:
+
+* ``rst_n`` alone: the core shadows return to their reset values, the core's
+  acknowledge is low, and the core raises a full-transfer request that crosses
+  into ``pclk`` through a synchronizer and marks the registers dirty. The
+  channels accept requests as soon as their reset ends, with the reset values,
+  which are safe LPDDR5X-8533 timings; the programmed values take force with the
+  next transfer, at most 12 ``pclk`` cycles after the reset ends. An APB access
+  during the core reset completes normally. A transfer already in progress is
+  completed by the core after its reset.
+* ``presetn`` alone: the APB registers return to their reset values and are
+  marked dirty, the request is lowered, and the core takes the reset values over
+  with the next transfer. No reset ever raises a request, so a reset alone never
+  makes the core load anything by itself. ``apb_pready`` stays low until the
+  synchronized reset ends, so a transfer started during the reset completes in
+  the first cycle in which the registers can take it.
+
+Reset values (LPDDR5X-8533 at 800 MHz, rounded up):
+
+==========  =====  ==========  =====
+Parameter   Value  Parameter   Value
+==========  =====  ==========  =====
+tRCD        15     tCCD        3
+tRP         15     tWR         28
+tRAS        34     tRTP        6
+tRRD        4      tWTR        10
+tFAW        16     tRTW        10
+cap         4      timeout     1024
+==========  =====  ==========  =====
+
+
+Ordering rules
+--------------
+
+* Requests of one source to one address issue in arrival order. Both are in one
+  bank with one row, so they share the hit bit (the intake rule above), the rank
+  (all entries and arrivals take a new rank in one cycle), and a newer one is
+  never marked while an older one is not. The bank picker then orders them by
+  age.
+* Requests of different sources to one address may issue in either order.
+* Within a bank the pick order is exact; across banks ages compare by the
+  saturating count and ties go to the lower bank index.
+
+
+Floorplan
+---------
+
+(derived sizes and margins follow the first synthesis)
+
+
+Clocking
+--------
+
+The clock enters at the west end of the spine. The top's trunk runs along the
+spine on M6 with drops on M7, branches symmetrically to the eight partition clock
+pins and feeds the spine's registers. Inside a partition the trunk runs on M5
+and M6 from the clock pin at the middle of the spine edge. Trunks use double width
+and double spacing. Insertion delay is at most 600 ps and skew at most 100 ps
+from ``clk`` to every register of the block at the slow corner, split as at most
+300 ps from the port to the partition clock pins and 250 ps inside a partition.
+Clock gates are ASAP7 ICG cells behind ``msch_clock_gate``, with the test enable
+on ``scan_en``.
+
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains on ``clk``. Block chain
+k (0 to 15) runs through chain k mod 4 of the upper partition of column k div 4
+and then the same chain of the lower partition. The top adds chains 16 and 17 on
+``clk`` and chain 18 on ``pclk``. No chain mixes clocks, and none ends on a
+synchronizer's first stage. The scan ports stand in the RTL with outputs tied
+low until the chains are stitched.
