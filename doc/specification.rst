@@ -98,8 +98,8 @@ Bits       Field        Commands              Content
 [34:32]    qos          RD, WR                header QoS
 [40:35]    reserved     all                   zero
 [44:41]    rank         all                   rank of the request the command serves
-[45]       rank epoch   all                   rank epoch in force at the pick
-[46]       batch        all                   partition's batch parity at the pick
+[45]       rank epoch   all                   partition's rank epoch
+[46]       batch        all                   partition's batch parity
 [47]       marked       all                   the request the command serves is marked
 =========  ===========  ====================  =========================================
 
@@ -108,7 +108,9 @@ other command. The priority fields [47:41] let the back end see the scheduling
 class of each command (for example to postpone refresh behind marked work) and
 give the testbench the state that decided each pick. Every command, ACT and PRE
 included, is issued on behalf of one queued request, the bank winner, and
-carries that request's priority fields.
+carries that request's priority fields. All four fields are taken from the state
+from which the winner was chosen, one cycle before its pick, so they are
+consistent with one another.
 
 
 Partition
@@ -162,7 +164,8 @@ Within a bank, entries are ordered exactly by arrival with an age matrix. Across
 banks, age is compared by the saturating age count: every valid entry's count
 rises by one in each cycle in which a free-running two-bit age prescaler is 3,
 and stops at 15. The prescaler is 0 in the first cycle after the partition's
-reset ends. A new entry's count is 0.
+reset ends. A new entry's count is 0. The prescaler and the age counts run in
+every cycle, stalled or not.
 
 Bank state
 ~~~~~~~~~~
@@ -176,8 +179,9 @@ Counter         Loaded on                    Value loaded
 ``act_wait``    PRE to the bank              tRP - 1
 ``col_wait``    ACT to the bank              tRCD - 1
 ``pre_wait``    ACT / RD / WR to the bank    tRAS - 1 on ACT; on RD the larger of
-                                             its value and tRTP - 1; on WR the
-                                             larger of its value and tWR - 1
+                                             tRTP - 1 and the value it would
+                                             otherwise take; on WR the larger of
+                                             tWR - 1 and that value
 ==============  ===========================  =================================
 
 The channel has ``rrd_wait`` (tRRD - 1 on ACT), four activate-window counters
@@ -185,7 +189,7 @@ used in turn (tFAW - 1 on ACT into the counter at the window pointer, which then
 advances), ``ccd_wait`` (tCCD - 1 on RD or WR), ``rd_wait`` (tWTR - 1 on WR)
 and ``wr_wait`` (tRTW - 1 on RD). A parameter of 0 loads 0. Every counter that is
 not loaded falls by one per cycle until 0, except in stalled cycles, in which it
-holds. A command of a kind constrained by a parameter T after a command picked
+holds. "The value it would otherwise take" is the value after that fall. A command of a kind constrained by a parameter T after a command picked
 in cycle t can therefore be picked at cycle t + T at the earliest, counting only
 cycles that are not stalled.
 
@@ -206,6 +210,11 @@ PRE if the bank is open or unknown; else ACT of the winner's row. The winner
 register also holds the winner's priority key, its row and slot, and, for every
 pair of banks, which of the two winners comes first in the channel order.
 
+In a cycle in which ``bank_blocked[b]`` arrives high, bank b's winner is chosen
+as if the bank were already closed with every hit bit cleared (its command is
+then ACT), so a winner registered at the end of a one-cycle block never targets
+the row that the back end is about to close.
+
 Channel pick
 ~~~~~~~~~~~~
 
@@ -223,8 +232,9 @@ eligible when it is valid and none of these holds:
 Among eligible winners the channel picker takes the first in the channel order:
 mark, hit, rank, then the larger age count, then the lower bank index. The pick
 fires unless the cycle is stalled. A cycle is stalled when ``cmd_valid`` is high
-and ``cmd_ready`` is low; in a stalled cycle nothing is picked, no counter moves
-and the command output holds.
+and ``cmd_ready`` is low; in a stalled cycle nothing is picked, no wait counter
+moves and the command output holds. Intake, marks, ranks, age counts and the
+blocked-bank update go on in stalled cycles.
 
 **Turnaround hold.** A marked WR winner whose bank is eligible but for a nonzero
 ``wr_wait`` (tRTW after a read) bars every RD winner that comes after it in the

@@ -1,0 +1,30 @@
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:64-1];
+
+  // read and write of one word at one edge is undefined in the macro
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in))
+        rdata_out <= 64'bx;
+      else
+        rdata_out <= memory[raddr_in];
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
