@@ -120,8 +120,12 @@ Offset   Name      Access  Fields (reset value)
 0x014    STATUS    RO      [0] dirty, [1] transfer request high
 =======  ========  ======  ==============================================================
 
-An access to any other offset, or a write to ID or STATUS, completes with
-``apb_pslverr`` high and changes nothing. Timing parameters are in core cycles.
+Only the six word offsets in the table are mapped. An access to any other value
+of ``apb_paddr``, including one whose bits [1:0] are not zero, or a write to ID
+or STATUS, completes with ``apb_pslverr`` high and changes nothing. Read data and
+``apb_pslverr`` are registered in the cycle before the access phase, so STATUS
+shows the state of the ``pclk`` cycle before the access phase in which
+``apb_pready`` is high. Timing parameters are in core cycles.
 tWR is counted from the WR command to the earliest PRE of its bank, and tWTR from
 the WR command to the earliest RD of the channel.
 

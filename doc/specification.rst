@@ -48,9 +48,11 @@ Every flop is reset synchronously or not at all, because no ASAP7 scan flop has
 an asynchronous reset. Each block reset passes through its own two-flop
 synchronizer at the west end of the spine. The synchronized core reset is
 retimed through one flop in each column node and through two flops inside each
-partition before it fans out. The batch controller's reset is retimed through
-three flops, so the controller leaves reset in the same cycle as the partitions
-and never sends a mark that a partition in reset would lose.
+partition before it fans out. The batch controller, the load combines and the
+rank sorter are held in reset while any of three retime flops is low: they enter
+reset with the column nodes and leave it in the same cycle as the partitions,
+so they never send a mark that a partition in reset would lose, and no mark or
+rank order sent before a reset reaches a partition after it.
 
 A reset asserted at a port takes effect after its synchronizer, so it must be
 held for at least two edges of its clock. While the logic behind a port is in
@@ -391,7 +393,22 @@ middle reports drained with the controller's own current parity, or in which the
 timeout counter reaches the programmed timeout. It then pulses ``batch_mark``
 with the toggled parity for one cycle and restarts the timeout counter. Drained
 flags with the old parity, which are in flight for several cycles after a mark,
-never match and never start another batch. A timeout of 0 turns the timeout off.
+never match and never start another batch.
+
+The timeout counter is 1 in the cycle of a mark pulse and counts core cycles up
+to 65,535. A new batch starts in a cycle in which the count is at least the
+programmed timeout, so batches that the timeout alone starts are exactly that
+many cycles apart, and a timeout written below the running count starts a batch
+at once. A timeout of 0 turns the timeout off.
+
+A channel with no marked request is drained, so while the queues hold nothing
+to mark, empty batches follow each other every 7 cycles, each with its load
+report and rank order. The first batch after a core reset starts in this way;
+its mark reaches the partitions 4 cycles after they leave reset.
+
+Each combine stage passes a report on when both of its inputs are valid in the
+same cycle. The partitions report in step, since they receive every mark in the
+same cycle.
 
 Each report is combined as it travels to the middle: in each column node the two
 partitions' reports, between columns 0 and 1 and between columns 2 and 3 the two
@@ -465,7 +482,10 @@ Outcome of each reset alone:
 
 * ``rst_n`` alone: the core shadows return to their reset values, the core's
   acknowledge is low, and the core raises a full-transfer request that crosses
-  into ``pclk`` through a synchronizer and marks the registers dirty. The
+  into ``pclk`` through a synchronizer. While it is high and no transfer is in
+  progress, the registers are marked dirty; it falls when the core next loads
+  its shadows, so exactly one load follows a core reset when no write is
+  pending. The
   channels accept requests as soon as their reset ends, with the reset values,
   which are safe LPDDR5X-8533 timings; the programmed values take force with the
   next transfer, at most 12 ``pclk`` cycles after the reset ends. An APB access
