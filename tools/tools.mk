@@ -1,0 +1,32 @@
+# Tool commands for synthesis, layout, simulation and equivalence.
+# flow/flow.mk and the Makefile reach the tools only through these variables.
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis
+# The script reads its settings from SYNTH_* variables in the environment.
+SYNTH_CMD = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+SYNTH_THREADS ?= 8
+
+# layout
+# The router runs OpenROAD's scripts and the flow's hooks unchanged.
+PNR_CMD = $(PNR_EXE) -exit -no_init
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+# simulation
+SIM_CMD = $(SIM_EXE) sim
+
+# equivalence
+# The reference is the RTL as read by synthesis, with the scan outputs removed because the layout rewires them.
+EQUIV_REF_CMD = $(SYNTH_EXE) ref
+# $(call equiv_reference,TOP,PARAMETERS,LIBERTY,REMOVED_PORTS,OUTPUT,SOURCES)
+equiv_reference = $(EQUIV_REF_CMD) --top $(1) $(addprefix -G ,$(2)) $(addprefix --lib ,$(3)) \
+  $(addprefix --remove-port ,$(4)) -o $(5) $(6)
+EQUIV_CMD = $(EQUIV_EXE) --config
+EQUIV_JOB = $(TOOLS_DIR)/equivalence.yaml
+EQUIV_WALL_S ?= 3600
