@@ -1,0 +1,159 @@
+# Flow targets for the channel partition, included by the top-level Makefile.
+# Every stage writes its database and DEF under build/msch_channel and reruns only when the content of one of
+# its inputs changes (flow/scripts/stamp.py).
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS := 8
+PYTHON ?= python3
+ENTRIES ?= 3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
+CHANNEL_SRAM := $(if $(filter 5 6,$(ENTRIES)),fakeregfile_128x64,fakeregfile_64x64)
+
+# slow libraries, every threshold
+SLOW_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(CELL_LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(CELL_LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(CELL_LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(CELL_LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(CELL_LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells that layout can't swap to scan flops, asynchronous and latch cells, and the platform's own exclusions.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+RTL_SOURCES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: FORCE
+FORCE:
+
+# ---- msch_channel
+
+CHANNEL_DIR := build/msch_channel
+CHANNEL_CONFIG := flow/msch_channel/config.mk
+CHANNEL_SDC := constraints/msch_channel.func.sdc
+CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/msch_channel.v
+CHANNEL_MACRO_LIB := $(CHANNEL_DIR)/macros/$(CHANNEL_SRAM).lib
+CHANNEL_RESULTS := $(CHANNEL_DIR)/orfs/results/asap7/msch_channel/base
+CHANNEL_REPORTS := $(CHANNEL_DIR)/orfs/reports/asap7/msch_channel/base
+CHANNEL_STAMPS := $(CHANNEL_DIR)/stamps
+CHANNEL_SETTINGS := ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_THREADS=$(FLOW_THREADS)
+
+CHANNEL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CHANNEL_CONFIG)) PROJECT_ROOT=$(CURDIR) CHANNEL_BUILD=$(abspath $(CHANNEL_DIR)) \
+  WORK_HOME=$(abspath $(CHANNEL_DIR)/orfs) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+  ENTRIES=$(ENTRIES) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_ARGS)
+
+$(CHANNEL_MACRO_LIB): $(CELL_LIBRARY_DIR)/$(CHANNEL_SRAM).lib flow/scripts/strip_internal_power.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/scripts/strip_internal_power.py $< $@
+
+# synthesis
+$(CHANNEL_STAMPS)/synth.sha: FORCE | $(CHANNEL_MACRO_LIB)
+	@$(PYTHON) flow/scripts/stamp.py $@ $(RTL_SOURCES) $(CHANNEL_SDC) $(CHANNEL_MACRO_LIB) tools/synth.tcl \
+	  --setting "$(CHANNEL_SETTINGS)"
+
+$(CHANNEL_NETLIST): $(CHANNEL_STAMPS)/synth.sha
+	@mkdir -p $(CHANNEL_DIR)/synth
+	rm -rf $(CHANNEL_DIR)/synth/stages
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=msch_channel SYNTH_PARAMETERS="ENTRIES=$(ENTRIES)" \
+	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(CHANNEL_SDC) SYNTH_SDC_DIR=/opt/signoff SCAN_EN_FREE=1 \
+	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS=$(CHANNEL_MACRO_LIB) SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SYNTH_CELL_LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/$(CHANNEL_SRAM).lef" \
+	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_R L" \
+	SYNTH_STAGES=$(CHANNEL_DIR)/synth/stages SYNTH_REPORTS=$(CHANNEL_DIR)/synth SYNTH_NETLIST=$@.new \
+	  $(SYNTH_CMD) > $(CHANNEL_DIR)/synth/synth.log 2>&1 || (tail -20 $(CHANNEL_DIR)/synth/synth.log; exit 1)
+	mv $@.new $@
+	$(PYTHON) flow/scripts/cell_report.py $@ > $(CHANNEL_DIR)/synth/cell_report.txt
+	@cat $(CHANNEL_DIR)/synth/cell_report.txt
+
+# layout stages: name, previous database, hook scripts
+define channel_stage
+$(CHANNEL_STAMPS)/$(1).sha: FORCE | $(2)
+	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(CHANNEL_CONFIG) --setting "$(CHANNEL_SETTINGS)"
+
+$(CHANNEL_RESULTS)/$(1).odb: $(CHANNEL_STAMPS)/$(1).sha
+	$(4)
+	$(CHANNEL_FLOW) do-$(1)
+	STAGE_ODB=$$@ STAGE_DEF=$(CHANNEL_RESULTS)/$(1).def $(PNR_CMD) flow/scripts/write_def.tcl > /dev/null
+endef
+
+FLOORPLAN_HOOKS := $(addprefix flow/scripts/,floorplan_size.tcl floorplan.tcl macro_place.tcl pins.tcl kept_tracks.tcl scan_swap.tcl)
+PLACE_HOOKS := flow/scripts/padding.tcl
+
+$(eval $(call channel_stage,1_synth,$(CHANNEL_NETLIST),$(CHANNEL_SDC) $(CHANNEL_MACRO_LIB),\
+  mkdir -p $(CHANNEL_RESULTS) && cp $(CHANNEL_NETLIST) $(CHANNEL_RESULTS)/1_2_yosys.v && cp $(CHANNEL_SDC) $(CHANNEL_RESULTS)/1_2_yosys.sdc))
+$(eval $(call channel_stage,2_1_floorplan,$(CHANNEL_RESULTS)/1_synth.odb,$(FLOORPLAN_HOOKS)))
+$(eval $(call channel_stage,2_2_floorplan_macro,$(CHANNEL_RESULTS)/2_1_floorplan.odb,))
+$(eval $(call channel_stage,2_3_floorplan_tapcell,$(CHANNEL_RESULTS)/2_2_floorplan_macro.odb,))
+$(eval $(call channel_stage,2_4_floorplan_pdn,$(CHANNEL_RESULTS)/2_3_floorplan_tapcell.odb,flow/scripts/pdn.tcl,\
+  ))
+$(eval $(call channel_stage,3_1_place_gp_skip_io,$(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb,,\
+  cp $(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb $(CHANNEL_RESULTS)/2_floorplan.odb && cp $(CHANNEL_RESULTS)/2_1_floorplan.sdc $(CHANNEL_RESULTS)/2_floorplan.sdc))
+$(eval $(call channel_stage,3_2_place_iop,$(CHANNEL_RESULTS)/3_1_place_gp_skip_io.odb,))
+$(eval $(call channel_stage,3_3_place_gp,$(CHANNEL_RESULTS)/3_2_place_iop.odb,$(PLACE_HOOKS) flow/scripts/scan_stitch.tcl))
+$(eval $(call channel_stage,3_4_place_resized,$(CHANNEL_RESULTS)/3_3_place_gp.odb,$(PLACE_HOOKS)))
+$(eval $(call channel_stage,3_5_place_dp,$(CHANNEL_RESULTS)/3_4_place_resized.odb,$(PLACE_HOOKS)))
+
+$(CHANNEL_DIR)/placed.def: $(CHANNEL_RESULTS)/3_5_place_dp.odb
+	cp $(CHANNEL_RESULTS)/3_5_place_dp.odb $(CHANNEL_RESULTS)/3_place.odb
+	cp $(CHANNEL_RESULTS)/2_floorplan.sdc $(CHANNEL_RESULTS)/3_place.sdc
+	cp $(CHANNEL_RESULTS)/3_5_place_dp.def $@
+
+.PHONY: synth-channel place-channel
+synth-channel: $(CHANNEL_NETLIST)
+place-channel: $(CHANNEL_DIR)/placed.def
+
+# checks and reports on the placed partition
+CHANNEL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/$(CHANNEL_SRAM).lef
+CHANNEL_TIMING := $(CHANNEL_DIR)/timing
+
+.PHONY: check-channel check-channel-fails timing-channel picture-channel early-channel equivalence-channel
+check-channel: $(CHANNEL_DIR)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< $(addprefix --lef ,$(CHANNEL_LEFS)) \
+	  --netlist $(CHANNEL_NETLIST) --config $(CHANNEL_CONFIG) > $(CHANNEL_DIR)/check_floorplan.txt; \
+	  status=$$?; cat $(CHANNEL_DIR)/check_floorplan.txt; exit $$status
+
+# The check must fail on a layout with an SRAM turned away from the logic and a pin moved off its edge.
+check-channel-fails: $(CHANNEL_DIR)/placed.def
+	sed -e '0,/fakeregfile_[0-9x]* + FIXED ( \([0-9]*\) \([0-9]*\) ) FN/s//&X/' -e 's/) FNX/) N/' \
+	  -e '0,/+ FIXED ( \([0-9]*\) 42 ) N ;/s//+ FIXED ( \1 500 ) N ;/' $< > $(CHANNEL_DIR)/placed_bad.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(CHANNEL_DIR)/placed_bad.def $(addprefix --lef ,$(CHANNEL_LEFS)) \
+	  --netlist $(CHANNEL_NETLIST) --config $(CHANNEL_CONFIG)
+
+timing-channel: $(CHANNEL_DIR)/placed.def
+	for mode in func shift; do \
+	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)" TIMING_ODB=$(CHANNEL_RESULTS)/3_5_place_dp.odb \
+	  TIMING_SDC=constraints/msch_channel.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) TIMING_REPORTS=$(CHANNEL_TIMING)/$$mode \
+	    $(PNR_CMD) flow/scripts/placement_timing.tcl > $(CHANNEL_TIMING)_$$mode.log 2>&1 || exit 1; \
+	  if grep -q "not found\|does nothing" $(CHANNEL_TIMING)_$$mode.log; then \
+	    grep "not found\|does nothing" $(CHANNEL_TIMING)_$$mode.log; exit 1; fi; \
+	  if grep -q "unconstrained\|no clock" $(CHANNEL_TIMING)/$$mode/check_setup.txt; then \
+	    cat $(CHANNEL_TIMING)/$$mode/check_setup.txt; exit 1; fi; \
+	  echo "$$mode:"; cat $(CHANNEL_TIMING)/$$mode/summary.txt; \
+	done
+
+picture-channel: $(CHANNEL_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHANNEL_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(CHANNEL_DIR)/placed.png \
+	PICTURE_WIDTH=1400 openroad -exit flow/scripts/picture.tcl > $(CHANNEL_DIR)/picture.log 2>&1
+	test -s $(CHANNEL_DIR)/placed.png
+
+early-channel: $(CHANNEL_DIR)/placed.def
+	signoff run signoff/msch_channel.toml --early $<
+
+# equivalence of the placed netlist with the RTL, scan held off
+CHANNEL_EQUIV := $(CHANNEL_DIR)/equivalence
+equivalence-channel: $(CHANNEL_DIR)/placed.def
+	rm -rf $(CHANNEL_EQUIV) && mkdir -p $(CHANNEL_EQUIV)/in
+	$(call equiv_reference,msch_channel,ENTRIES=$(ENTRIES),$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB),scan_out,$(CHANNEL_EQUIV)/in/reference.v,$(RTL_SOURCES)) \
+	  > $(CHANNEL_EQUIV)/reference.log 2>&1
+	STAGE_ODB=$(CHANNEL_RESULTS)/3_5_place_dp.odb STAGE_NETLIST=$(CHANNEL_EQUIV)/placed.v NETLIST_REMOVE_CELLS="TAPCELL*" \
+	  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(CHANNEL_EQUIV)/netlist.log 2>&1
+	$(PYTHON) flow/scripts/drop_port.py $(CHANNEL_EQUIV)/placed.v $(CHANNEL_EQUIV)/in/netlist.v msch_channel scan_out
+	cp -r $(CHANNEL_DIR)/synth/stages $(CHANNEL_EQUIV)/in/stages
+	sed -e 's|@TOP@|msch_channel|' -e "s|@LIBERTY@|$(foreach lib,$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB),'$(abspath $(lib))',)|" \
+	  -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(FLOW_THREADS)|' $(EQUIV_JOB) > $(CHANNEL_EQUIV)/job.yaml
+	cd $$(realpath $(CHANNEL_EQUIV)) && $(EQUIV_CMD) job.yaml > run.log 2>&1; status=$$?; tail -n 5 run.log; exit $$status

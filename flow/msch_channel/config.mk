@@ -1,0 +1,55 @@
+# msch_channel, the channel partition, in OpenROAD-flow-scripts
+export PLATFORM = asap7
+export DESIGN_NAME = msch_channel
+export DESIGN_NICKNAME = msch_channel
+
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export CHANNEL_BUILD ?= $(PROJECT_ROOT)/build/msch_channel
+
+# design
+export ENTRIES ?= 3
+export CHANNEL_SRAM = $(if $(filter 5 6,$(ENTRIES)),fakeregfile_128x64,fakeregfile_64x64)
+export SYNTH_NETLIST_FILES = $(CHANNEL_BUILD)/synth/msch_channel.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/msch_channel.func.sdc
+export SCAN_EN_FREE = 1
+
+# libraries
+# RVT comes first, so taps, ties, fill and hold buffers are RVT; synthesis mixes all three thresholds.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(CHANNEL_SRAM).lef
+export ADDITIONAL_LIBS = $(CHANNEL_BUILD)/macros/$(CHANNEL_SRAM).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT_RATIO = 0.94
+export FLOORPLAN_MARGIN_SITES = 20
+export FLOORPLAN_MARGIN_ROWS = 4
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export KEPT_TRACK_LAYER = M6
+export KEPT_BAND_PERIOD = 80
+export KEPT_BAND_TRACKS = 16
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = 4
+
+# placement
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
