@@ -30,3 +30,7 @@ equiv_reference = $(EQUIV_REF_CMD) --top $(1) $(addprefix -G ,$(2)) $(addprefix 
 EQUIV_CMD = $(EQUIV_EXE) --config
 EQUIV_JOB = $(TOOLS_DIR)/equivalence.yaml
 EQUIV_WALL_S ?= 3600
+
+# simulation of a bench: $(call sim_run,TOP,SEED,FILES,CELL_MODELS,PLUSARGS)
+# The kit's cell models are read as a library, so only the cells the design uses are compiled.
+sim_run = $(SIM_CMD) --top $(1) --seed $(2) -nospecify --threads 1 $(3) $(addprefix -v ,$(4)) $(5)
