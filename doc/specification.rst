@@ -525,6 +525,65 @@ Ordering rules
   saturating count and ties go to the lower bank index.
 
 
+Timing budgets
+--------------
+
+The block's port budgets are the specification's: 550 ps outside for the
+request port, 450 ps for the command port, 500 ps for ``bank_blocked`` and 5 ns
+each way for APB, all against ``clk`` or ``pclk`` as the port's clock, with a
+``BUFx2_ASAP7_75t_R`` driver and 10 fF loads.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition ``msch_channel`` is timed on its own against port delays derived
+from the block's port budgets. Every delay counts from the mean clock arrival at
+the partition's registers, and every minimum delay is 0.
+
+Ports on the outer edge reach the block's ports through one of the top's port
+buffers in the 4 um strip along the die edge. An input therefore carries the
+block's budget plus the delay of that buffer and its wire, and an output carries
+the block's budget plus the wire to the buffer and the buffer driving the 10 fF
+outside load. At the slow corner, with 5% derate, a ``BUFx2_ASAP7_75t_R`` driven
+by the same cell and loaded by 20 um of wire and a partition pin takes 38 ps, and
+the same buffer driving 10 fF takes 63 ps. The shares below round these up.
+
+Paths between a partition and the spine run from a register on one side to a
+register on the other. The core period of 1250 ps is split half and half, so the
+spine's clock-to-output and wire get 625 ps and the partition's input logic and
+setup get 625 ps, and the same holds in the other direction. Each side's SDC
+also takes the full clock uncertainty.
+
+``cmd_ready`` is the one input that is used in the cycle in which it is sampled:
+it stalls the channel picker, every bank and channel counter and the command
+output pipeline. After its 490 ps outside, 720 ps remain for that fan-out and
+setup, less the clock uncertainty.
+
+==========================================  =====  ===========  ===========  =========
+Partition ports                             Dir.   Block (ps)   Top (ps)     SDC (ps)
+==========================================  =====  ===========  ===========  =========
+``req_valid``, ``req_header``, ``req_mask``  in     550          40           590
+``req_ready``                               out    550          65           615
+``cmd_valid``, ``cmd_data``, ``cmd_mask``    out    450          65           515
+``cmd_ready``                               in     450          40           490
+``bank_blocked``                            in     500          40           540
+``batch_mark``, ``batch_parity``,           in     \-           625          625
+``batch_rank``, ``batch_rank_valid``,
+``cfg_cap``, ``cfg_timing``, ``rst_n``
+``batch_drained``, ``batch_drained_parity``, out    \-           625          625
+``batch_load_max``, ``batch_load_total``,
+``batch_load_valid``
+``scan_in``, ``scan_en``                    in     \-           625          625
+``scan_out``                                out    \-           625          625
+==========================================  =====  ===========  ===========  =========
+
+In the shift mode both the block and the partition run the scan clock at 10 ns,
+and every port of the partition gets half of it, 5000 ps, each way.
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode by
+case analysis; the layout flow leaves it free, so that the shift paths also get
+hold repair, and times it as a spine input.
+
+
 Floorplan
 ---------
 

@@ -1,0 +1,40 @@
+# Lomma-MSCH: build, test and sign-off targets.
+# Tool commands come from tools/tools.mk; the partition's and the top's layout targets from flow/.
+
+include flow/flow.mk
+-include flow/msch.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+SEED ?= 1
+TEST ?= workload
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeregfile_128x64.v
+json_files = $(shell $(PYTHON) -c "import json,sys; d=json.load(open('$(1)')); print(' '.join(d['files']+d['bench']['files']))")
+
+.PHONY: all ci sim-channel sim-block function-channel function-block early ci-flow
+
+all: place-channel
+
+# one bench run in the project's simulator, four-state
+sim-channel:
+	@mkdir -p build/sim
+	$(call sim_run,msch_channel_tb,$(SEED),$(call json_files,designs/msch_channel.json) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=1.25)
+
+sim-block:
+	@mkdir -p build/sim
+	$(call sim_run,msch_tb,$(SEED),$(call json_files,design.json) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=1.25)
+
+# sign-off of the function: lock, design, bench and mutants, at each level
+function-channel:
+	$(SIGNOFF) run signoff/msch_channel.toml --only lock,design,bench,mutants --out build/signoff/function-channel
+
+function-block:
+	$(SIGNOFF) run signoff/msch.toml --only lock,design,bench,mutants --out build/signoff/function-block
+
+early: early-channel early-top
+
+# everything that CI runs, in order of cost
+ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top
+
+ci: function-channel function-block ci-flow model-test

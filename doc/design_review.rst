@@ -1,0 +1,157 @@
+Lomma-MSCH design review
+========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below has a failing case worked through
+the plan, its severity, the fix or the reason for none, and the test or run that
+covers it. Bench runs are named by their plusargs; ``channel`` runs belong to the
+partition's testbench and ``block`` runs to the block's.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bank 5 closed; ACT to row 0x100 fires in cycle t. Request B (source 1,
+       row 0x100, RD) written in t would take hit = 0 from the closed bank,
+       and C (same source and address, WR) written in t+2 takes hit = 1, so
+       C would overtake B.
+     - serious
+     - A request written in the cycle of an ACT or PRE to its bank takes its
+       hit bit from the bank's state after that command.
+     - channel ``+test=ordering``; pick-loop model
+   * - R2
+     - Bank full, fifth request waiting. Slot (5,2) issues in t and is
+       reallocated in t+1, so word 22 is written on the edge at which the
+       command output reads it; the RD leaves with the new request's tag.
+     - serious
+     - A slot stays out of allocation until its word has been read (reserved
+       bit). The SRAM models give X on a same-word read and write.
+     - channel ``+test=full``; pick-loop model (reserved bit)
+   * - R3
+     - A flopped ``cmd_ready`` shows a taken command again in the next cycle,
+       or drops a refused one.
+     - serious
+     - ``cmd_ready`` stalls the output and the pick loop in the cycle it is
+       sampled; it is the one unregistered input.
+     - channel and block ``+test=backpressure``
+   * - R4
+     - tCCD = 3; RD A picked in cycle 10 and RD B in 13; ``cmd_ready`` low from
+       11 to 20; A would leave at 21 and B at 22, one cycle apart.
+     - serious
+     - In a stalled cycle the pick, every counter and every output stage hold,
+       so commands leave as far apart as they were picked.
+     - channel and block ``+test=backpressure`` (every timing rule checked at
+       the port)
+   * - R5
+     - After a mark the new "not drained" flags take about six cycles to reach
+       the controller, which would start a batch in each of those cycles; with
+       cap = 1 three requests of one source and bank would share one batch.
+     - serious
+     - ``batch_mark`` carries a parity bit that each channel echoes with
+       ``batch_drained``; only a matching echo counts.
+     - block ``+test=cap``; batch model
+   * - R6
+     - With a toggle handshake, ``presetn`` alone returns the toggle to 0 and the
+       core loads the APB reset values, or not, depending on how many writes
+       came before.
+     - serious
+     - Four-phase request and acknowledge, no request raised by any reset, and
+       a stated outcome for each reset alone.
+     - block ``+test=apb_reset``
+   * - R7
+     - ``rst_n`` held while software rewrites tRP; a core copy taken after reset
+       samples the APB registers in mid-change.
+     - serious
+     - APB writes always complete and mark the registers dirty; only the
+       ``pclk``-side transfer copy crosses under the handshake; after its reset
+       the core asks for a full transfer.
+     - block ``+test=core_reset``
+   * - R8
+     - One source point per bump overstates the top's static drop (2.0 to 2.5%
+       against the top's 1.5%).
+     - serious
+     - Power sources spread over each bump's 16 um pad footprint on the M9
+       straps.
+     - top sign-off ``ir``; first power run record
+   * - R9
+     - The kit's fakeregfile Liberty gives about 4.4 mW per macro at 800 MHz,
+       so adding 1.2 mW would judge 5.6 mW.
+     - serious
+     - Run-time copy of the Liberty without internal power; 1.2 mW per
+       instance added in the sign-off configuration; figures are estimates.
+     - partition sign-off ``power`` (macro share 2.4 mW)
+   * - R10
+     - M8 reaches a partition's M6 pins only through V6, M7 and V7 stacks, which
+       would cross every kept M7 band.
+     - serious
+     - M7 power straps only outside the kept bands; M6, M7 and M8 joined only
+       where straps cross.
+     - kept-track script on the top's routed layout
+   * - R11
+     - The size check allows 1.5 times ``cells``, so a partition twice the
+       planned size would pass.
+     - note
+     - Not changed: ``cells`` is a ceiling at twice the estimate; the planned
+       sizes stand in the specification and ENTRIES is set from the first
+       synthesis's count.
+     - cell-count rows of the README's target table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - tCCD = 3, tRTW = 10. A marked write hit waits in bank 0 while unmarked
+       read hits in other banks issue every three cycles; each read reloads
+       tRTW, so the write never issues and the channel never drains.
+     - serious
+     - Turnaround hold: a marked column winner that waits only for tRTW or tWTR
+       bars later column commands of the other direction.
+     - channel ``+test=starvation``; pick-loop model
+   * - S2
+     - Bank 3 open at row R with a queued hit; the back end blocks the bank
+       and precharges it. The partition still believes R is open and sends RD
+       without ACT.
+     - serious
+     - Commands already picked leave first; the back end then precharges. While
+       a bank is blocked the partition marks it closed and clears its hit bits.
+     - channel ``+test=blocked``
+   * - S3
+     - Core reset alone in mid-traffic: the DRAM keeps bank 2 open, the
+       partition forgets it and later sends ACT to an active bank.
+     - serious
+     - After reset every bank is open to an unknown row with 63 cycles of
+       precharge wait; its first command is PRE.
+     - channel ``+test=reset``; block ``+test=core_reset``
+   * - S4
+     - A rank update in cycle t moves source 5 from rank 1 to 9; Q2, a newer
+       write of source 5 to the address of Q1, is written in t with the old
+       rank 1 and overtakes Q1.
+     - serious
+     - A request written in the cycle of a rank update takes its source's new
+       rank.
+     - channel ``+test=ordering``
+   * - S5
+     - ``presetn`` rises and a write starts in the same cycle; ``apb_pready`` is
+       high while the registers are still in reset, so the write is acknowledged
+       and lost.
+     - serious
+     - ``apb_pready`` is low while the synchronized APB reset is active.
+     - block ``+test=apb_reset``
