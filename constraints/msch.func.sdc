@@ -73,9 +73,11 @@ for {set chain 0} {$chain < 18} {incr chain} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core -max 625 $core_scan_in
+# In this mode the scan ports carry no data, and chains 8 to 15 cross the spine from the east columns, so the
+# block keeps most of the period and the chip's scan wiring gets 300 ps.
+set_input_delay {*}$core -max 300 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 625 $core_scan_out
+set_output_delay {*}$core -max 300 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[18]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[18]}]

@@ -56,8 +56,9 @@ rank order sent before a reset reaches a partition after it.
 
 A reset asserted at a port takes effect after its synchronizer, so it must be
 held for at least two edges of its clock. While the logic behind a port is in
-reset the port accepts nothing: ``req_ready`` is low while the partition is in
-reset, and ``apb_pready`` is low while the synchronized APB reset is active.
+reset the port accepts nothing: ``req_ready`` is low in every cycle at whose end
+the partition's reset acts, and rises in the first cycle after the reset ends,
+and ``apb_pready`` is low while the synchronized APB reset is active.
 
 
 Request format
@@ -224,7 +225,7 @@ In cycle n the channel picker considers the 16 registered winners. Winner b is
 eligible when it is valid and none of these holds:
 
 * ``bank_blocked[b]`` arrived high in cycle n;
-* bank b issued a command in cycle n - 1;
+* bank b issued a command in the last cycle before n that was not stalled;
 * its command's counters are not zero: ACT needs ``act_wait``, ``rrd_wait`` and
   the activate-window counter at the pointer; PRE needs ``pre_wait``; RD needs
   ``col_wait``, ``ccd_wait`` and ``rd_wait``; WR needs ``col_wait``,
@@ -264,8 +265,9 @@ hit bit from the state before the update.
 
 Because a winner is chosen from the entry state one cycle before its pick, a pick
 reflects marks, ranks, arrivals and age counts as they stood one cycle earlier.
-No bank can fire twice in a row, so a winner is never stale with respect to its
-own bank's issue.
+No bank can fire in two cycles in a row that are not stalled, so a winner is
+never stale with respect to its own bank's issue, and two commands to one bank
+leave the port at least two cycles apart.
 
 Blocked banks
 ~~~~~~~~~~~~~

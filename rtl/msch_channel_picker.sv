@@ -140,7 +140,7 @@ module msch_channel_picker
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issued <= '0;
-    end else begin
+    end else if (!stall) begin
       issued <= fire;
     end
   end

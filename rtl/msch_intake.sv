@@ -79,16 +79,25 @@ module msch_intake
     tail_valid_next = (tail_valid & !head_leaves) | tail_load;
   end
 
-  // ready rises with the first cycle out of reset, when the buffer is empty
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
-      req_ready  <= reset_release;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
-      req_ready  <= !tail_valid_next;
+    end
+  end
+
+  // Ready falls a cycle ahead of the reset, so no request is taken at the edge at which the
+  // buffer is cleared, and rises with the first cycle out of reset.
+  always_ff @(posedge clk) begin
+    if (!reset_release) begin
+      req_ready <= 1'b0;
+    end else if (!reset_n) begin
+      req_ready <= 1'b1;
+    end else begin
+      req_ready <= !tail_valid_next;
     end
   end
 

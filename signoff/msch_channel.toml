@@ -28,3 +28,46 @@ reason = "scan flops are swapped in and stitched by location in the layout"
 [power]
 mode = "func"
 macro_mw.fakeregfile_64x64 = 1.2
+
+# port budgets derived from the block's in the specification, section Timing budgets
+[[timing.port]]
+name = ["req_valid", "req_header*", "req_mask*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.615]
+
+[[timing.port]]
+name = ["cmd_valid", "cmd_data*", "cmd_mask*"]
+modes = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = ["cmd_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["bank_blocked*"]
+modes = ["func"]
+input_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["rst_n", "batch_*", "cfg_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
