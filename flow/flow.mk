@@ -73,7 +73,7 @@ $(CHANNEL_NETLIST): $(CHANNEL_STAMPS)/synth.sha
 # layout stages: name, previous database, hook scripts
 define channel_stage
 $(CHANNEL_STAMPS)/$(1).sha: FORCE | $(2)
-	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(CHANNEL_CONFIG) --setting "$(CHANNEL_SETTINGS)"
+	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(CHANNEL_CONFIG) flow/scripts/layer_rc.tcl --setting "$(CHANNEL_SETTINGS)"
 
 $(CHANNEL_RESULTS)/$(1).odb: $(CHANNEL_STAMPS)/$(1).sha
 	$(4)
@@ -103,9 +103,41 @@ $(CHANNEL_DIR)/placed.def: $(CHANNEL_RESULTS)/3_5_place_dp.odb
 	cp $(CHANNEL_RESULTS)/2_floorplan.sdc $(CHANNEL_RESULTS)/3_place.sdc
 	cp $(CHANNEL_RESULTS)/3_5_place_dp.def $@
 
-.PHONY: synth-channel place-channel
+# clock tree, routing and fill
+CTS_HOOKS := $(addprefix flow/scripts/,clock_trunk.tcl clock_tree_done.tcl padding.tcl) $(CHANNEL_SDC)
+ROUTE_HOOKS := flow/scripts/padding.tcl flow/scripts/route_setup.tcl tools/trunk_routing.tcl
+
+$(eval $(call channel_stage,4_1_cts,$(CHANNEL_DIR)/placed.def,$(CTS_HOOKS)))
+$(eval $(call channel_stage,5_1_grt,$(CHANNEL_RESULTS)/4_1_cts.odb,$(ROUTE_HOOKS),\
+  cp $(CHANNEL_RESULTS)/4_1_cts.odb $(CHANNEL_RESULTS)/4_cts.odb))
+$(eval $(call channel_stage,5_2_route,$(CHANNEL_RESULTS)/5_1_grt.odb,tools/trunk_routing.tcl))
+$(eval $(call channel_stage,5_3_fillcell,$(CHANNEL_RESULTS)/5_2_route.odb,))
+$(eval $(call channel_stage,6_1_fill,$(CHANNEL_RESULTS)/5_3_fillcell.odb,,\
+  cp $(CHANNEL_RESULTS)/5_3_fillcell.odb $(CHANNEL_RESULTS)/5_route.odb && cp $(CHANNEL_RESULTS)/5_1_grt.sdc $(CHANNEL_RESULTS)/5_route.sdc))
+
+# final database, netlist, parasitics and GDS
+$(CHANNEL_STAMPS)/6_final.sha: FORCE | $(CHANNEL_RESULTS)/6_1_fill.odb
+	@$(PYTHON) flow/scripts/stamp.py $@ $(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_CONFIG) flow/scripts/layer_rc.tcl \
+	  --setting "$(CHANNEL_SETTINGS)"
+
+$(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_STAMPS)/6_final.sha
+	cp $(CHANNEL_RESULTS)/5_route.sdc $(CHANNEL_RESULTS)/6_1_fill.sdc
+	cp $(CHANNEL_RESULTS)/5_route.sdc $(CHANNEL_RESULTS)/6_final.sdc
+	$(CHANNEL_FLOW) do-6_report
+	$(CHANNEL_FLOW) do-gds
+	test -s $(CHANNEL_RESULTS)/6_final.gds
+
+$(CHANNEL_DIR)/final.def: $(CHANNEL_RESULTS)/6_final.odb
+	cp $(CHANNEL_RESULTS)/6_final.def $@
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_DIR)/final.gds
+
+.PHONY: synth-channel place-channel cts-channel grt-channel route-channel final-channel
 synth-channel: $(CHANNEL_NETLIST)
 place-channel: $(CHANNEL_DIR)/placed.def
+cts-channel: $(CHANNEL_RESULTS)/4_1_cts.odb
+grt-channel: $(CHANNEL_RESULTS)/5_1_grt.odb
+route-channel: $(CHANNEL_RESULTS)/5_2_route.odb
+final-channel: $(CHANNEL_DIR)/final.def
 
 # checks and reports on the placed partition
 CHANNEL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/$(CHANNEL_SRAM).lef
@@ -142,7 +174,7 @@ picture-channel: $(CHANNEL_DIR)/placed.def
 	test -s $(CHANNEL_DIR)/placed.png
 
 early-channel: $(CHANNEL_DIR)/placed.def
-	signoff run signoff/msch_channel.toml --early $<
+	signoff run signoff/msch_channel.toml --early $< --out build/signoff/early-channel
 
 # equivalence of the placed netlist with the RTL, scan held off
 CHANNEL_EQUIV := $(CHANNEL_DIR)/equivalence
@@ -157,3 +189,54 @@ equivalence-channel: $(CHANNEL_DIR)/placed.def
 	sed -e 's|@TOP@|msch_channel|' -e "s|@LIBERTY@|$(foreach lib,$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB),'$(abspath $(lib))',)|" \
 	  -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(FLOW_THREADS)|' $(EQUIV_JOB) > $(CHANNEL_EQUIV)/job.yaml
 	cd $$(realpath $(CHANNEL_EQUIV)) && $(EQUIV_CMD) job.yaml > run.log 2>&1; status=$$?; tail -n 5 run.log; exit $$status
+
+# insertion delay and skew at SS, on the routed layout with its extracted parasitics once it exists
+CLOCK_CHECK = CLOCK_LIBS="$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)" CLOCK_SDC=$(CHANNEL_SDC) CLOCK_NAME=clk \
+  CLOCK_LAYER_RC=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_MIN_REGISTERS=4000 \
+  CLOCK_MAX_LATENCY=250 CLOCK_MAX_SKEW=100 SCAN_EN_FREE=1
+
+.PHONY: clock-channel clock-channel-fails
+clock-channel: $(CHANNEL_RESULTS)/4_1_cts.odb
+	$(CLOCK_CHECK) CLOCK_ODB=$(if $(wildcard $(CHANNEL_RESULTS)/6_final.spef),$(CHANNEL_RESULTS)/6_final.odb,$<) \
+	CLOCK_SPEF=$(wildcard $(CHANNEL_RESULTS)/6_final.spef) \
+	  $(PNR_CMD) scripts/clock_latency.tcl > $(CHANNEL_DIR)/clock_latency.log 2>&1; status=$$?; \
+	  grep -v "^\[\|generated-by" $(CHANNEL_DIR)/clock_latency.log; exit $$status
+
+# The check must fail on the placed layout, whose clock net has no tree.
+clock-channel-fails: $(CHANNEL_DIR)/placed.def
+	! $(CLOCK_CHECK) CLOCK_ODB=$(CHANNEL_RESULTS)/3_5_place_dp.odb CLOCK_SPEF= \
+	  $(PNR_CMD) scripts/clock_latency.tcl > $(CHANNEL_DIR)/clock_latency_bad.log 2>&1
+	grep "^FAIL" $(CHANNEL_DIR)/clock_latency_bad.log
+
+# manufacturability rules on the routed layout: trunk layers, kept tracks, padding
+LAYOUT_CHECK = $(PYTHON) scripts/check_layout.py $(addprefix --lef ,$(CHANNEL_LEFS)) --config $(CHANNEL_CONFIG)
+
+.PHONY: layout-channel layout-channel-fails slvt-channel slvt-channel-fails
+layout-channel: $(CHANNEL_DIR)/final.def
+	$(LAYOUT_CHECK) --def $< > $(CHANNEL_DIR)/check_layout.txt; status=$$?; cat $(CHANNEL_DIR)/check_layout.txt; exit $$status
+
+# The check must fail on three bad layouts: the trunk's M6 bar moved to M4, a wire laid on a kept M6 track,
+# and every scan flop moved one site west into its padding.
+layout-channel-fails: $(CHANNEL_DIR)/final.def
+	sed '/^    - clock_net_trunk /,/;$$/s/NEW M6 (/NEW M4 (/' $< > $(CHANNEL_DIR)/bad_trunk.def
+	! $(LAYOUT_CHECK) --def $(CHANNEL_DIR)/bad_trunk.def > $(CHANNEL_DIR)/bad_trunk.txt
+	grep "^FAIL trunk" $(CHANNEL_DIR)/bad_trunk.txt
+	sed '0,/^      NEW M6 (/s//      NEW M6 ( 20000 496 ) ( 30000 * )\n      NEW M6 (/' $< > $(CHANNEL_DIR)/bad_kept.def
+	! $(LAYOUT_CHECK) --def $(CHANNEL_DIR)/bad_kept.def > $(CHANNEL_DIR)/bad_kept.txt
+	grep "^FAIL kept tracks" $(CHANNEL_DIR)/bad_kept.txt
+	awk '/^    - .* SDFHx[0-9]+_ASAP7_75t_[A-Z]+ / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) -= 54; break } } 1' \
+	  $< > $(CHANNEL_DIR)/bad_padding.def
+	! $(LAYOUT_CHECK) --def $(CHANNEL_DIR)/bad_padding.def > $(CHANNEL_DIR)/bad_padding.txt
+	grep "^FAIL padding" $(CHANNEL_DIR)/bad_padding.txt
+
+# SLVT share of the final netlist
+CHANNEL_FINAL_NETLIST := $(CHANNEL_RESULTS)/6_final.v
+slvt-channel: $(CHANNEL_DIR)/final.def
+	$(PYTHON) scripts/check_slvt.py $(CHANNEL_FINAL_NETLIST)
+
+# The check must fail on the netlist with every RVT cell turned SLVT.
+slvt-channel-fails: $(CHANNEL_DIR)/final.def
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHANNEL_FINAL_NETLIST) > $(CHANNEL_DIR)/bad_slvt.v
+	! $(PYTHON) scripts/check_slvt.py $(CHANNEL_DIR)/bad_slvt.v > $(CHANNEL_DIR)/bad_slvt.txt
+	grep "^FAIL SLVT" $(CHANNEL_DIR)/bad_slvt.txt
+
