@@ -589,7 +589,76 @@ hold repair, and times it as a spine input.
 Floorplan
 ---------
 
-(derived sizes and margins follow the first synthesis)
+Partition
+~~~~~~~~~
+
+At ENTRIES = 3 the partition synthesizes to about 26,200 cells and 3,530 um2 of
+cell area. With the two SRAMs (2 x 234 um2) at the starting utilization of 52%
+the core is 90.45 x 85.05 um and the partition, with its margins, 92.61 x 87.21
+um. The core is a little wider than tall, because the outer edge carries the
+request, command and bank-blocked pins (260) and the spine edge the batch,
+configuration, scan and clock pins (305).
+
+Both SRAMs sit flush with the outer (north) edge in the two corners, turned so
+that their pin edges face the logic between them. The queue state and the bank
+pickers fill the middle, the intake and the command output lie under the outer
+pins, and the marking unit and the batch registers lie along the spine edge.
+The clock pin is at the middle of the spine edge.
+
+Block
+~~~~~
+
+==============================  ===============================
+Item                            Size (um)
+==============================  ===============================
+die                             410.99 x 202.50
+partition                       92.61 x 87.21, eight
+spine between the rows          19.98
+port-buffer strips              4.05, north and south
+channels between partitions     10.21, 9.77, 10.21
+end margins                     5.18, west and east
+==============================  ===============================
+
+Channels 0 to 3 stand left to right in the upper row at R0 and channels 4 to 7 in
+the lower row at MX, so channel c faces channel c+4 across the spine. The APB
+slave, the reset synchronizers and the scan ports sit at the west end of the
+spine, each column node under the gap between its two partitions' batch pins,
+each pair combine midway between its outer column node and the middle, and the
+batch controller, the middle combine and the rank sorter at the middle. The top's
+logic takes about 22% of the spine's rows, and the 2,083 port buffers stand in
+the north and south strips above their partitions' pins.
+
+Kept tracks and padding
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fifth of the M6 tracks over each partition is kept for the top's routing, in
+bands of 16 tracks every 80 tracks, free of every partition shape; a quarter of
+the M7 tracks over the block (1,616 of 6,422) is kept for the chip's routing, in
+evenly spaced bands free of every top shape, power included. Flops, clock gates
+and cells with four or more inputs get one site of padding on each side.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6; the SRAMs' M4 supply pins are joined by M5 straps over them. The top has its
+own rails and M5 and M6 straps in the spine, M7 straps outside the kept M7
+bands, and an M8 and M9 mesh over the whole die that reaches the partitions' M6
+pins and the spine's straps through via stacks where straps cross. The block is
+fed from a VDD and a VSS bump on a 50 um grid each, and sign-off takes as power
+sources points spread over each bump's 16 um pad on the M9 straps beneath it.
+
+The static drop is limited to 2% per rail, shared as 0.5% inside a partition and
+1.5% in the top. The block holds about 40,000 flops (4,625 in each partition and
+3,030 in the top), which at about 1.1 uW each on the clock pin draw 44 mW, and 16
+SRAMs at 1.2 mW each, 19 mW. With the clock tree, logic and leakage the block's
+density is expected at 1.2 to 1.5 W/mm2 over its 0.083 mm2, the range in which
+sources spread over the pads keep the top's drop near 1.3%. The SRAMs are
+counted at exactly 1.2 mW each: the flow and sign-off read a run-time copy of
+the macro's Liberty without internal power, and the configuration adds 1.2 mW
+per instance, since the kit's figure (about 4.4 mW at 800 MHz) would overstate
+the drop nearly fourfold. The SRAM views are typical only, so power and drop are
+estimates.
 
 
 Clocking

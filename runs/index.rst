@@ -29,3 +29,23 @@ um2 (macros aside).
      - not run
      - 3,989 (ENTRIES 3)
      - 001_entries.rst
+   * - 002
+     - msch_channel
+     - detailed placement
+     - +0.101
+     - 0
+     - +0.004
+     - not run
+     - not run
+     - 4,516
+     - 002_channel_placement.rst
+   * - 003
+     - msch
+     - placement repair
+     - +0.121
+     - 0
+     - +0.000
+     - not run
+     - not run
+     - 2,328 (spine)
+     - 003_top_placement.rst
