@@ -361,6 +361,11 @@ and the last write's recovery may not have passed. A request to such a bank
 first causes a PRE, no earlier than 63 cycles after the reset, then an ACT after
 tRP. 63 cycles covers every programmable tRAS, tWR, tRTP, tRRD and tFAW.
 
+The input registers of ``batch_mark`` and ``batch_rank_valid`` are reset with the
+partition, so a mark or rank order sampled at the edge that ends the last reset
+cycle is lost. The spine sends none in that window, since its batch controller
+leaves reset with the partitions.
+
 
 Top
 ---
