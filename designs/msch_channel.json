@@ -14,21 +14,62 @@
     "rtl/msch_channel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "msch_channel_tb",
-    "files": ["tb/msch_backend.sv", "tb/msch_channel_tb.sv"],
+    "files": [
+      "tb/msch_backend.sv",
+      "tb/msch_channel_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=2",
+      "+test=stall +seed=4",
+      "+test=fullqueue +seed=3",
+      "+test=order +seed=4",
+      "+test=cap +seed=6",
+      "+test=config +seed=7",
+      "+test=reset +seed=1",
+      "+test=starve +seed=8",
+      "+test=blocked +seed=3",
+      "+test=random +seed=8",
+      "+test=random +seed=10",
+      "+test=reset +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/msch_ref.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/msch_channel/config.mk", "sdc": ["constraints/msch_channel.func.sdc"]},
-  "goal": {"figure": "bench_hit_column_interval", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Thread Cluster Memory Scheduling (MICRO 2010), sections on PAR-BS and the meta-controller"]}
+  "flow": {
+    "config": "flow/msch_channel/config.mk",
+    "sdc": [
+      "constraints/msch_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_column_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Thread Cluster Memory Scheduling (MICRO 2010), sections on PAR-BS and the meta-controller"
+    ]
+  }
 }

@@ -27,7 +27,7 @@ First review
      - serious
      - A request written in the cycle of an ACT or PRE to its bank takes its
        hit bit from the bank's state after that command.
-     - channel ``+test=ordering``; pick-loop model
+     - channel ``+test=order``; pick-loop model
    * - R2
      - Bank full, fifth request waiting. Slot (5,2) issues in t and is
        reallocated in t+1, so word 22 is written on the edge at which the
@@ -35,21 +35,21 @@ First review
      - serious
      - A slot stays out of allocation until its word has been read (reserved
        bit). The SRAM models give X on a same-word read and write.
-     - channel ``+test=full``; pick-loop model (reserved bit)
+     - channel ``+test=fullqueue``; pick-loop model (reserved bit)
    * - R3
      - A flopped ``cmd_ready`` shows a taken command again in the next cycle,
        or drops a refused one.
      - serious
      - ``cmd_ready`` stalls the output and the pick loop in the cycle it is
        sampled; it is the one unregistered input.
-     - channel and block ``+test=backpressure``
+     - channel ``+test=stall``; block ``+test=backpressure``
    * - R4
      - tCCD = 3; RD A picked in cycle 10 and RD B in 13; ``cmd_ready`` low from
        11 to 20; A would leave at 21 and B at 22, one cycle apart.
      - serious
      - In a stalled cycle the pick, every counter and every output stage hold,
        so commands leave as far apart as they were picked.
-     - channel and block ``+test=backpressure`` (every timing rule checked at
+     - channel ``+test=stall``; block ``+test=backpressure`` (every timing rule checked at
        the port)
    * - R5
      - After a mark the new "not drained" flags take about six cycles to reach
@@ -124,7 +124,7 @@ Second review
      - serious
      - Turnaround hold: a marked column winner that waits only for tRTW or tWTR
        bars later column commands of the other direction.
-     - channel ``+test=starvation``; pick-loop model
+     - channel ``+test=starve``; pick-loop model
    * - S2
      - Bank 3 open at row R with a queued hit; the back end blocks the bank
        and precharges it. The partition still believes R is open and sends RD
@@ -147,7 +147,7 @@ Second review
      - serious
      - A request written in the cycle of a rank update takes its source's new
        rank.
-     - channel ``+test=ordering``
+     - channel ``+test=order``
    * - S5
      - ``presetn`` rises and a write starts in the same cycle; ``apb_pready`` is
        high while the registers are still in reset, so the write is acknowledged
