@@ -27,10 +27,10 @@ sim-block:
 
 # sign-off of the function: lock, design, bench and mutants, at each level
 function-channel:
-	$(SIGNOFF) run signoff/msch_channel.toml --only lock,design,bench,mutants --out build/signoff/function-channel
+	$(SIGNOFF) run signoff/msch_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-channel
 
 function-block:
-	$(SIGNOFF) run signoff/msch.toml --only lock,design,bench,mutants --out build/signoff/function-block
+	$(SIGNOFF) run signoff/msch.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-block
 
 early: early-channel early-top
 
