@@ -33,4 +33,6 @@ EQUIV_WALL_S ?= 3600
 
 # simulation of a bench: $(call sim_run,TOP,SEED,FILES,CELL_MODELS,PLUSARGS)
 # The kit's cell models are read as a library, so only the cells the design uses are compiled.
-sim_run = $(SIM_CMD) --top $(1) --seed $(2) -nospecify --threads 1 $(3) $(addprefix -v ,$(4)) $(5)
+SIM_BUILD_THREADS ?= 2
+sim_run = $(SIM_CMD) --top $(1) --seed $(2) -nospecify --threads 1 --build-threads $(SIM_BUILD_THREADS) \
+  $(3) $(addprefix -v ,$(4)) $(5)
