@@ -4,6 +4,7 @@
 include flow/flow.mk
 -include flow/msch.mk
 -include model/model.mk
+-include sim/checks.mk
 
 SIGNOFF ?= signoff
 SEED ?= 1

@@ -1,0 +1,146 @@
+# Scan flush and four-state reset checks, included by the top-level Makefile after flow/flow.mk and flow/msch.mk.
+
+CHECK_DIR := build/checks
+CHECK_SEED ?= 1
+CHECK_CHANNEL_STAGE ?= 3_5_place_dp
+CHECK_TOP_STAGE ?= 3_6_place_repair_timing
+CHECK_REMOVED_CELLS := TAPCELL* FILLER* DECAP*
+CHECK_SRAM_MODEL := rtl/macros/$(CHANNEL_SRAM).v
+CHECK_RTL_SRAM_MODELS := $(sort $(wildcard rtl/macros/fakeregfile_*.v))
+TOP_REPORTS := $(TOP_DIR)/orfs/reports/asap7/msch/base
+check_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+
+# cell models
+# The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so their models are copies
+# with the cell names changed.
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+CHECK_CELL_MODELS := $(KIT_CELL_MODELS) \
+  $(foreach vt,L SL,$(patsubst $(PLATFORM_DIR)/verilog/stdcell/%,$(CHECK_DIR)/cells/$(vt)/%,$(KIT_CELL_MODELS)))
+
+$(CHECK_DIR)/cells/L/%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECK_DIR)/cells/SL/%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+.PHONY: check-cell-models
+check-cell-models: $(CHECK_CELL_MODELS)
+	@test $(words $(KIT_CELL_MODELS)) -eq 5 || (echo "cell models: expected five RVT files in the kit"; exit 1)
+
+# netlists
+# They are written from the layout databases as they stand. The DEF that each stage writes beside its database
+# is the prerequisite, because the database's own target would restart the layout stage.
+CHANNEL_CHECK_NETLIST := $(CHECK_DIR)/msch_channel_$(CHECK_CHANNEL_STAGE).v
+TOP_CHECK_NETLIST := $(CHECK_DIR)/msch_$(CHECK_TOP_STAGE).v
+
+write_check_netlist = STAGE_ODB=$(basename $(1)).odb STAGE_NETLIST=$(2).new NETLIST_REMOVE_CELLS="$(CHECK_REMOVED_CELLS)" \
+  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(basename $(2))_netlist.log 2>&1 \
+  || (tail -5 $(basename $(2))_netlist.log; exit 1); mv $(2).new $(2)
+
+$(CHANNEL_CHECK_NETLIST): $(CHANNEL_RESULTS)/$(CHECK_CHANNEL_STAGE).def flow/scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	$(call write_check_netlist,$<,$@)
+
+$(TOP_CHECK_NETLIST): $(TOP_RESULTS)/$(CHECK_TOP_STAGE).def flow/scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	$(call write_check_netlist,$<,$@)
+
+# The block is simulated flat: its netlist holds the eight partitions as instances of the partition's netlist.
+CHANNEL_GATES := $(CHANNEL_CHECK_NETLIST) $(CHECK_SRAM_MODEL)
+BLOCK_GATES := $(TOP_CHECK_NETLIST) $(CHANNEL_GATES)
+
+# expected chains, traced in the netlists and held to the stitch reports
+CHANNEL_CHAINS := $(basename $(CHANNEL_CHECK_NETLIST)).args
+BLOCK_CHAINS := $(basename $(TOP_CHECK_NETLIST))_$(CHECK_CHANNEL_STAGE).args
+
+$(CHANNEL_CHAINS): $(CHANNEL_CHECK_NETLIST) scripts/scan_flush.py
+	$(PYTHON) scripts/scan_flush.py $< --top msch_channel --report $(CHANNEL_REPORTS)/scan_chains.txt \
+	  --output $@.new > $(basename $@)_chains.txt; status=$$?; cat $(basename $@)_chains.txt; \
+	  test $$status -eq 0 && mv $@.new $@
+
+$(BLOCK_CHAINS): $(TOP_CHECK_NETLIST) $(CHANNEL_CHECK_NETLIST) scripts/scan_flush.py
+	$(PYTHON) scripts/scan_flush.py $(CHANNEL_CHECK_NETLIST) $< --top msch --partition msch_channel \
+	  --report $(TOP_REPORTS)/scan_chains.txt --output $@.new > $(basename $@)_chains.txt; status=$$?; \
+	  cat $(basename $@)_chains.txt; test $$status -eq 0 && mv $@.new $@
+
+# A run passes on exit 0 with its bench's pass line. A run on a bad input must fail and print the line that shows
+# why. $(call sim_check,LOG,VERDICT,TOP,FILES,PLUSARGS) and $(call sim_fails,LOG,PATTERN,TOP,FILES,PLUSARGS)
+sim_check = $(call sim_run,$(3),$(CHECK_SEED),$(4),$(CHECK_CELL_MODELS),$(5)) > $(1) 2>&1; status=$$?; \
+  grep -v '^ *Time:' $(1) | tail -n 30; test $$status -eq 0 && grep -q '^$(2) PASS' $(1)
+sim_fails = ! $(call sim_run,$(3),$(CHECK_SEED),$(4),$(CHECK_CELL_MODELS),$(5)) > $(1) 2>&1; \
+  grep -v '^ *Time:' $(1) | tail -n 8; grep -q '$(2)' $(1)
+
+SCAN_FLUSH_BENCH := tb/scan/msch_scan_flush.sv
+CHANNEL_XCHECK_BENCH := tb/xcheck/msch_channel_xcheck_tb.sv
+BLOCK_XCHECK_BENCH := tb/xcheck/msch_xcheck_tb.sv
+
+.PHONY: scan-flush-channel scan-flush-top xcheck-channel xcheck-top sim-checks
+.PHONY: scan-flush-channel-fails scan-flush-top-fails xcheck-channel-fails xcheck-top-fails sim-checks-fail
+
+# scan shift through every chain
+scan-flush-channel: $(CHANNEL_GATES) $(CHANNEL_CHAINS) check-cell-models
+	$(call sim_check,$(CHECK_DIR)/scan_flush_channel.log,SCAN FLUSH,msch_channel_scan_tb,\
+	  $(SCAN_FLUSH_BENCH) tb/scan/msch_channel_scan_tb.sv $(CHANNEL_GATES),$$(cat $(CHANNEL_CHAINS)))
+
+scan-flush-top: $(BLOCK_GATES) $(BLOCK_CHAINS) check-cell-models
+	$(call sim_check,$(CHECK_DIR)/scan_flush_top.log,SCAN FLUSH,msch_scan_tb,\
+	  $(SCAN_FLUSH_BENCH) tb/scan/msch_scan_tb.sv $(BLOCK_GATES),$$(cat $(BLOCK_CHAINS)))
+
+# four-state reset, on the RTL and on the placed netlist
+xcheck-channel: $(CHANNEL_GATES) check-cell-models
+	$(call sim_check,$(CHECK_DIR)/xcheck_channel_rtl.log,XCHECK,msch_channel_xcheck_tb,\
+	  $(CHANNEL_XCHECK_BENCH) $(call check_rtl,designs/msch_channel.json) $(CHECK_RTL_SRAM_MODELS),)
+	$(call sim_check,$(CHECK_DIR)/xcheck_channel_netlist.log,XCHECK,msch_channel_xcheck_tb,\
+	  $(CHANNEL_XCHECK_BENCH) $(CHANNEL_GATES),)
+
+xcheck-top: $(BLOCK_GATES) check-cell-models
+	$(call sim_check,$(CHECK_DIR)/xcheck_top_rtl.log,XCHECK,msch_xcheck_tb,\
+	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,design.json) $(CHECK_RTL_SRAM_MODELS),)
+	$(call sim_check,$(CHECK_DIR)/xcheck_top_netlist.log,XCHECK,msch_xcheck_tb,\
+	  $(BLOCK_XCHECK_BENCH) $(BLOCK_GATES),)
+
+sim-checks: scan-flush-channel scan-flush-top xcheck-channel xcheck-top
+
+# bad inputs
+# The flush must fail on a partition whose 2000th scan flop has its SI pin cut, and on a block whose link from
+# partition 0 to partition 4 on chain 3 is cut.
+BAD_DIR := $(CHECK_DIR)/bad
+
+scan-flush-channel-fails: $(CHANNEL_CHECK_NETLIST) $(CHANNEL_CHAINS) check-cell-models
+	@mkdir -p $(BAD_DIR)
+	awk '/^ SDFH/ { flops++ } flops == 2000 && !cut && sub(/\.SI\(/, ".SI(cut_") { cut = 1 } 1' $< \
+	  > $(BAD_DIR)/msch_channel_cut_chain.v
+	! cmp -s $< $(BAD_DIR)/msch_channel_cut_chain.v
+	$(call sim_fails,$(BAD_DIR)/scan_flush_channel.log,scan flush: chain [0-9]* measures,msch_channel_scan_tb,\
+	  $(SCAN_FLUSH_BENCH) tb/scan/msch_channel_scan_tb.sv $(BAD_DIR)/msch_channel_cut_chain.v $(CHECK_SRAM_MODEL),\
+	  $$(cat $(CHANNEL_CHAINS)))
+
+scan-flush-top-fails: $(BLOCK_GATES) $(BLOCK_CHAINS) check-cell-models
+	@mkdir -p $(BAD_DIR)
+	awk '/^ msch_channel / { inside = ($$2 == "u_channel4") } inside && !cut && sub(/\.scan_in\(\{/, ".scan_in({cut_") \
+	  { cut = 1 } 1' $(TOP_CHECK_NETLIST) > $(BAD_DIR)/msch_cut_link.v
+	! cmp -s $(TOP_CHECK_NETLIST) $(BAD_DIR)/msch_cut_link.v
+	$(call sim_fails,$(BAD_DIR)/scan_flush_top.log,scan flush: chain 3 measures,msch_scan_tb,\
+	  $(SCAN_FLUSH_BENCH) tb/scan/msch_scan_tb.sv $(BAD_DIR)/msch_cut_link.v $(CHANNEL_GATES),\
+	  $$(cat $(BLOCK_CHAINS)))
+
+# The four-state check must fail on a partition netlist whose cmd_valid output buffer is cut from the port, and on
+# block RTL in which each partition's reset retiming holds its unknown start value.
+xcheck-channel-fails: $(CHANNEL_GATES) check-cell-models
+	@mkdir -p $(BAD_DIR)
+	sed 's/\.Y(cmd_valid)/.Y(cmd_valid_cut)/' $(CHANNEL_CHECK_NETLIST) > $(BAD_DIR)/msch_channel_floating.v
+	! cmp -s $(CHANNEL_CHECK_NETLIST) $(BAD_DIR)/msch_channel_floating.v
+	$(call sim_fails,$(BAD_DIR)/xcheck_channel.log,xcheck: cycle .* cmd_valid z,msch_channel_xcheck_tb,\
+	  $(CHANNEL_XCHECK_BENCH) $(BAD_DIR)/msch_channel_floating.v $(CHECK_SRAM_MODEL),)
+
+xcheck-top-fails: check-cell-models
+	@mkdir -p $(BAD_DIR)/rtl
+	sed 's/^\( *reset_n *<= *\)reset_stage;/\1reset_n;/' rtl/msch_channel.sv > $(BAD_DIR)/rtl/msch_channel.sv
+	! cmp -s rtl/msch_channel.sv $(BAD_DIR)/rtl/msch_channel.sv
+	$(call sim_fails,$(BAD_DIR)/xcheck_top.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
+	  $(BLOCK_XCHECK_BENCH) $(patsubst rtl/msch_channel.sv,$(BAD_DIR)/rtl/msch_channel.sv,$(call check_rtl,design.json)) \
+	  $(CHECK_RTL_SRAM_MODELS),)
+
+sim-checks-fail: scan-flush-channel-fails scan-flush-top-fails xcheck-channel-fails xcheck-top-fails
