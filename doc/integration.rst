@@ -1,0 +1,87 @@
+Lomma-MSCH integration notes
+============================
+
+The block ``msch`` is handed over as a hard macro with its GDS, abstract LEF,
+gate netlist, parasitics (SPEF), Liberty views at the SS, TT and FF corners and
+its constraints for the functional and scan-shift modes. ``make`` rebuilds every
+view from the repository. This note lists what the chip must provide and what it
+can rely on.
+
+Placement and routing
+---------------------
+
+The block is 410.99 x 202.50 um. Its request, command and bank-blocked pins for
+channels 0 to 3 are on the north edge above their partitions, those of channels
+4 to 7 on the south edge, and the clocks, resets, APB and scan pins on the west
+edge. The block routes signals on M2 to M7. A quarter of the M7 tracks over the
+block is kept free for the chip's routing, in evenly spaced bands that the
+abstract leaves open; M8 and M9 carry the block's power mesh.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. It expects a VDD and a VSS
+bump on a 50 um grid each, landing on its M9 straps. Its static drop is limited to
+1.5% of the supply in the top and 0.5% inside each partition, so the chip's grid
+above M9 must keep its own share within the rest of the chip's budget.
+
+Clocks and resets
+-----------------
+
+=============  ==================================================================
+Signal         Requirement
+=============  ==================================================================
+``clk``        800 MHz; 10 ns in scan shift. Insertion delay to every register
+               is at most 600 ps at SS, so the fabric and back end can balance
+               to it.
+``pclk``       100 MHz, asynchronous to ``clk``
+``rst_n``      asynchronous, active low, held for at least two ``clk`` edges
+``presetn``    asynchronous, active low, held for at least two ``pclk`` edges
+=============  ==================================================================
+
+Each reset can be applied alone; *Lomma-MSCH specification*, section
+Configuration, gives the outcome of each. After a core reset the block
+precharges every bank before its first ACT, because the DRAM may still hold rows
+that were open before the reset.
+
+Interfaces
+----------
+
+Each channel's request port takes one request per cycle while ``req_ready`` is
+high; ``req_ready`` comes from a register. The command port is valid/ready, and
+``cmd_ready`` is used in the cycle in which it is sampled, so the back end must
+meet the 450 ps budget on it. The back end raises ``bank_blocked[b]`` to take
+bank b (for a refresh), must execute the commands for that bank that appear in
+the next three cycles plus any stalled cycles, then precharges the bank itself,
+and lowers the signal only with the bank precharged and tRP met.
+
+========================  ============================
+Port                      Budget outside the block
+========================  ============================
+``req_*``                 550 ps
+``cmd_*``                 450 ps
+``bank_blocked``          500 ps
+``apb_*``                 5 ns each way
+every port in shift       5 ns each way
+========================  ============================
+
+Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
+Configuration
+-------------
+
+The timing parameters reset to LPDDR5X-8533 values that are safe to run on, so
+traffic can start as soon as ``rst_n`` is released. Software programs the cap,
+the batch timeout and the ten timing parameters over APB; the registers are in
+*Lomma-MSCH interface*, section Registers.
+
+Scan
+----
+
+The block has 19 scan chains: chains 0 to 15 run through the partitions (chain
+k through chain k mod 4 of the upper and then the lower partition of column
+k div 4), chains 16 and 17 through the top's ``clk`` registers and chain 18
+through its ``pclk`` registers. Shift runs at 10 ns with ``scan_en`` at 1 and
+both clocks running; no chain mixes clocks. The scan flops of ASAP7 have an
+inverting output, so a chain may invert: the chain lengths and polarities are
+printed by ``make scan-flush-top``.
