@@ -400,7 +400,12 @@ middle reports drained with the controller's own current parity, or in which the
 timeout counter reaches the programmed timeout. It then pulses ``batch_mark``
 with the toggled parity for one cycle and restarts the timeout counter. Drained
 flags with the old parity, which are in flight for several cycles after a mark,
-never match and never start another batch.
+never match and never start another batch. A flag that answers a mark reaches
+the controller seven cycles after the mark pulse at the earliest, so the
+controller takes a drained report only from that cycle on. A timeout shorter
+than seven cycles can start batches closer together than the round trip, and
+flags from two batches back, which carry the current parity again, are then
+still in flight; the same rule keeps them out.
 
 The timeout counter is 1 in the cycle of a mark pulse and counts core cycles up
 to 65,535. A new batch starts in a cycle in which the count is at least the

@@ -42,7 +42,12 @@ module msch_batch_ctrl (
   end
 
   // new-batch decision
-  assign drained_start = drained & (drained_parity == parity);
+  // A drained flag that answers a mark reaches the decision seven cycles after the mark pulse at the
+  // earliest. Flags seen before that are from an older batch, and after a short timeout they can carry
+  // the current parity again, so they are ignored.
+  localparam logic [15:0] ROUND_TRIP = 16'd7;
+
+  assign drained_start = drained & (drained_parity == parity) & (count >= ROUND_TRIP);
   assign timeout_start = (timeout != 16'd0) & (count >= timeout);
   assign start         = drained_start | timeout_start;
 
