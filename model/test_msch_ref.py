@@ -1,0 +1,167 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import generate_cases  # noqa: E402
+import msch_ref as ref  # noqa: E402
+
+
+def queue(requests):
+    return [ref.Entry(bank=bank, source=source, arrival=index)
+            for index, (bank, source) in enumerate(requests)]
+
+
+# marking
+
+def test_cap_one_marks_only_the_oldest_of_a_source_in_a_bank():
+    entries = queue([(2, 0), (2, 0), (2, 0)])
+    assert ref.mark_entries(entries, 1) == [True, False, False]
+    report = ref.load_report(entries)
+    assert report[0] == ref.Load(1, 1)
+    assert all(load == ref.Load(0, 0) for load in report[1:])
+
+
+def test_cap_counts_per_source_and_per_bank():
+    entries = queue([(2, 0), (3, 0), (2, 1), (2, 0), (2, 1), (2, 1), (3, 0)])
+    assert ref.mark_entries(entries, 2) == [True, True, True, True, True, False, True]
+    report = ref.load_report(entries)
+    assert report[0] == ref.Load(2, 4)
+    assert report[1] == ref.Load(2, 2)
+
+
+def test_a_new_mark_replaces_earlier_marks():
+    entries = queue([(0, 4), (0, 4)])
+    ref.mark_entries(entries, 2)
+    del entries[0]
+    assert ref.mark_entries(entries, 1) == [True]
+
+
+def test_cap_out_of_range_is_refused():
+    with pytest.raises(ValueError):
+        ref.mark_entries(queue([(0, 0)]), 0)
+
+
+# load accounting and ranking
+
+def test_combine_takes_largest_and_sums_totals():
+    zero = [ref.Load(0, 0)] * 16
+    first = list(zero)
+    second = list(zero)
+    first[3] = ref.Load(2, 5)
+    second[3] = ref.Load(4, 4)
+    combined = ref.combine([first, second] + [zero] * 6)
+    assert combined[3] == ref.Load(4, 9)
+    assert combined[0] == ref.Load(0, 0)
+
+
+def test_rank_orders_by_largest_load_first():
+    loads = [ref.Load(0, 0)] * 16
+    loads[0] = ref.Load(3, 3)
+    loads[1] = ref.Load(1, 9)
+    ranks = ref.rank_sources(loads)
+    assert ranks[1] < ranks[0]
+    assert ranks[0] == 15
+    assert ranks[1] == 14
+
+
+def test_equal_largest_load_is_decided_by_total():
+    loads = [ref.Load(2, 20)] * 16
+    loads[7] = ref.Load(2, 3)
+    ranks = ref.rank_sources(loads)
+    assert ranks[7] == 0
+    assert ranks[0] == 1
+    assert ranks[15] == 15
+
+
+def test_full_tie_goes_to_the_lower_source_index():
+    assert ref.rank_sources([ref.Load(1, 1)] * 16) == list(range(16))
+
+
+def test_ranks_form_a_permutation_and_match_the_sorter_count():
+    rng = random.Random(7)
+    for _ in range(200):
+        loads = [ref.Load(rng.randrange(3), rng.randrange(4)) for _ in range(16)]
+        ranks = ref.rank_sources(loads)
+        assert sorted(ranks) == list(range(16))
+        assert ranks == ref.rank_by_count(loads)
+
+
+# pick order
+
+def test_bank_order_is_mark_then_hit_then_rank_then_age():
+    old = ref.Entry(bank=0, source=1, arrival=0, rank=0)
+    hit = ref.Entry(bank=0, source=2, arrival=1, rank=0, hit=True)
+    assert ref.bank_winner([old, hit]) is hit
+    marked = ref.Entry(bank=0, source=3, arrival=2, rank=9, mark=True)
+    assert ref.bank_winner([old, hit, marked]) is marked
+    low_rank = ref.Entry(bank=0, source=4, arrival=3, rank=1, mark=True)
+    assert ref.bank_winner([marked, low_rank]) is low_rank
+    older = ref.Entry(bank=0, source=4, arrival=0, rank=1, mark=True)
+    assert ref.bank_winner([low_rank, older]) is older
+
+
+def test_channel_order_uses_age_count_then_lower_bank():
+    a = ref.Entry(bank=3, source=0, rank=2, age_count=5)
+    b = ref.Entry(bank=1, source=1, rank=2, age_count=4)
+    assert ref.channel_pick({3: a, 1: b}) == 3
+    b.age_count = 5
+    assert ref.channel_pick({3: a, 1: b}) == 1
+    a.hit = True
+    assert ref.channel_pick({3: a, 1: b}) == 3
+    b.mark = True
+    assert ref.channel_pick({3: a, 1: b}) == 1
+    assert ref.channel_pick({}) is None
+
+
+def test_one_source_to_one_address_keeps_arrival_order():
+    rng = random.Random(11)
+    for _ in range(500):
+        entries = [ref.Entry(bank=0, source=rng.randrange(2), row=rng.randrange(2),
+                             arrival=index) for index in range(4)]
+        ranks = [rng.randrange(16), rng.randrange(16)]
+        open_row = rng.randrange(2)
+        ref.mark_entries(entries, rng.randrange(1, 3))
+        for entry in entries:
+            entry.rank = ranks[entry.source]
+            entry.hit = entry.row == open_row
+        winner = ref.bank_winner(entries)
+        assert not any(e.source == winner.source and e.row == winner.row
+                       and e.arrival < winner.arrival for e in entries)
+
+
+def test_age_count_rises_every_fourth_cycle_and_saturates():
+    entry = ref.Entry(bank=0, source=0)
+    prescaler = 0
+    for _ in range(8):
+        prescaler = ref.advance_ages([entry], prescaler)
+    assert entry.age_count == 2
+    for _ in range(100):
+        prescaler = ref.advance_ages([entry], prescaler)
+    assert entry.age_count == ref.AGE_MAX
+
+
+# generated vectors
+
+def test_generated_files_match_the_generator(tmp_path):
+    sys.argv = ["generate_cases.py", "--out", str(tmp_path)]
+    generate_cases.main()
+    cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    for name in ("rank_sorter.hex", "marking.hex"):
+        assert (tmp_path / name).read_text() == (cases / name).read_text()
+
+
+def test_marking_vector_fields_decode():
+    line = generate_cases.marking_line([(2, 0), (2, 0), (2, 0)], 1)
+    assert len(line) == 1 + 2 + 2 * generate_cases.SLOTS + 16 + 16 + 32
+    value = int(line, 16)
+    totals = value & (1 << 128) - 1
+    largest = value >> 128 & (1 << 64) - 1
+    marks = value >> 192 & (1 << 64) - 1
+    assert totals == 1
+    assert largest == 1
+    assert marks == 0b001
+    assert line[:3] == "103"
