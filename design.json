@@ -50,15 +50,25 @@
   "bench": {
     "top": "msch_tb",
     "files": [
-      "tb/msch_apb_master.sv",
       "tb/msch_backend.sv",
+      "tb/msch_apb_master.sv",
       "tb/msch_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=full",
+      "+test=timeout",
+      "+test=cap1",
+      "+test=cap7",
+      "+test=config",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",

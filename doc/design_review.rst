@@ -58,7 +58,7 @@ First review
      - serious
      - ``batch_mark`` carries a parity bit that each channel echoes with
        ``batch_drained``; only a matching echo counts.
-     - block ``+test=cap``; batch model
+     - block ``+test=cap1``; batch model
    * - R6
      - With a toggle handshake, ``presetn`` alone returns the toggle to 0 and the
        core loads the APB reset values, or not, depending on how many writes
