@@ -1,0 +1,2802 @@
+module msch_tb;
+
+  localparam int CHANNELS = 8;
+  localparam int RING = 1024;
+  localparam int HISTORY = 4096;
+  localparam int CLASSES = 12;
+  localparam int CANDIDATES = 48;
+  localparam int BATCH_SLOTS = 64;
+  localparam int BATCHES = 8192;
+  localparam int EPOCHS = 8192;
+  localparam int RECORDS = 65536;
+  localparam int CONFIGS = 16;
+  localparam int LIVE = 768;
+
+  // two marks are never closer than this many cycles (drained round trip)
+  localparam int QUIET = 6;
+
+  // mark to ranks in force, bounds for matching a rank order to its mark
+  localparam int RANK_MIN = 8;
+  localparam int RANK_MAX = 30;
+
+  // a new configuration is in force at most this many cycles after its write
+  localparam int CONFIG_WINDOW = 112;
+
+  localparam int ACT = 0;
+  localparam int PRE = 1;
+  localparam int RD = 2;
+  localparam int WR = 3;
+
+  localparam int CLOSED = 0;
+  localparam int OPEN = 1;
+  localparam int UNKNOWN = 2;
+
+  localparam int NEVER = 32'h3fffffff;
+
+  // loop bounds are variables so that the compiled bench stays small
+  int channel_total = CHANNELS;
+  int bank_total = 16;
+  int source_total = 16;
+  int field_total = 10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D530100;
+  localparam logic [29:0] TIMING0_RESET = {6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
+  localparam logic [29:0] TIMING1_RESET = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3};
+
+  // generator modes
+  localparam int OFF = 0;
+  localparam int RANDOM = 1;
+  localparam int HIT = 2;
+  localparam int CONFLICT = 3;
+  localparam int BURST = 4;
+  localparam int SCRIPT = 5;
+  localparam int HOLD = 6;
+  localparam int MIXED = 7;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // 10 ns, with a phase that never meets a core edge
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // design ports
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [7:0]   req_valid = '0;
+  logic [7:0]   req_ready;
+  logic [511:0] req_header = '0;
+  logic [511:0] req_mask = '0;
+  logic [7:0]   cmd_valid;
+  logic [7:0]   cmd_ready;
+  logic [383:0] cmd_data;
+  logic [511:0] cmd_mask;
+  logic [127:0] bank_blocked;
+  logic         scan_en = 1'b0;
+  logic [18:0]  scan_in = '0;
+  logic [18:0]  scan_out;
+
+  msch dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_header(req_header),
+    .req_mask(req_mask),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .cmd_mask(cmd_mask),
+    .bank_blocked(bank_blocked),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  msch_apb_master apb (
+    .pclk(pclk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  // back-end models
+  logic [31:0] backend_seed = 32'd1;
+  logic [7:0]  ready_percent [CHANNELS];
+  logic [9:0]  block_rate [CHANNELS];
+  logic [15:0] block_request [CHANNELS];
+  logic [15:0] block_hold [CHANNELS];
+  logic [7:0]  block_cycles = 8'd20;
+  logic [59:0] timing_now = {TIMING1_RESET, TIMING0_RESET};
+  logic [59:0] timing_alt = {TIMING1_RESET, TIMING0_RESET};
+  int backend_commands [CHANNELS];
+  int backend_checks [CHANNELS];
+  int backend_errors [CHANNELS];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : backend
+    msch_backend #(.CHANNEL(c)) u_backend (
+      .clk(clk),
+      .rst_n(rst_n),
+      .seed(backend_seed),
+      .ready_percent(ready_percent[c]),
+      .block_rate(block_rate[c]),
+      .block_request(block_request[c]),
+      .block_hold(block_hold[c]),
+      .block_cycles(block_cycles),
+      .timing(timing_now),
+      .timing_alt(timing_alt),
+      .cmd_valid(cmd_valid[c]),
+      .cmd_ready(cmd_ready[c]),
+      .cmd_data(cmd_data[48*c +: 48]),
+      .cmd_mask(cmd_mask[64*c +: 64]),
+      .bank_blocked(bank_blocked[16*c +: 16]),
+      .taken(),
+      .taken_data(),
+      .taken_mask(),
+      .taken_row(),
+      .taken_cycle(),
+      .commands(backend_commands[c]),
+      .checks(backend_checks[c]),
+      .errors(backend_errors[c])
+    );
+  end
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int cyc = 0;
+  int errors = 0;
+  int checks = 0;
+  int skipped = 0;
+  int watchdog_cycles = 12000;
+
+  // entries per bank, found from channel 0's intake after the first reset
+  int entries = 0;
+  int calibration_accepts = 0;
+  bit debug = 0;
+
+  // a deliberate fault in what the bench sees, to show that its checks fire
+  int corrupt = 0;
+  int corrupt_count = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL: cycle %0d: %s", cyc, what);
+  endtask
+
+  task automatic expect_true(input bit condition, input string what);
+    checks++;
+    if (!condition)
+      fail(what);
+  endtask
+
+  // random numbers
+  logic [31:0] random_state = 32'h2545f491;
+
+  function automatic logic [31:0] draw();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(draw() % limit);
+  endfunction
+
+  logic [31:0] scenario_state = 32'h1b873593;
+
+  function automatic logic [31:0] scenario_draw();
+    scenario_state ^= scenario_state << 13;
+    scenario_state ^= scenario_state >> 17;
+    scenario_state ^= scenario_state << 5;
+    return scenario_state;
+  endfunction
+
+  // configuration as written over APB
+  logic [2:0]  reg_cap = 3'd4;
+  logic [15:0] reg_timeout = 16'd1024;
+  logic [29:0] reg_timing0 = TIMING0_RESET;
+  logic [29:0] reg_timing1 = TIMING1_RESET;
+
+  // configuration history: each entry may be in force from .from to .until
+  logic [2:0]  config_cap [CONFIGS];
+  logic [15:0] config_timeout [CONFIGS];
+  logic [59:0] config_timing [CONFIGS];
+  int config_from [CONFIGS];
+  int config_until [CONFIGS];
+  int config_count = 0;
+
+  task automatic config_push(input logic [2:0] cap, input logic [15:0] timeout, input logic [59:0] timing,
+                             input int from, input int old_until);
+    if (config_count > 0 && config_until[config_count - 1] > old_until)
+      config_until[config_count - 1] = old_until;
+    if (config_count == CONFIGS) begin
+      for (int i = 1; i < CONFIGS; i++) begin
+        config_cap[i - 1] = config_cap[i];
+        config_timeout[i - 1] = config_timeout[i];
+        config_timing[i - 1] = config_timing[i];
+        config_from[i - 1] = config_from[i];
+        config_until[i - 1] = config_until[i];
+      end
+      config_count--;
+    end
+    config_cap[config_count] = cap;
+    config_timeout[config_count] = timeout;
+    config_timing[config_count] = timing;
+    config_from[config_count] = from;
+    config_until[config_count] = NEVER;
+    config_count++;
+  endtask
+
+  function automatic bit config_possible(input int i, input int c);
+    return config_from[i] <= c && c <= config_until[i];
+  endfunction
+
+  function automatic int cap_max_at(input int lo, input int hi);
+    int result;
+    result = 0;
+    for (int i = 0; i < config_count; i++)
+      if (config_from[i] <= hi && config_until[i] >= lo && int'(config_cap[i]) > result)
+        result = int'(config_cap[i]);
+    return result;
+  endfunction
+
+  function automatic bit timing_possible(input int c, input int lsb, input int value);
+    for (int i = 0; i < config_count; i++)
+      if (config_possible(i, c) && int'(config_timing[i][lsb +: 6]) == value)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string timing_values(input int c, input int lsb);
+    string text;
+    text = "";
+    for (int i = 0; i < config_count; i++)
+      if (config_possible(i, c))
+        text = {text, $sformatf(" %0d", config_timing[i][lsb +: 6])};
+    return text;
+  endfunction
+
+  // the smaller of every value possibly in force, for the back-end models
+  always @(posedge clk) begin
+    logic [59:0] low;
+    low = config_timing[config_count - 1];
+    for (int i = 0; i < config_count; i++)
+      if (config_possible(i, cyc) || config_possible(i, cyc - 8))
+        for (int f = 0; f < field_total; f++)
+          if (config_timing[i][6*f +: 6] < low[6*f +: 6])
+            low[6*f +: 6] = config_timing[i][6*f +: 6];
+    timing_now <= config_timing[config_count - 1];
+    timing_alt <= low;
+  end
+
+  // requests
+  logic [3:0]  rq_bank [CHANNELS][RING];
+  logic [17:0] rq_row [CHANNELS][RING];
+  logic [5:0]  rq_column [CHANNELS][RING];
+  logic        rq_write [CHANNELS][RING];
+  logic [2:0]  rq_qos [CHANNELS][RING];
+  logic [15:0] rq_tag [CHANNELS][RING];
+  logic [3:0]  rq_source [CHANNELS][RING];
+  logic [63:0] rq_mask [CHANNELS][RING];
+  int  rq_accept [CHANNELS][RING];
+  int  rq_written [CHANNELS][RING];
+  int  rq_pick [CHANNELS][RING];
+  bit  rq_issued [CHANNELS][RING];
+  bit  rq_dead [CHANNELS][RING];
+  int  tag_owner [CHANNELS][65536];
+  int  next_id [CHANNELS];
+  int  accepted [CHANNELS];
+  int  issued [CHANNELS];
+  int  flushed = 0;
+
+  // requests accepted and not yet taken at the port, per bank, oldest first
+  int  pending [CHANNELS][16][32];
+  int  pending_count [CHANNELS][16];
+
+  function automatic int outstanding(input int ch);
+    int total;
+    total = 0;
+    for (int b = 0; b < bank_total; b++)
+      total += pending_count[ch][b];
+    return total;
+  endfunction
+
+  // request generators
+  int gen_mode [CHANNELS];
+  int gen_rate [CHANNELS];
+  logic [15:0] gen_banks [CHANNELS];
+  logic [15:0] gen_sources [CHANNELS];
+  int gen_rows [CHANNELS];
+  int gen_write [CHANNELS];
+  int gen_left [CHANNELS];
+  bit gen_spread [CHANNELS];
+  int gen_sequence [CHANNELS];
+  logic [17:0] row_base [CHANNELS][16];
+  logic [63:0] script [CHANNELS][64];
+  int script_head [CHANNELS];
+  int script_tail [CHANNELS];
+  int presented [CHANNELS];
+  int phase_first_id [CHANNELS];
+
+  function automatic logic [15:0] tag_of(input int ch, input int id);
+    logic [31:0] value;
+    value = (id * 40503 + ch * 4099 + 12345) & 32'hffff;
+    return value[15:0] ^ 16'h5a3c;
+  endfunction
+
+  function automatic int pick_bank(input logic [15:0] banks);
+    int choice;
+    int count;
+    count = 0;
+    for (int b = 0; b < bank_total; b++)
+      count += banks[b];
+    if (count == 0)
+      return 0;
+    choice = below(count);
+    for (int b = 0; b < bank_total; b++)
+      if (banks[b]) begin
+        if (choice == 0)
+          return b;
+        choice--;
+      end
+    return 0;
+  endfunction
+
+  function automatic int nth_bank(input logic [15:0] banks, input int n);
+    int count;
+    count = 0;
+    for (int b = 0; b < bank_total; b++)
+      count += banks[b];
+    if (count == 0)
+      return 0;
+    n = n % count;
+    for (int b = 0; b < bank_total; b++)
+      if (banks[b]) begin
+        if (n == 0)
+          return b;
+        n--;
+      end
+    return 0;
+  endfunction
+
+  // next header of a channel's generator, or 0 for none this cycle
+  function automatic bit next_header(input int ch, output logic [63:0] header);
+    logic [3:0] bank;
+    logic [17:0] row;
+    logic [3:0] source;
+    logic write;
+    header = {draw(), draw()};
+    case (gen_mode[ch])
+      MIXED: begin
+        // hits in the lower banks fill the cycles between row changes in the upper ones
+        logic [15:0] open_banks;
+        if (below(100) >= gen_rate[ch])
+          return 0;
+        open_banks = gen_banks[ch];
+        if (gen_spread[ch])
+          for (int b = 0; b < bank_total; b++)
+            if (pending_count[ch][b] >= entries)
+              open_banks[b] = 1'b0;
+        if (open_banks == 0)
+          return 0;
+        bank = 4'(pick_bank(open_banks));
+        row = (bank < 8) ? row_base[ch][bank] : row_base[ch][bank] + 18'(below(gen_rows[ch]));
+        source = 4'(pick_bank(gen_sources[ch]));
+        write = below(100) < gen_write[ch];
+      end
+      RANDOM, BURST: begin
+        if (gen_mode[ch] == BURST) begin
+          if (gen_left[ch] == 0)
+            return 0;
+          bank = 4'(gen_sequence[ch] % 16);
+        end else begin
+          if (below(100) >= gen_rate[ch])
+            return 0;
+          bank = 4'(pick_bank(gen_banks[ch]));
+        end
+        row = row_base[ch][bank] + 18'(below(gen_rows[ch]));
+        source = 4'(pick_bank(gen_sources[ch]));
+        write = below(100) < gen_write[ch];
+      end
+      HIT: begin
+        if (gen_left[ch] == 0)
+          return 0;
+        bank = 4'(nth_bank(gen_banks[ch], gen_sequence[ch]));
+        row = row_base[ch][bank] ^ 18'h2aaaa;
+        source = bank;
+        write = 1'b0;
+      end
+      CONFLICT: begin
+        if (below(100) >= gen_rate[ch])
+          return 0;
+        bank = 4'(pick_bank(gen_banks[ch]));
+        row = row_base[ch][bank] + 18'(gen_sequence[ch] * 7 + 1);
+        source = 4'(pick_bank(gen_sources[ch]));
+        write = 1'b0;
+      end
+      SCRIPT: begin
+        if (script_head[ch] == script_tail[ch])
+          return 0;
+        header = script[ch][script_head[ch] % 64];
+        script_head[ch]++;
+        gen_sequence[ch]++;
+        return 1;
+      end
+      default: return 0;
+    endcase
+    header[9:6] = bank;
+    header[27:10] = row;
+    header[28] = write;
+    header[51:48] = source;
+    gen_sequence[ch]++;
+    if (gen_left[ch] > 0)
+      gen_left[ch]--;
+    return 1;
+  endfunction
+
+  task automatic present(input int ch, input logic [63:0] header);
+    int id;
+    int r;
+    logic [63:0] mask;
+    id = next_id[ch];
+    next_id[ch]++;
+    r = id % RING;
+    mask = {draw(), draw()};
+    header[47:32] = tag_of(ch, id);
+    rq_bank[ch][r] = header[9:6];
+    rq_row[ch][r] = header[27:10];
+    rq_column[ch][r] = header[5:0];
+    rq_write[ch][r] = header[28];
+    rq_qos[ch][r] = header[31:29];
+    rq_tag[ch][r] = header[47:32];
+    rq_source[ch][r] = header[51:48];
+    rq_mask[ch][r] = mask;
+    rq_accept[ch][r] = -1;
+    rq_written[ch][r] = -1;
+    rq_pick[ch][r] = -1;
+    rq_issued[ch][r] = 0;
+    rq_dead[ch][r] = 0;
+    tag_owner[ch][header[47:32]] = id + 1;
+    presented[ch] = id;
+    req_valid[ch] <= 1'b1;
+    req_header[64*ch +: 64] <= header;
+    req_mask[64*ch +: 64] <= mask;
+  endtask
+
+  task automatic script_push(input int ch, input int bank, input logic [17:0] row, input int source,
+                             input bit write);
+    logic [63:0] header;
+    header = {scenario_draw(), scenario_draw()};
+    header[9:6] = 4'(bank);
+    header[27:10] = row;
+    header[28] = write;
+    header[51:48] = 4'(source);
+    script[ch][script_tail[ch] % 64] = header;
+    script_tail[ch]++;
+  endtask
+
+  task automatic drive_requests(input bit accepted_now [CHANNELS]);
+    logic [63:0] header;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (presented[ch] >= 0 && !accepted_now[ch])
+        continue;
+      presented[ch] = -1;
+      if (gen_mode[ch] != OFF && gen_mode[ch] != HOLD && next_header(ch, header))
+        present(ch, header);
+      else begin
+        req_valid[ch] <= 1'b0;
+        req_header[64*ch +: 64] <= {draw(), draw()};
+        req_mask[64*ch +: 64] <= {draw(), draw()};
+      end
+    end
+  endtask
+
+  // design outputs, taken at mid-cycle
+  logic [7:0]   seen_cmd_valid;
+  logic [383:0] seen_cmd_data;
+  logic [511:0] seen_cmd_mask;
+  logic [7:0]   seen_req_ready;
+
+  always @(negedge clk) begin
+    seen_cmd_valid = cmd_valid;
+    seen_cmd_data = cmd_data;
+    seen_cmd_mask = cmd_mask;
+    seen_req_ready = req_ready;
+  end
+
+  // cycle history
+  int   accept_history [CHANNELS][HISTORY];
+  logic ready_history [CHANNELS][HISTORY];
+  logic [15:0] block_history [CHANNELS][HISTORY];
+  int   read_history [CHANNELS][HISTORY];
+  bit   pick_valid [CHANNELS][HISTORY];
+  logic [47:0] pick_data [CHANNELS][HISTORY];
+  int   pick_id [CHANNELS][HISTORY];
+  int   pick_appear [CHANNELS][HISTORY];
+  int   pick_bank_state [CHANNELS][HISTORY];
+  logic [17:0] pick_open_row [CHANNELS][HISTORY];
+
+  // the four latest cycles that were not stalled, newest first
+  int   free_cycles [CHANNELS][4];
+  bit   stall_history [CHANNELS][HISTORY];
+  int   free_total [CHANNELS];
+  int   free_history [CHANNELS][HISTORY];
+
+  // reference model position
+  int model_cycle = 0;
+  bit model_enabled = 0;
+
+  // reset tracking
+  bit armed = 0;
+  int reset_fall = -1;
+  int reset_rise = -1;
+  int reset_exit = -1;
+  bit in_reset_zone = 1;
+  int partition_exits = 0;
+
+  // port view of each bank
+  int   port_state [CHANNELS][16];
+  logic [17:0] port_row [CHANNELS][16];
+  int   port_first_after_reset [CHANNELS][16];
+  int   last_port_pick [CHANNELS];
+
+  // spacing measurements on conflict streams
+  bit   exact_spacing [CHANNELS];
+  int   last_act_pick [CHANNELS][16];
+  int   last_pre_pick [CHANNELS][16];
+  int   last_column_pick [CHANNELS][16];
+  int   last_column_kind [CHANNELS][16];
+  int   spacing_checks = 0;
+
+  // figures
+  int   hit_phase = 0;
+  int   hit_columns [CHANNELS];
+  int   hit_first [CHANNELS];
+  int   hit_last [CHANNELS];
+  int   hit_skip = 16;
+  int   burst_phase = 0;
+  int   burst_first [CHANNELS];
+  int   burst_last [CHANNELS];
+  int   burst_count [CHANNELS];
+
+
+  task automatic clear_history(input int from, input int to);
+    for (int c = from; c <= to; c++)
+      for (int ch = 0; ch < channel_total; ch++) begin
+        accept_history[ch][c % HISTORY] = -1;
+        read_history[ch][c % HISTORY] = 0;
+        pick_valid[ch][c % HISTORY] = 0;
+      end
+  endtask
+
+  // blocks that arrived after the previous pick close the bank at the port
+  task automatic apply_blocks(input int ch, input int pick);
+    int from;
+    from = last_port_pick[ch] + 1;
+    if (from < pick - HISTORY + 2)
+      from = pick - HISTORY + 2;
+    for (int c = from; c <= pick; c++)
+      for (int b = 0; b < bank_total; b++)
+        if (block_history[ch][(c - 1) % HISTORY][b] === 1'b1) begin
+          port_state[ch][b] = CLOSED;
+          port_first_after_reset[ch][b] = 0;
+        end
+    last_port_pick[ch] = pick;
+  endtask
+
+  function automatic bit waiting_for(input int ch, input int bank, input int pick, input bit any_row,
+                                     input logic [17:0] row);
+    for (int i = 0; i < pending_count[ch][bank]; i++) begin
+      int r;
+      r = pending[ch][bank][i] % RING;
+      if (rq_pick[ch][r] < 0 && rq_accept[ch][r] >= 0 && rq_accept[ch][r] <= pick - 3 &&
+          (any_row ? (port_state[ch][bank] != OPEN || rq_row[ch][r] != port_row[ch][bank])
+                   : rq_row[ch][r] == row))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic remove_pending(input int ch, input int bank, input int id);
+    int k;
+    k = -1;
+    for (int i = 0; i < pending_count[ch][bank]; i++)
+      if (pending[ch][bank][i] == id)
+        k = i;
+    if (k < 0)
+      return;
+    for (int i = k + 1; i < pending_count[ch][bank]; i++)
+      pending[ch][bank][i - 1] = pending[ch][bank][i];
+    pending_count[ch][bank]--;
+  endtask
+
+  // spacing on single-bank conflict streams, exact against the values in force
+  task automatic check_spacing(input int ch, input int kind, input int bank, input int pick, input int id);
+    int r;
+    if (!exact_spacing[ch])
+      return;
+    case (kind)
+      ACT: begin
+        r = id % RING;
+        if (last_pre_pick[ch][bank] >= 0 && id >= 0 && rq_accept[ch][r] >= 0 &&
+            rq_accept[ch][r] <= last_pre_pick[ch][bank] - 3 && last_pre_pick[ch][bank] > reset_exit) begin
+          spacing_checks++;
+          expect_true(timing_possible(last_pre_pick[ch][bank], 6, pick - last_pre_pick[ch][bank]),
+                      $sformatf("channel %0d bank %0d: PRE to ACT %0d cycles, tRP in force:%s", ch, bank,
+                                pick - last_pre_pick[ch][bank], timing_values(last_pre_pick[ch][bank], 6)));
+        end
+        last_act_pick[ch][bank] = pick;
+        last_column_pick[ch][bank] = -1;
+      end
+      RD: begin
+        if (last_act_pick[ch][bank] >= 0 && last_column_pick[ch][bank] < 0) begin
+          spacing_checks++;
+          expect_true(timing_possible(last_act_pick[ch][bank], 0, pick - last_act_pick[ch][bank]),
+                      $sformatf("channel %0d bank %0d: ACT to RD %0d cycles, tRCD in force:%s", ch, bank,
+                                pick - last_act_pick[ch][bank], timing_values(last_act_pick[ch][bank], 0)));
+        end
+        last_column_pick[ch][bank] = pick;
+        last_column_kind[ch][bank] = RD;
+      end
+      PRE: begin
+        if (last_act_pick[ch][bank] >= 0 && last_column_pick[ch][bank] >= 0 && id >= 0) begin
+          int ras;
+          int rtp;
+          bit match;
+          match = 0;
+          for (int i = 0; i < config_count; i++)
+            if (config_possible(i, last_act_pick[ch][bank]))
+              for (int j = 0; j < config_count; j++)
+                if (config_possible(j, last_column_pick[ch][bank])) begin
+                  ras = last_act_pick[ch][bank] + int'(config_timing[i][17:12]);
+                  rtp = last_column_pick[ch][bank] + int'(config_timing[j][47:42]);
+                  if (pick == ((ras > rtp) ? ras : rtp))
+                    match = 1;
+                end
+          spacing_checks++;
+          expect_true(match, $sformatf("channel %0d bank %0d: PRE at %0d, ACT at %0d, RD at %0d: not the earliest under tRAS and tRTP",
+                                       ch, bank, pick, last_act_pick[ch][bank], last_column_pick[ch][bank]));
+        end
+        last_pre_pick[ch][bank] = pick;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // a command taken at the port
+  task automatic take_command(input int ch, input int c);
+    logic [47:0] data;
+    logic [63:0] mask;
+    int kind;
+    int bank;
+    int pick;
+    int read;
+    int appear;
+    int id;
+    int r;
+    data = seen_cmd_data[48*ch +: 48];
+    mask = seen_cmd_mask[64*ch +: 64];
+    if (corrupt != 0 && ch == 3 && c > 1500 && corrupt_count == 0 && data[1:0] >= RD) begin
+      corrupt_count++;
+      case (corrupt)
+        1: data[47] = ~data[47];
+        2: data[44:41] = data[44:41] + 4'd1;
+        3: data[46] = ~data[46];
+        4: data[45] = ~data[45];
+        5: data[12] = ~data[12];
+        8: data[5:2] = data[5:2] + 4'd1;
+        6: mask[7] = ~mask[7];
+        default: ;
+      endcase
+    end
+    kind = int'(data[1:0]);
+    bank = int'(data[5:2]);
+    pick = free_cycles[ch][2];
+    read = free_cycles[ch][1];
+    appear = free_cycles[ch][0] + 1;
+    id = -1;
+
+    apply_blocks(ch, pick);
+    pick_bank_state[ch][pick % HISTORY] = port_state[ch][bank];
+    pick_open_row[ch][pick % HISTORY] = port_row[ch][bank];
+
+    expect_true(data[40:35] == 0, $sformatf("channel %0d: reserved bits set in %h", ch, data));
+    expect_true(kind == WR || mask == 0, $sformatf("channel %0d: mask %h with command %h", ch, mask, data));
+    expect_true(block_history[ch][(pick - 1) % HISTORY][bank] !== 1'b1,
+                $sformatf("channel %0d: bank %0d picked at %0d although blocked", ch, bank, pick));
+    if (port_first_after_reset[ch][bank]) begin
+      expect_true(kind == PRE && pick >= reset_exit + 62,
+                  $sformatf("channel %0d bank %0d: first command after reset is type %0d picked %0d cycles after reset",
+                            ch, bank, kind, pick - reset_exit));
+      port_first_after_reset[ch][bank] = 0;
+    end
+
+    case (kind)
+      ACT: begin
+        expect_true(data[34:24] == 0, $sformatf("channel %0d: unused bits in ACT %h", ch, data));
+        expect_true(waiting_for(ch, bank, pick, 0, data[23:6]),
+                    $sformatf("channel %0d: ACT bank %0d row %h serves no queued request", ch, bank, data[23:6]));
+        for (int i = 0; i < pending_count[ch][bank]; i++)
+          if (rq_row[ch][pending[ch][bank][i] % RING] == data[23:6] && rq_pick[ch][pending[ch][bank][i] % RING] < 0
+              && id < 0)
+            id = pending[ch][bank][i];
+        port_state[ch][bank] = OPEN;
+        port_row[ch][bank] = data[23:6];
+      end
+      PRE: begin
+        expect_true(data[34:6] == 0, $sformatf("channel %0d: unused bits in PRE %h", ch, data));
+        expect_true(waiting_for(ch, bank, pick, 1, '0),
+                    $sformatf("channel %0d: PRE bank %0d serves no queued request", ch, bank));
+        for (int i = 0; i < pending_count[ch][bank]; i++)
+          if (rq_pick[ch][pending[ch][bank][i] % RING] < 0 && id < 0)
+            id = pending[ch][bank][i];
+        port_state[ch][bank] = CLOSED;
+      end
+      default: begin
+        id = tag_owner[ch][data[27:12]] - 1;
+        r = (id < 0) ? 0 : id % RING;
+        checks++;
+        if (id < 0 || rq_issued[ch][r] || rq_dead[ch][r] || rq_accept[ch][r] < 0) begin
+          fail($sformatf("channel %0d: command %h matches no queued request", ch, data));
+          id = -1;
+        end else begin
+          expect_true(int'(rq_bank[ch][r]) == bank && rq_column[ch][r] == data[11:6] &&
+                      rq_source[ch][r] == data[31:28] && rq_qos[ch][r] == data[34:32] &&
+                      rq_write[ch][r] == (kind == WR),
+                      $sformatf("channel %0d: command %h differs from its request (bank %0d column %0d source %0d qos %0d write %0d)",
+                                ch, data, rq_bank[ch][r], rq_column[ch][r], rq_source[ch][r], rq_qos[ch][r], rq_write[ch][r]));
+          if (kind == WR)
+            expect_true(mask == rq_mask[ch][r], $sformatf("channel %0d: WR tag %h mask %h, request mask %h",
+                                                          ch, data[27:12], mask, rq_mask[ch][r]));
+          expect_true(port_state[ch][bank] == OPEN && port_row[ch][bank] == rq_row[ch][r],
+                      $sformatf("channel %0d: column command tag %h to bank %0d, request row %h, open row %h (state %0d)",
+                                ch, data[27:12], bank, rq_row[ch][r], port_row[ch][bank], port_state[ch][bank]));
+          expect_true(rq_accept[ch][r] <= pick - 3,
+                      $sformatf("channel %0d: tag %h picked at %0d, accepted at %0d", ch, data[27:12], pick, rq_accept[ch][r]));
+
+          // one source, one address: arrival order
+          for (int i = 0; i < pending_count[ch][bank]; i++) begin
+            int o;
+            o = pending[ch][bank][i] % RING;
+            if (pending[ch][bank][i] < id && rq_source[ch][o] == rq_source[ch][r] && rq_row[ch][o] == rq_row[ch][r] &&
+                rq_column[ch][o] == rq_column[ch][r])
+              fail($sformatf("channel %0d: tag %h issued ahead of older tag %h of the same source and address",
+                             ch, rq_tag[ch][r], rq_tag[ch][o]));
+          end
+          checks++;
+
+          rq_issued[ch][r] = 1;
+          rq_pick[ch][r] = pick;
+          remove_pending(ch, bank, id);
+          issued[ch]++;
+          read_history[ch][read % HISTORY] = bank + 1;
+
+          if (hit_phase && id >= phase_first_id[ch]) begin
+            hit_columns[ch]++;
+            if (hit_columns[ch] == hit_skip)
+              hit_first[ch] = appear;
+            hit_last[ch] = appear;
+          end
+        end
+      end
+    endcase
+
+    check_spacing(ch, kind, bank, pick, id);
+
+    if (pick > reset_exit) begin
+      pick_valid[ch][pick % HISTORY] = 1;
+      pick_data[ch][pick % HISTORY] = data;
+      pick_id[ch][pick % HISTORY] = (kind >= RD) ? id : -1;
+      pick_appear[ch][pick % HISTORY] = appear;
+    end
+  endtask
+
+  // reset zone bookkeeping
+  task automatic enter_reset_zone();
+    in_reset_zone = 1;
+    reset_fall = cyc;
+  endtask
+
+  task automatic leave_reset_zone(input int exit_cycle);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      for (int b = 0; b < bank_total; b++) begin
+        for (int i = 0; i < pending_count[ch][b]; i++) begin
+          int r;
+          r = pending[ch][b][i] % RING;
+          rq_dead[ch][r] = 1;
+          flushed++;
+        end
+        pending_count[ch][b] = 0;
+        port_state[ch][b] = UNKNOWN;
+        port_first_after_reset[ch][b] = 1;
+        last_act_pick[ch][b] = -1;
+        last_pre_pick[ch][b] = -1;
+        last_column_pick[ch][b] = -1;
+      end
+      last_port_pick[ch] = exit_cycle;
+    end
+    if (reset_exit >= 0)
+      clear_history(model_cycle, exit_cycle - 1);
+    reset_exit = exit_cycle;
+    in_reset_zone = 0;
+    partition_exits++;
+    model_reset(exit_cycle);
+  endtask
+
+  // per-cycle sampling
+  task automatic monitor(input int c);
+    bit accepted_now [CHANNELS];
+    for (int ch = 0; ch < channel_total; ch++)
+      accepted_now[ch] = 0;
+
+    // resets at the port
+    if (rst_n !== 1'b1) begin
+      if (!in_reset_zone)
+        enter_reset_zone();
+      reset_rise = -1;
+    end else if (in_reset_zone && reset_rise < 0)
+      reset_rise = c;
+
+    if (in_reset_zone && reset_rise >= 0 && seen_req_ready === 8'hff) begin
+      if (!armed)
+        armed = 1;
+      expect_true(c - reset_rise <= 10, $sformatf("partitions left reset %0d cycles after rst_n rose", c - reset_rise));
+      leave_reset_zone(c);
+    end else if (in_reset_zone && reset_rise >= 0 && c - reset_rise > 10 && armed) begin
+      fail($sformatf("req_ready %b, partitions still in reset %0d cycles after rst_n rose", seen_req_ready, c - reset_rise));
+      leave_reset_zone(c);
+    end
+
+    // in reset: nothing accepted, nothing issued
+    if (armed && in_reset_zone && reset_fall >= 0 && c >= reset_fall + 7 && (reset_rise < 0 || c <= reset_rise + 2)) begin
+      expect_true(seen_req_ready === 8'h00, $sformatf("req_ready %b during reset", seen_req_ready));
+      expect_true(seen_cmd_valid === 8'h00, $sformatf("cmd_valid %b during reset", seen_cmd_valid));
+    end
+
+    for (int ch = 0; ch < channel_total; ch++) begin
+      bit stalled;
+      logic valid;
+      valid = seen_cmd_valid[ch];
+      if (armed && !in_reset_zone)
+        expect_true(valid !== 1'bx && valid !== 1'bz && seen_req_ready[ch] !== 1'bx,
+                    $sformatf("channel %0d: unknown cmd_valid or req_ready", ch));
+      stalled = armed && valid === 1'b1 && cmd_ready[ch] !== 1'b1;
+      if (armed && valid === 1'b1 && cmd_ready[ch] === 1'b1)
+        take_command(ch, c);
+      stall_history[ch][c % HISTORY] = stalled;
+      free_total[ch] += !stalled;
+      free_history[ch][c % HISTORY] = free_total[ch];
+      if (!stalled) begin
+        free_cycles[ch][3] = free_cycles[ch][2];
+        free_cycles[ch][2] = free_cycles[ch][1];
+        free_cycles[ch][1] = free_cycles[ch][0];
+        free_cycles[ch][0] = c;
+      end
+
+      ready_history[ch][c % HISTORY] = seen_req_ready[ch];
+      block_history[ch][c % HISTORY] = bank_blocked[16*ch +: 16];
+      accept_history[ch][c % HISTORY] = -1;
+      if (req_valid[ch] === 1'b1 && seen_req_ready[ch] === 1'b1 && presented[ch] >= 0) begin
+        int id;
+        int r;
+        id = presented[ch];
+        r = id % RING;
+        accepted_now[ch] = 1;
+        if (armed) begin
+          rq_accept[ch][r] = c;
+          accept_history[ch][c % HISTORY] = id;
+          pending[ch][rq_bank[ch][r]][pending_count[ch][rq_bank[ch][r]]] = id;
+          pending_count[ch][rq_bank[ch][r]]++;
+          accepted[ch]++;
+          if (ch == 0 && entries == 0 && !in_reset_zone)
+            calibration_accepts++;
+          if (burst_phase && gen_mode[ch] == BURST) begin
+            if (burst_count[ch] == 0)
+              burst_first[ch] = c;
+            burst_last[ch] = c;
+            burst_count[ch]++;
+          end
+        end else begin
+          rq_dead[ch][r] = 1;
+          flushed++;
+        end
+      end
+    end
+
+    drive_requests(accepted_now);
+  endtask
+
+  // reference model: intake, marks and ranks, advanced behind the port
+
+  int buffer_ids [CHANNELS][8];
+  int buffer_count [CHANNELS];
+  int occupied [CHANNELS][16];
+  int live_ids [CHANNELS][LIVE];
+  int live_count [CHANNELS];
+
+  // batch records
+  int batch_count = 0;
+  int batch_base = 0;
+  int batch_first [BATCHES];
+  int batch_lo [BATCHES];
+  int batch_hi [BATCHES];
+  bit batch_gap [BATCHES];
+  bit batch_unknown [BATCHES];
+  bit batch_drained [BATCHES];
+  bit batch_timed_out [BATCHES];
+  int batch_cap_max [BATCHES];
+  int batch_marked_issues [BATCHES];
+  int class_count [BATCH_SLOTS];
+  bit class_alive [BATCH_SLOTS][CLASSES];
+  int class_lo [BATCH_SLOTS][CLASSES];
+  int class_hi [BATCH_SLOTS][CLASSES];
+  logic [63:0] class_signature [BATCH_SLOTS][CLASSES];
+  logic [3:0] class_rank [BATCH_SLOTS][CLASSES][16];
+  bit marks [4][CLASSES][CHANNELS][RING];
+
+  // scratch mark set
+  int scratch_channel [CHANNELS * LIVE];
+  int scratch_slot [CHANNELS * LIVE];
+  int scratch_size;
+  logic [63:0] scratch_signature;
+  int scratch_max [16];
+  int scratch_total [16];
+
+  // epoch records
+  int epoch_count = 0;
+  int epoch_base = 0;
+  int epoch_first [EPOCHS];
+  bit epoch_gap [EPOCHS];
+  int epoch_batch_low [EPOCHS];
+  int epoch_batch_high [EPOCHS];
+  int candidate_count [BATCH_SLOTS];
+  bit candidate_alive [BATCH_SLOTS][CANDIDATES];
+  int candidate_batch [BATCH_SLOTS][CANDIDATES];
+  int candidate_batch_low [BATCH_SLOTS][CANDIDATES];
+  logic [3:0] candidate_rank [BATCH_SLOTS][CANDIDATES][16];
+  int observed_rank [BATCH_SLOTS][16];
+
+  // timeline
+  bit timeline_started = 0;
+  int last_pick = 0;
+  bit current_parity = 0;
+  bit current_epoch = 0;
+  int batch_flips = 0;
+  int epoch_flips = 0;
+  int gaps = 0;
+  int timeout_batches = 0;
+  int drained_batches = 0;
+  int mark_checks = 0;
+  int timeout_period_low = NEVER;
+  int timeout_period_high = -1;
+  int written_bank [CHANNELS];
+  int release_cycle [CHANNELS][16];
+  int intake_in_row_change = 0;
+  int slot_reuse_at_once = 0;
+  int tracked_ids [3];
+  int tracked_batch [3];
+  bit tracked_marked [3];
+  int winner_checks = 0;
+  int winner_undecided = 0;
+  int rank_checks = 0;
+
+  // per batch and source and bank: marked issues, oldest unmarked and youngest marked
+  int segment_marked [CHANNELS][16][16];
+  int segment_oldest_unmarked [CHANNELS][16][16];
+  int segment_youngest_marked [CHANNELS][16][16];
+
+  // pick records for the turnover figure
+  int record_count = 0;
+  int batch_at_last_pick = -1;
+  int epoch_at_last_pick = -1;
+  int turnover_from = 0;
+  int turnover_to = NEVER;
+  int record_appear [RECORDS];
+  int record_channel [RECORDS];
+  int record_batch [RECORDS];
+  int record_epoch [RECORDS];
+  bit record_marked [RECORDS];
+
+  task automatic model_reset(input int exit_cycle);
+    model_cycle = exit_cycle;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      buffer_count[ch] = 0;
+      live_count[ch] = 0;
+      for (int b = 0; b < bank_total; b++)
+        occupied[ch][b] = 0;
+    end
+    timeline_started = 0;
+    order_reset(exit_cycle);
+    batch_base = batch_count;
+    epoch_base = epoch_count;
+  endtask
+
+  // cycles that every channel's port has fully reported
+  function automatic int horizon();
+    int result;
+    result = cyc;
+    for (int ch = 0; ch < channel_total; ch++)
+      if (free_cycles[ch][2] - 1 < result)
+        result = free_cycles[ch][2] - 1;
+    if (in_reset_zone && reset_fall - 1 < result)
+      result = reset_fall - 1;
+    return result;
+  endfunction
+
+  task automatic intake_step(input int ch, input int c);
+    int slot;
+    int head;
+    int bank;
+    slot = c % HISTORY;
+    written_bank[ch] = -1;
+    checks++;
+    if (ready_history[ch][slot] !== (buffer_count[ch] <= 1))
+      fail($sformatf("channel %0d: req_ready %b with %0d requests in the intake buffer", ch,
+                     ready_history[ch][slot], buffer_count[ch]));
+
+    if (buffer_count[ch] > 0) begin
+      head = buffer_ids[ch][0];
+      bank = int'(rq_bank[ch][head % RING]);
+      if (occupied[ch][bank] < entries) begin
+        rq_written[ch][head % RING] = c;
+        written_bank[ch] = bank;
+        if (occupied[ch][bank] == entries - 1 && release_cycle[ch][bank] == c - 1)
+          slot_reuse_at_once++;
+        occupied[ch][bank]++;
+        for (int i = 1; i < buffer_count[ch]; i++)
+          buffer_ids[ch][i - 1] = buffer_ids[ch][i];
+        buffer_count[ch]--;
+        if (live_count[ch] < LIVE) begin
+          live_ids[ch][live_count[ch]] = head;
+          live_count[ch]++;
+        end else
+          fail("model: too many live requests");
+      end
+    end
+
+    if (read_history[ch][slot] > 0) begin
+      bank = read_history[ch][slot] - 1;
+      if (occupied[ch][bank] == 0)
+        fail($sformatf("channel %0d: SRAM read of bank %0d with no occupied slot", ch, bank));
+      else begin
+        if (occupied[ch][bank] == entries)
+          release_cycle[ch][bank] = c;
+        occupied[ch][bank]--;
+      end
+    end
+
+    if (accept_history[ch][slot] >= 0) begin
+      if (buffer_count[ch] < 8) begin
+        buffer_ids[ch][buffer_count[ch]] = accept_history[ch][slot];
+        buffer_count[ch]++;
+      end
+      if (buffer_count[ch] > 2)
+        fail($sformatf("channel %0d: request accepted with the intake buffer full", ch));
+    end
+  endtask
+
+  task automatic compact_live(input int c);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      int kept;
+      kept = 0;
+      for (int i = 0; i < live_count[ch]; i++) begin
+        int r;
+        r = live_ids[ch][i] % RING;
+        if (!rq_dead[ch][r] && (rq_pick[ch][r] < 0 || rq_pick[ch][r] >= c - 400 || rq_pick[ch][r] >= last_pick)) begin
+          live_ids[ch][kept] = live_ids[ch][i];
+          kept++;
+        end
+      end
+      live_count[ch] = kept;
+    end
+  endtask
+
+  // marks that a mark in cycle m would set, into the scratch set
+  task automatic marks_at(input int m, input int cap);
+    int count [16][16];
+    int load [16][16];
+    scratch_size = 0;
+    scratch_signature = 64'h0;
+    for (int s = 0; s < source_total; s++) begin
+      scratch_max[s] = 0;
+      scratch_total[s] = 0;
+    end
+    for (int ch = 0; ch < channel_total; ch++) begin
+      for (int b = 0; b < bank_total; b++)
+        for (int s = 0; s < source_total; s++) begin
+          count[b][s] = 0;
+          load[b][s] = 0;
+        end
+      for (int i = 0; i < live_count[ch]; i++) begin
+        int r;
+        int b;
+        int s;
+        r = live_ids[ch][i] % RING;
+        if (rq_dead[ch][r] || rq_written[ch][r] < 0 || rq_written[ch][r] > m - 1)
+          continue;
+        if (rq_pick[ch][r] >= 0 && rq_pick[ch][r] < m)
+          continue;
+        b = int'(rq_bank[ch][r]);
+        s = int'(rq_source[ch][r]);
+        if (count[b][s] < cap && rq_pick[ch][r] != m) begin
+          load[b][s]++;
+          scratch_channel[scratch_size] = ch;
+          scratch_slot[scratch_size] = r;
+          scratch_size++;
+          scratch_signature = scratch_signature * 64'd1000003 + 64'(ch * RING + r + 1);
+        end
+        count[b][s]++;
+      end
+      for (int s = 0; s < source_total; s++)
+        for (int b = 0; b < bank_total; b++) begin
+          if (load[b][s] > scratch_max[s])
+            scratch_max[s] = load[b][s];
+          scratch_total[s] += load[b][s];
+        end
+    end
+  endtask
+
+  // shortest job first: largest bank load, then total, then source index
+  task automatic rank_order(output logic [3:0] rank [16]);
+    for (int s = 0; s < source_total; s++) begin
+      int position;
+      position = 0;
+      for (int o = 0; o < source_total; o++)
+        if (scratch_max[o] < scratch_max[s] ||
+            (scratch_max[o] == scratch_max[s] && (scratch_total[o] < scratch_total[s] ||
+                                                  (scratch_total[o] == scratch_total[s] && o < s))))
+          position++;
+      rank[s] = 4'(position);
+    end
+  endtask
+
+  task automatic add_class(input int k, input int m, input int cap);
+    int slot;
+    int found;
+    logic [3:0] rank [16];
+    slot = k % BATCH_SLOTS;
+    marks_at(m, cap);
+    found = -1;
+    for (int i = 0; i < class_count[slot]; i++)
+      if (class_signature[slot][i] == scratch_signature)
+        found = i;
+    if (found >= 0) begin
+      if (m < class_lo[slot][found])
+        class_lo[slot][found] = m;
+      if (m > class_hi[slot][found])
+        class_hi[slot][found] = m;
+      return;
+    end
+    if (class_count[slot] == CLASSES) begin
+      batch_unknown[k] = 1;
+      return;
+    end
+    found = class_count[slot];
+    class_count[slot]++;
+    class_alive[slot][found] = 1;
+    class_lo[slot][found] = m;
+    class_hi[slot][found] = m;
+    class_signature[slot][found] = scratch_signature;
+    rank_order(rank);
+    for (int s = 0; s < source_total; s++)
+      class_rank[slot][found][s] = rank[s];
+    for (int ch = 0; ch < channel_total; ch++)
+      for (int r = 0; r < RING; r++)
+        marks[k % 4][found][ch][r] = 0;
+    for (int i = 0; i < scratch_size; i++)
+      marks[k % 4][found][scratch_channel[i]][scratch_slot[i]] = 1;
+  endtask
+
+  // the previous batch ended at a mark in [lo, hi]: by drain or by timeout
+  task automatic check_batch_end(input int k, input int lo, input int hi);
+    int slot;
+    bit drain_possible;
+    bit timeout_possible;
+    bit within_timeout;
+    slot = k % BATCH_SLOTS;
+    drain_possible = 0;
+    timeout_possible = 0;
+    within_timeout = 0;
+    for (int i = 0; i < class_count[slot]; i++) begin
+      int last_marked;
+      if (!class_alive[slot][i])
+        continue;
+      last_marked = -1;
+      for (int ch = 0; ch < channel_total; ch++)
+        for (int j = 0; j < live_count[ch]; j++) begin
+          int r;
+          r = live_ids[ch][j] % RING;
+          if (marks[k % 4][i][ch][r]) begin
+            if (rq_pick[ch][r] < 0)
+              last_marked = NEVER;
+            else if (rq_pick[ch][r] > last_marked)
+              last_marked = rq_pick[ch][r];
+          end
+        end
+      if (last_marked < hi)
+        drain_possible = 1;
+      for (int n = 0; n < config_count; n++) begin
+        int timeout;
+        timeout = int'(config_timeout[n]);
+        if (config_from[n] > hi || config_until[n] < class_lo[slot][i])
+          continue;
+        if (timeout == 0) begin
+          within_timeout = 1;
+          continue;
+        end
+        if (lo - class_hi[slot][i] <= timeout + 1)
+          within_timeout = 1;
+        if (hi - class_lo[slot][i] >= timeout - 1 && lo - class_hi[slot][i] <= timeout + 1)
+          timeout_possible = 1;
+      end
+    end
+    if (batch_unknown[k]) begin
+      skipped++;
+      if (debug)
+        $display("skip: batch %0d marks unknown", k);
+      return;
+    end
+    checks++;
+    if (!drain_possible && !timeout_possible)
+      fail($sformatf("a batch started (mark in %0d..%0d) while marked requests of the batch marked in %0d..%0d were queued, before its timeout",
+                     lo, hi, class_lo[slot][0], class_hi[slot][0]));
+    checks++;
+    if (!within_timeout && !drain_possible)
+      fail($sformatf("batch marked in %0d..%0d lasted until %0d, beyond its timeout", class_lo[slot][0], class_hi[slot][0], lo));
+    batch_drained[k] = drain_possible && !timeout_possible;
+    batch_timed_out[k] = timeout_possible && !drain_possible;
+    if (batch_timed_out[k] && class_count[slot] > 0 && lo == hi) begin
+      for (int i = 0; i < class_count[slot]; i++)
+        if (class_alive[slot][i] && class_lo[slot][i] == class_hi[slot][i]) begin
+          if (lo - class_lo[slot][i] < timeout_period_low)
+            timeout_period_low = lo - class_lo[slot][i];
+          if (lo - class_lo[slot][i] > timeout_period_high)
+            timeout_period_high = lo - class_lo[slot][i];
+        end
+    end
+    if (batch_drained[k])
+      drained_batches++;
+    if (batch_timed_out[k])
+      timeout_batches++;
+  endtask
+
+  task automatic new_batch(input int first, input int lo, input int hi, input bit gap, input bit carry);
+    int k;
+    int slot;
+    k = batch_count;
+    batch_count++;
+    if (batch_count >= BATCHES) begin
+      fail("model: too many batches");
+      batch_count = BATCHES - 1;
+    end
+    slot = k % BATCH_SLOTS;
+    batch_first[k] = first;
+    batch_lo[k] = lo;
+    batch_hi[k] = hi;
+    batch_gap[k] = gap;
+    batch_unknown[k] = 0;
+    batch_drained[k] = 0;
+    batch_timed_out[k] = 0;
+    batch_marked_issues[k] = 0;
+    batch_cap_max[k] = cap_max_at(lo, hi);
+    class_count[slot] = 0;
+
+    if (debug)
+      $display("batch %0d: first pick %0d, mark in %0d..%0d%s", k, first, lo, hi, gap ? ", gap" : "");
+    if (k > batch_base && !gap && !batch_gap[k - 1])
+      check_batch_end(k - 1, lo, hi);
+    if (k > batch_base && !gap)
+      batch_flips++;
+    if (gap)
+      gaps++;
+
+    if (carry && k > batch_base) begin
+      int previous;
+      previous = (k - 1) % BATCH_SLOTS;
+      if (batch_unknown[k - 1])
+        batch_unknown[k] = 1;
+      for (int i = 0; i < class_count[previous]; i++)
+        if (class_alive[previous][i] && class_count[slot] < CLASSES) begin
+          int n;
+          n = class_count[slot];
+          class_count[slot]++;
+          class_alive[slot][n] = 1;
+          class_lo[slot][n] = class_lo[previous][i];
+          class_hi[slot][n] = class_hi[previous][i];
+          class_signature[slot][n] = class_signature[previous][i];
+          for (int s = 0; s < source_total; s++)
+            class_rank[slot][n][s] = class_rank[previous][i][s];
+          for (int ch = 0; ch < channel_total; ch++)
+            for (int r = 0; r < RING; r++)
+              marks[k % 4][n][ch][r] = marks[(k - 1) % 4][i][ch][r];
+          if (batch_cap_max[k - 1] > batch_cap_max[k])
+            batch_cap_max[k] = batch_cap_max[k - 1];
+        end
+    end
+
+    for (int m = lo; m <= hi && !batch_unknown[k]; m++)
+      for (int n = 0; n < config_count; n++) begin
+        bit repeated;
+        if (!config_possible(n, m))
+          continue;
+        repeated = 0;
+        for (int o = 0; o < n; o++)
+          if (config_possible(o, m) && config_cap[o] == config_cap[n])
+            repeated = 1;
+        if (!repeated)
+          add_class(k, m, int'(config_cap[n]));
+      end
+
+    for (int ch = 0; ch < channel_total; ch++)
+      for (int s = 0; s < source_total; s++)
+        for (int b = 0; b < bank_total; b++) begin
+          segment_marked[ch][s][b] = 0;
+          segment_oldest_unmarked[ch][s][b] = NEVER;
+          segment_youngest_marked[ch][s][b] = -1;
+        end
+  endtask
+
+  task automatic add_candidate(input int j, input int batch_low, input int batch, input logic [3:0] rank [16]);
+    int slot;
+    slot = j % BATCH_SLOTS;
+    for (int i = 0; i < candidate_count[slot]; i++) begin
+      bit same;
+      same = 1;
+      for (int s = 0; s < source_total; s++)
+        if (candidate_rank[slot][i][s] != rank[s])
+          same = 0;
+      if (same) begin
+        if (batch > candidate_batch[slot][i])
+          candidate_batch[slot][i] = batch;
+        if (batch_low < candidate_batch_low[slot][i])
+          candidate_batch_low[slot][i] = batch_low;
+        return;
+      end
+    end
+    if (candidate_count[slot] == CANDIDATES)
+      return;
+    candidate_alive[slot][candidate_count[slot]] = 1;
+    candidate_batch[slot][candidate_count[slot]] = batch;
+    candidate_batch_low[slot][candidate_count[slot]] = batch_low;
+    for (int s = 0; s < source_total; s++)
+      candidate_rank[slot][candidate_count[slot]][s] = rank[s];
+    candidate_count[slot]++;
+  endtask
+
+  task automatic new_epoch(input int first, input int lo, input int hi, input bit gap, input bit carry,
+                           input bit from_reset);
+    int j;
+    int slot;
+    logic [3:0] rank [16];
+    j = epoch_count;
+    epoch_count++;
+    if (epoch_count >= EPOCHS) begin
+      fail("model: too many epochs");
+      epoch_count = EPOCHS - 1;
+    end
+    slot = j % BATCH_SLOTS;
+    if (debug)
+      $display("epoch %0d: first pick %0d, update in %0d..%0d%s", j, first, lo, hi, gap ? ", gap" : "");
+    epoch_first[j] = first;
+    epoch_gap[j] = gap;
+    candidate_count[slot] = 0;
+    for (int s = 0; s < source_total; s++)
+      observed_rank[slot][s] = -1;
+    if (j > epoch_base && !gap)
+      epoch_flips++;
+
+    if (from_reset) begin
+      for (int s = 0; s < source_total; s++)
+        rank[s] = 4'(s);
+      add_candidate(j, -1, -1, rank);
+    end
+    if (carry && j > epoch_base) begin
+      int previous;
+      previous = (j - 1) % BATCH_SLOTS;
+      for (int i = 0; i < candidate_count[previous]; i++)
+        if (candidate_alive[previous][i]) begin
+          for (int s = 0; s < source_total; s++)
+            rank[s] = candidate_rank[previous][i][s];
+          add_candidate(j, candidate_batch_low[previous][i], candidate_batch[previous][i], rank);
+        end
+    end
+
+    // marks whose ranks can come into force in [lo, hi]
+    for (int k = batch_count - 1; k >= batch_base && k >= batch_count - BATCH_SLOTS + 1; k--) begin
+      int bslot;
+      bslot = k % BATCH_SLOTS;
+      if (batch_hi[k] < lo - RANK_MAX || batch_lo[k] > hi - RANK_MIN)
+        continue;
+      if (batch_unknown[k]) begin
+        candidate_count[slot] = CANDIDATES;
+        break;
+      end
+      for (int i = 0; i < class_count[bslot]; i++)
+        if (class_alive[bslot][i] && class_hi[bslot][i] >= lo - RANK_MAX && class_lo[bslot][i] <= hi - RANK_MIN) begin
+          for (int s = 0; s < source_total; s++)
+            rank[s] = class_rank[bslot][i][s];
+          add_candidate(j, k, k, rank);
+        end
+    end
+
+    checks++;
+    if (candidate_count[slot] == 0)
+      fail($sformatf("rank epoch changed (in force from %0d..%0d) with no mark %0d to %0d cycles before",
+                     lo + 1, hi + 1, RANK_MIN, RANK_MAX));
+    if (candidate_count[slot] == CANDIDATES) begin
+      candidate_count[slot] = 0;
+      skipped++;
+      if (debug)
+        $display("skip: epoch %0d has too many candidate orders", j);
+    end
+    epoch_batch_low[j] = -1;
+    epoch_batch_high[j] = -1;
+  endtask
+
+  task automatic settle_epoch(input int j);
+    int slot;
+    slot = j % BATCH_SLOTS;
+    epoch_batch_low[j] = NEVER;
+    epoch_batch_high[j] = -1;
+    for (int i = 0; i < candidate_count[slot]; i++)
+      if (candidate_alive[slot][i]) begin
+        if (candidate_batch_low[slot][i] < epoch_batch_low[j])
+          epoch_batch_low[j] = candidate_batch_low[slot][i];
+        if (candidate_batch[slot][i] > epoch_batch_high[j])
+          epoch_batch_high[j] = candidate_batch[slot][i];
+      end
+  endtask
+
+  // rank of a source seen in a pick of epoch j
+  task automatic observe_rank(input int j, input int source, input int rank, input int ch, input int c);
+    int slot;
+    int alive;
+    slot = j % BATCH_SLOTS;
+    rank_checks++;
+    checks++;
+    if (observed_rank[slot][source] >= 0 && observed_rank[slot][source] != rank)
+      fail($sformatf("channel %0d: source %0d has rank %0d, another command of the same epoch had %0d",
+                     ch, source, rank, observed_rank[slot][source]));
+    for (int s = 0; s < source_total; s++)
+      if (s != source && observed_rank[slot][s] == rank)
+        fail($sformatf("channel %0d: sources %0d and %0d share rank %0d in one epoch", ch, source, s, rank));
+    observed_rank[slot][source] = rank;
+    if (candidate_count[slot] == 0)
+      return;
+    alive = 0;
+    for (int i = 0; i < candidate_count[slot]; i++) begin
+      if (candidate_alive[slot][i] && int'(candidate_rank[slot][i][source]) != rank)
+        candidate_alive[slot][i] = 0;
+      alive += candidate_alive[slot][i];
+    end
+    if (alive == 0) begin
+      string text;
+      text = "";
+      for (int s = 0; s < source_total; s++)
+        text = {text, $sformatf(" %0d", observed_rank[slot][s])};
+      fail($sformatf("channel %0d: ranks of the epoch in force from %0d follow shortest job first from no recent mark; seen by source:%s",
+                     ch, epoch_first[j], text));
+      candidate_count[slot] = 0;
+    end
+  endtask
+
+  // an entry is in the state from which a winner picked in cycle c was chosen
+  function automatic bit valid_before(input int ch, input int r, input int c);
+    return !rq_dead[ch][r] && rq_written[ch][r] >= 0 && rq_written[ch][r] <= c - 2 &&
+           (rq_pick[ch][r] < 0 || rq_pick[ch][r] >= c - 1);
+  endfunction
+
+  // rank of a source in epoch j, -1 while unknown
+  function automatic int rank_of(input int j, input int source);
+    return observed_rank[j % BATCH_SLOTS][source];
+  endfunction
+
+  // first of two entries in a bank picker's order, given their marks; -1 when the ranks are unknown
+  function automatic int bank_order(input int j, input int ch, input int a, input int b, input bit mark_a, input bit mark_b,
+                                    input bit hit_a, input bit hit_b);
+    int rank_a;
+    int rank_b;
+    if (mark_a != mark_b)
+      return mark_a ? a : b;
+    if (hit_a != hit_b)
+      return hit_a ? a : b;
+    rank_a = rank_of(j, int'(rq_source[ch][a]));
+    rank_b = rank_of(j, int'(rq_source[ch][b]));
+    if (rq_source[ch][a] != rq_source[ch][b]) begin
+      if (rank_a < 0 || rank_b < 0)
+        return -1;
+      if (rank_a != rank_b)
+        return (rank_a < rank_b) ? a : b;
+    end
+    return (rq_written[ch][a] < rq_written[ch][b] || (rq_written[ch][a] == rq_written[ch][b] && a < b)) ? a : b;
+  endfunction
+
+  // the bank winner behind a pick, under the marks of class i; 0 when it contradicts the pick
+  function automatic bit winner_fits(input int ch, input int c, input int k, input int i, input int j, output string why);
+    logic [47:0] data;
+    int kind;
+    int bank;
+    int id;
+    int state;
+    logic [17:0] open_row;
+    int best;
+    bit best_mark;
+    bit any_marked;
+    data = pick_data[ch][c % HISTORY];
+    kind = int'(data[1:0]);
+    bank = int'(data[5:2]);
+    id = pick_id[ch][c % HISTORY];
+    state = pick_bank_state[ch][c % HISTORY];
+    open_row = pick_open_row[ch][c % HISTORY];
+    why = "";
+
+    any_marked = 0;
+    best = -1;
+    best_mark = 0;
+    for (int n = 0; n < live_count[ch]; n++) begin
+      int r;
+      bit hit;
+      bit mark;
+      r = live_ids[ch][n] % RING;
+      if (int'(rq_bank[ch][r]) != bank || !valid_before(ch, r, c))
+        continue;
+      mark = marks[k % 4][i][ch][r];
+      hit = state == OPEN && rq_row[ch][r] == open_row;
+      any_marked |= mark;
+      if (best < 0) begin
+        best = r;
+        best_mark = mark;
+      end else begin
+        int first;
+        first = bank_order(j, ch, best, r, best_mark, mark, state == OPEN && rq_row[ch][best] == open_row, hit);
+        if (first < 0) begin
+          why = "";
+          winner_undecided++;
+          return 1;
+        end
+        if (first == r) begin
+          best = r;
+          best_mark = mark;
+        end
+      end
+    end
+
+    winner_checks++;
+    if (data[47] != any_marked) begin
+      if (any_marked)
+        why = "unmarked, the bank holds a marked request";
+      else
+        why = "marked, the bank holds no marked request";
+      return 0;
+    end
+    if (best < 0) begin
+      why = "no request in the bank";
+      return 0;
+    end
+    if (kind >= RD) begin
+      if (best != id % RING) begin
+        why = $sformatf("served tag %h, the bank's first request is tag %h", rq_tag[ch][id % RING], rq_tag[ch][best]);
+        return 0;
+      end
+    end else begin
+      if (state == OPEN && rq_row[ch][best] == open_row) begin
+        why = $sformatf("%s while tag %h hits the open row", kind == ACT ? "ACT" : "PRE", rq_tag[ch][best]);
+        return 0;
+      end
+      if (kind == ACT && rq_row[ch][best] != data[23:6]) begin
+        why = $sformatf("ACT row %h, the bank's first request is tag %h row %h", data[23:6], rq_tag[ch][best], rq_row[ch][best]);
+        return 0;
+      end
+      if (rank_of(j, int'(rq_source[ch][best])) >= 0 && rank_of(j, int'(rq_source[ch][best])) != int'(data[44:41])) begin
+        why = $sformatf("rank %0d, the bank's first request (source %0d) has rank %0d", data[44:41], rq_source[ch][best],
+                        rank_of(j, int'(rq_source[ch][best])));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // checks of one pick in cycle c
+  task automatic check_pick(input int ch, input int c);
+    logic [47:0] data;
+    int kind;
+    int id;
+    int k;
+    int j;
+    int bslot;
+    data = pick_data[ch][c % HISTORY];
+    kind = int'(data[1:0]);
+    id = pick_id[ch][c % HISTORY];
+    k = batch_count - 1;
+    j = epoch_count - 1;
+    bslot = k % BATCH_SLOTS;
+    if (debug)
+      $display("pick %0d ch %0d type %0d bank %0d marked %0d parity %0d epoch %0d rank %0d id %0d", c, ch, kind, data[5:2],
+               data[47], data[46], data[45], data[44:41], id);
+
+    if (record_count < RECORDS) begin
+      record_appear[record_count] = pick_appear[ch][c % HISTORY];
+      record_channel[record_count] = ch;
+      record_batch[record_count] = k;
+      record_epoch[record_count] = j;
+      record_marked[record_count] = data[47] && kind >= RD;
+      record_count++;
+    end
+
+    if (kind >= RD && id < 0)
+      return;
+
+    if (kind < RD && written_bank[ch] == int'(data[5:2]))
+      intake_in_row_change++;
+    for (int t = 0; t < 3; t++)
+      if (ch == 2 && kind >= RD && id == tracked_ids[t]) begin
+        tracked_batch[t] = k;
+        tracked_marked[t] = data[47];
+      end
+
+    if (kind >= RD) begin
+      int r;
+      int s;
+      int b;
+      r = id % RING;
+      s = int'(rq_source[ch][r]);
+      b = int'(rq_bank[ch][r]);
+      expect_true(rq_written[ch][r] >= 0 && rq_written[ch][r] <= c - 2,
+                  $sformatf("channel %0d: tag %h picked at %0d, written into its queue at %0d", ch, rq_tag[ch][r], c,
+                            rq_written[ch][r]));
+
+      // cap per source, bank and batch
+      if (data[47]) begin
+        segment_marked[ch][s][b]++;
+        batch_marked_issues[k]++;
+        checks++;
+        if (segment_marked[ch][s][b] > batch_cap_max[k])
+          fail($sformatf("channel %0d: %0d marked requests of source %0d in bank %0d in one batch, cap %0d",
+                         ch, segment_marked[ch][s][b], s, b, batch_cap_max[k]));
+      end
+
+      // marks are the oldest requests of a source in a bank
+      if (data[47]) begin
+        if (id > segment_youngest_marked[ch][s][b])
+          segment_youngest_marked[ch][s][b] = id;
+      end else if (id < segment_oldest_unmarked[ch][s][b])
+        segment_oldest_unmarked[ch][s][b] = id;
+      checks++;
+      if (segment_oldest_unmarked[ch][s][b] < segment_youngest_marked[ch][s][b])
+        fail($sformatf("channel %0d: source %0d bank %0d: an older request issued unmarked and a younger one marked in one batch",
+                       ch, s, b));
+
+      // ranks, one order per epoch
+      observe_rank(j, s, int'(data[44:41]), ch, c);
+    end
+
+    // marks and the bank winner against each mark set still possible
+    if (!batch_unknown[k] && class_count[bslot] > 0) begin
+      int alive;
+      string why;
+      string first_why;
+      alive = 0;
+      first_why = "";
+      mark_checks++;
+      checks++;
+      for (int i = 0; i < class_count[bslot]; i++) begin
+        if (!class_alive[bslot][i])
+          continue;
+        if (kind >= RD && marks[k % 4][i][ch][id % RING] != data[47]) begin
+          class_alive[bslot][i] = 0;
+          if (first_why == "")
+            first_why = $sformatf("issued %s", data[47] ? "marked" : "unmarked");
+        end else if (!winner_fits(ch, c, k, i, j, why)) begin
+          class_alive[bslot][i] = 0;
+          if (first_why == "")
+            first_why = why;
+        end
+        alive += class_alive[bslot][i];
+      end
+      if (alive == 0) begin
+        fail($sformatf("channel %0d: pick at %0d of type %0d to bank %0d: %s (marks from cycles %0d..%0d)", ch, c, kind,
+                       data[5:2], first_why, batch_lo[k], batch_hi[k]));
+        if (debug)
+          for (int i = 0; i < live_count[ch]; i++) begin
+            int o;
+            o = live_ids[ch][i] % RING;
+            if (rq_bank[ch][o] == data[5:2] && valid_before(ch, o, c))
+              $display("  tag %h source %0d row %h accepted %0d written %0d picked %0d marked %0d", rq_tag[ch][o],
+                       rq_source[ch][o], rq_row[ch][o], rq_accept[ch][o], rq_written[ch][o], rq_pick[ch][o],
+                       marks[k % 4][0][ch][o]);
+          end
+        batch_unknown[k] = 1;
+      end
+    end
+  endtask
+
+  // channel picker: bank state and wait counters, as the picks left them
+  int   unit_state [CHANNELS][16];
+  logic [17:0] unit_row [CHANNELS][16];
+  int   unit_last [CHANNELS][16];
+  int   act_cycle [CHANNELS][16];
+  int   act_rcd [CHANNELS][16];
+  int   act_ras [CHANNELS][16];
+  int   pre_cycle [CHANNELS][16];
+  int   pre_rp [CHANNELS][16];
+  int   read_cycle [CHANNELS][16];
+  int   read_rtp [CHANNELS][16];
+  int   write_cycle [CHANNELS][16];
+  int   write_wr [CHANNELS][16];
+  int   rrd_cycle [CHANNELS];
+  int   rrd_value [CHANNELS];
+  int   faw_cycle [CHANNELS][4];
+  int   faw_value [CHANNELS][4];
+  int   faw_pointer [CHANNELS];
+  int   ccd_cycle [CHANNELS];
+  int   ccd_value [CHANNELS];
+  int   wtr_cycle [CHANNELS];
+  int   wtr_value [CHANNELS];
+  int   rtw_cycle [CHANNELS];
+  int   rtw_value [CHANNELS];
+  int   order_checks = 0;
+  int   order_undecided = 0;
+  int   idle_checks = 0;
+  string pending_idle [$];
+
+  task automatic order_reset(input int exit_cycle);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      for (int b = 0; b < bank_total; b++) begin
+        unit_state[ch][b] = UNKNOWN;
+        unit_last[ch][b] = -100;
+        pre_cycle[ch][b] = -1000;
+        read_cycle[ch][b] = -1000;
+        write_cycle[ch][b] = -1000;
+        // pre_wait starts at 63 in the first cycle after the reset
+        act_ras[ch][b] = 64;
+        act_cycle[ch][b] = exit_cycle - 1;
+        act_rcd[ch][b] = 0;
+      end
+      rrd_cycle[ch] = -1000;
+      ccd_cycle[ch] = -1000;
+      wtr_cycle[ch] = -1000;
+      rtw_cycle[ch] = -1000;
+      faw_pointer[ch] = 0;
+      for (int i = 0; i < 4; i++)
+        faw_cycle[ch][i] = -1000;
+    end
+    pending_idle.delete();
+  endtask
+
+  // value of a timing field in force in cycle c, -1 while a change leaves it open
+  function automatic int timing_at(input int c, input int lsb);
+    int value;
+    value = -2;
+    for (int i = 0; i < config_count; i++)
+      if (config_possible(i, c)) begin
+        if (value == -2)
+          value = int'(config_timing[i][lsb +: 6]);
+        else if (value != int'(config_timing[i][lsb +: 6]))
+          return -1;
+      end
+    if (corrupt == 7 && lsb == 6 && value > 1)
+      value--;
+    return (value < 0) ? -1 : value;
+  endfunction
+
+  // a counter loaded with value - 1 at the end of cycle t has reached 0 in cycle c: 1 yes, 0 no, 2 unknown
+  function automatic int counted(input int ch, input int t, input int value, input int c);
+    int need;
+    if (t < c - HISTORY + 8 || t < reset_exit - 1)
+      return 1;
+    if (value < 0)
+      return 2;
+    need = (value > 0) ? value - 1 : 0;
+    return (free_history[ch][(c - 1) % HISTORY] - free_history[ch][t % HISTORY] >= need) ? 1 : 0;
+  endfunction
+
+  function automatic int both(input int a, input int b);
+    if (a == 0 || b == 0)
+      return 0;
+    if (a == 2 || b == 2)
+      return 2;
+    return 1;
+  endfunction
+
+  // age count of an entry in the state of cycle c - 1, as a range
+  function automatic int quarter_steps(input int from, input int to);
+    int count;
+    count = 0;
+    for (int x = from; x <= to && count < 15; x++)
+      if ((x - reset_exit) % 4 == 3)
+        count++;
+    return count;
+  endfunction
+
+  // one channel's winners in cycle c and the order among the eligible ones
+  task automatic check_order(input int ch, input int c, input int k, input int j, input bit picked, input int picked_bank,
+                             input bit idle);
+    int winner [16];
+    bit winner_mark [16];
+    bit winner_hit [16];
+    int winner_kind [16];
+    int eligible [16];
+    int age_low [16];
+    int age_high [16];
+    int last_free;
+    bit undecided;
+    int bslot;
+    bslot = k % BATCH_SLOTS;
+    undecided = 0;
+    if (batch_unknown[k] || class_count[bslot] == 0)
+      undecided = 1;
+
+    last_free = c - 1;
+    while (last_free > c - 64 && stall_history[ch][last_free % HISTORY])
+      last_free--;
+
+    for (int b = 0; b < bank_total && !undecided; b++) begin
+      int best;
+      bit best_mark;
+      best = -1;
+      best_mark = 0;
+      winner[b] = -1;
+      for (int i = 0; i < class_count[bslot]; i++) begin
+        int candidate;
+        bit candidate_mark;
+        if (!class_alive[bslot][i])
+          continue;
+        candidate = -1;
+        candidate_mark = 0;
+        for (int n = 0; n < live_count[ch]; n++) begin
+          int r;
+          bit mark;
+          r = live_ids[ch][n] % RING;
+          if (int'(rq_bank[ch][r]) != b || !valid_before(ch, r, c))
+            continue;
+          mark = marks[k % 4][i][ch][r];
+          if (candidate < 0) begin
+            candidate = r;
+            candidate_mark = mark;
+          end else begin
+            int first;
+            first = bank_order(j, ch, candidate, r, candidate_mark, mark,
+                               unit_state[ch][b] == OPEN && rq_row[ch][candidate] == unit_row[ch][b],
+                               unit_state[ch][b] == OPEN && rq_row[ch][r] == unit_row[ch][b]);
+            if (first < 0) begin
+              candidate = -2;
+              break;
+            end
+            if (first == r) begin
+              candidate = r;
+              candidate_mark = mark;
+            end
+          end
+        end
+        if (candidate == -2 || (best >= 0 && (candidate != best || candidate_mark != best_mark))) begin
+          undecided = 1;
+          break;
+        end
+        best = candidate;
+        best_mark = candidate_mark;
+      end
+      if (undecided || best < 0)
+        continue;
+      winner[b] = best;
+      winner_mark[b] = best_mark;
+      winner_hit[b] = unit_state[ch][b] == OPEN && rq_row[ch][best] == unit_row[ch][b];
+      winner_kind[b] = winner_hit[b] ? (rq_write[ch][best] ? WR : RD) : (unit_state[ch][b] == CLOSED ? ACT : PRE);
+      age_low[b] = quarter_steps(rq_written[ch][best] + 1, c - 2);
+      age_high[b] = quarter_steps(rq_written[ch][best] + 1, c - 1);
+
+      // eligibility
+      if (block_history[ch][(c - 1) % HISTORY][b] === 1'b1 || unit_last[ch][b] == last_free)
+        eligible[b] = 0;
+      else
+        case (winner_kind[b])
+          ACT: eligible[b] = both(both(counted(ch, pre_cycle[ch][b], pre_rp[ch][b], c), counted(ch, rrd_cycle[ch], rrd_value[ch], c)),
+                                  counted(ch, faw_cycle[ch][faw_pointer[ch]], faw_value[ch][faw_pointer[ch]], c));
+          PRE: eligible[b] = both(both(counted(ch, act_cycle[ch][b], act_ras[ch][b], c), counted(ch, read_cycle[ch][b], read_rtp[ch][b], c)),
+                                  counted(ch, write_cycle[ch][b], write_wr[ch][b], c));
+          RD: eligible[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
+                                 counted(ch, wtr_cycle[ch], wtr_value[ch], c));
+          default: eligible[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
+                                      counted(ch, rtw_cycle[ch], rtw_value[ch], c));
+        endcase
+
+      // a marked column command held only by a turnaround leaves the cycle to the hold rule
+      if (winner_mark[b] && winner_kind[b] >= RD && eligible[b] == 0 && block_history[ch][(c - 1) % HISTORY][b] !== 1'b1 &&
+          unit_last[ch][b] != last_free)
+        undecided = 1;
+    end
+
+    if (undecided) begin
+      order_undecided++;
+      return;
+    end
+
+    if (picked) begin
+      order_checks++;
+      checks++;
+      if (winner[picked_bank] < 0 || eligible[picked_bank] == 0) begin
+        fail($sformatf("channel %0d: pick at %0d of bank %0d, whose winner (type %0d) was not eligible", ch, c, picked_bank,
+                       winner[picked_bank] < 0 ? -1 : winner_kind[picked_bank]));
+        return;
+      end
+      for (int b = 0; b < bank_total; b++) begin
+        bit ahead;
+        int rank_b;
+        int rank_p;
+        if (b == picked_bank || winner[b] < 0 || eligible[b] != 1)
+          continue;
+        ahead = 0;
+        rank_b = rank_of(j, int'(rq_source[ch][winner[b]]));
+        rank_p = rank_of(j, int'(rq_source[ch][winner[picked_bank]]));
+        if (winner_mark[b] != winner_mark[picked_bank])
+          ahead = winner_mark[b];
+        else if (winner_hit[b] != winner_hit[picked_bank])
+          ahead = winner_hit[b];
+        else if (rank_b < 0 || rank_p < 0)
+          continue;
+        else if (rank_b != rank_p)
+          ahead = rank_b < rank_p;
+        else if (age_low[b] > age_high[picked_bank])
+          ahead = 1;
+        else if (age_high[b] < age_low[picked_bank])
+          ahead = 0;
+        else if (age_low[b] == age_high[b] && age_low[picked_bank] == age_high[picked_bank])
+          ahead = b < picked_bank;
+        else
+          continue;
+        if (ahead)
+          fail($sformatf("channel %0d: pick at %0d took bank %0d (type %0d) while bank %0d's eligible winner (type %0d) comes first",
+                         ch, c, picked_bank, winner_kind[picked_bank], b, winner_kind[b]));
+      end
+    end else if (idle) begin
+      for (int b = 0; b < bank_total; b++)
+        if (winner[b] >= 0 && eligible[b] == 1) begin
+          pending_idle.push_back($sformatf("channel %0d: no pick at %0d although bank %0d's winner (type %0d, tag %h) was eligible",
+                                           ch, c, b, winner_kind[b], rq_tag[ch][winner[b]]));
+          break;
+        end
+      idle_checks++;
+    end
+  endtask
+
+  // bank state and counters after the picks of cycle c and the blocks arriving in it
+  task automatic order_update(input int ch, input int c);
+    for (int b = 0; b < bank_total; b++)
+      if (block_history[ch][(c - 1) % HISTORY][b] === 1'b1)
+        unit_state[ch][b] = CLOSED;
+    if (pick_valid[ch][c % HISTORY]) begin
+      logic [47:0] data;
+      int b;
+      data = pick_data[ch][c % HISTORY];
+      b = int'(data[5:2]);
+      unit_last[ch][b] = c;
+      case (int'(data[1:0]))
+        ACT: begin
+          unit_state[ch][b] = OPEN;
+          unit_row[ch][b] = data[23:6];
+          act_cycle[ch][b] = c;
+          act_rcd[ch][b] = timing_at(c, 0);
+          act_ras[ch][b] = timing_at(c, 12);
+          rrd_cycle[ch] = c;
+          rrd_value[ch] = timing_at(c, 18);
+          faw_cycle[ch][faw_pointer[ch]] = c;
+          faw_value[ch][faw_pointer[ch]] = timing_at(c, 24);
+          faw_pointer[ch] = (faw_pointer[ch] + 1) % 4;
+        end
+        PRE: begin
+          unit_state[ch][b] = CLOSED;
+          pre_cycle[ch][b] = c;
+          pre_rp[ch][b] = timing_at(c, 6);
+        end
+        RD: begin
+          read_cycle[ch][b] = c;
+          read_rtp[ch][b] = timing_at(c, 42);
+          ccd_cycle[ch] = c;
+          ccd_value[ch] = timing_at(c, 30);
+          rtw_cycle[ch] = c;
+          rtw_value[ch] = timing_at(c, 54);
+        end
+        default: begin
+          write_cycle[ch][b] = c;
+          write_wr[ch][b] = timing_at(c, 36);
+          ccd_cycle[ch] = c;
+          ccd_value[ch] = timing_at(c, 30);
+          wtr_cycle[ch] = c;
+          wtr_value[ch] = timing_at(c, 48);
+        end
+      endcase
+    end
+  endtask
+
+  task automatic model_step(input int c);
+    bit any;
+    bit parity;
+    bit epoch;
+    for (int ch = 0; ch < channel_total; ch++)
+      intake_step(ch, c);
+
+    any = 0;
+    parity = 0;
+    epoch = 0;
+    for (int ch = 0; ch < channel_total; ch++)
+      if (pick_valid[ch][c % HISTORY]) begin
+        logic [47:0] data;
+        data = pick_data[ch][c % HISTORY];
+        if (!any) begin
+          parity = data[46];
+          epoch = data[45];
+          any = 1;
+        end else begin
+          checks++;
+          if (data[46] != parity || data[45] != epoch)
+            fail($sformatf("channel %0d: batch parity %0d and epoch %0d at pick %0d, other channels %0d and %0d",
+                           ch, data[46], data[45], c, parity, epoch));
+        end
+      end
+
+    if (any) begin
+      if (!timeline_started) begin
+        new_batch(c, reset_exit, c - 2, 1, 0);
+        new_epoch(c, reset_exit - 1, c - 2, 1, 0, 1);
+        timeline_started = 1;
+      end else begin
+        bit gap;
+        gap = c - last_pick > QUIET;
+        if (parity != current_parity || gap)
+          new_batch(c, last_pick - 1, c - 2, gap, parity == current_parity);
+        if (epoch != current_epoch || gap) begin
+          if (epoch_count > epoch_base)
+            settle_epoch(epoch_count - 1);
+          new_epoch(c, last_pick - 1, c - 2, gap, epoch == current_epoch, 0);
+        end
+      end
+      // idle cycles since the last pick are judged only if no mark or rank update fell among them
+      if (batch_count - 1 == batch_at_last_pick && epoch_count - 1 == epoch_at_last_pick)
+        while (pending_idle.size() > 0) begin
+          checks++;
+          fail(pending_idle.pop_front());
+        end
+      pending_idle.delete();
+      current_parity = parity;
+      current_epoch = epoch;
+      for (int ch = 0; ch < channel_total; ch++)
+        if (pick_valid[ch][c % HISTORY])
+          check_pick(ch, c);
+      last_pick = c;
+      batch_at_last_pick = batch_count - 1;
+      epoch_at_last_pick = epoch_count - 1;
+    end
+
+    if (timeline_started && c > reset_exit + 2)
+      for (int ch = 0; ch < channel_total; ch++)
+        check_order(ch, c, batch_count - 1, epoch_count - 1, pick_valid[ch][c % HISTORY], int'(pick_data[ch][c % HISTORY][5:2]),
+                    !stall_history[ch][c % HISTORY]);
+    for (int ch = 0; ch < channel_total; ch++)
+      order_update(ch, c);
+
+    for (int ch = 0; ch < channel_total; ch++) begin
+      accept_history[ch][c % HISTORY] = -1;
+      read_history[ch][c % HISTORY] = 0;
+      pick_valid[ch][c % HISTORY] = 0;
+    end
+    if (c % 64 == 0)
+      compact_live(c);
+  endtask
+
+  always @(posedge clk) begin
+    int limit;
+    monitor(cyc);
+    if (model_enabled) begin
+      limit = horizon();
+      while (model_cycle <= limit) begin
+        model_step(model_cycle);
+        model_cycle++;
+      end
+    end
+    cyc++;
+  end
+
+  // worst batch turnover at the ports
+  function automatic int turnover(output int measured);
+    int worst;
+    int last_marked [BATCHES];
+    worst = -1;
+    measured = 0;
+    for (int k = 0; k < batch_count; k++)
+      last_marked[k] = -1;
+    for (int i = 0; i < record_count; i++)
+      if (record_marked[i] && record_appear[i] > last_marked[record_batch[i]])
+        last_marked[record_batch[i]] = record_appear[i];
+    for (int k = 0; k + 1 < batch_count; k++) begin
+      int epoch;
+      int first_seen [CHANNELS];
+      int done;
+      int latest;
+      if (!batch_drained[k] || batch_gap[k + 1] || batch_gap[k] || last_marked[k] < 0)
+        continue;
+      if (last_marked[k] < turnover_from || last_marked[k] > turnover_to)
+        continue;
+      epoch = -1;
+      for (int j = 0; j < epoch_count; j++)
+        if (epoch_batch_low[j] == k + 1 && epoch_batch_high[j] == k + 1 && !epoch_gap[j]) begin
+          epoch = j;
+          break;
+        end
+      if (epoch < 0)
+        continue;
+      for (int ch = 0; ch < channel_total; ch++)
+        first_seen[ch] = -1;
+      for (int i = 0; i < record_count; i++)
+        if (record_batch[i] >= k + 1 && record_epoch[i] >= epoch && first_seen[record_channel[i]] < 0)
+          first_seen[record_channel[i]] = record_appear[i];
+      done = 1;
+      latest = 0;
+      for (int ch = 0; ch < channel_total; ch++) begin
+        if (first_seen[ch] < 0)
+          done = 0;
+        if (first_seen[ch] > latest)
+          latest = first_seen[ch];
+      end
+      if (!done)
+        continue;
+      measured++;
+      if (debug) begin
+        string text;
+        text = "";
+        for (int ch = 0; ch < channel_total; ch++)
+          text = {text, $sformatf(" %0d", first_seen[ch] - last_marked[k])};
+        $display("turnover batch %0d: last marked command at %0d, mark in %0d..%0d, ranks from %0d; per channel:%s", k,
+                 last_marked[k], batch_lo[k + 1], batch_hi[k + 1], epoch_first[epoch], text);
+      end
+      if (latest - last_marked[k] > worst)
+        worst = latest - last_marked[k];
+    end
+    return worst;
+  endfunction
+
+  // APB access with checks
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    apb.transfer(1, address, data, read_data, error, waits);
+    expect_true(waits == 0, $sformatf("APB write %h: %0d wait states", address, waits));
+    expect_true(error === expect_error, $sformatf("APB write %h: pslverr %b", address, error));
+    register_written(address, data);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    logic error;
+    int waits;
+    apb.transfer(0, address, 32'h0, data, error, waits);
+    expect_true(waits == 0, $sformatf("APB read %h: %0d wait states", address, waits));
+    expect_true(error === expect_error, $sformatf("APB read %h: pslverr %b", address, error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    apb_read(address, data);
+    expect_true(data === value, $sformatf("APB read %h: %h, expected %h", address, data, value));
+  endtask
+
+  // the register file as software sees it, and the core's configuration after a transfer
+  task automatic register_written(input logic [11:0] address, input logic [31:0] data);
+    case (address)
+      12'h004: reg_cap = (data[2:0] == 0) ? 3'd1 : data[2:0];
+      12'h008: reg_timeout = data[15:0];
+      12'h00c: reg_timing0 = data[29:0];
+      12'h010: reg_timing1 = data[29:0];
+      default: return;
+    endcase
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, cyc + CONFIG_WINDOW);
+  endtask
+
+  task automatic registers_reset();
+    reg_cap = 3'd4;
+    reg_timeout = 16'd1024;
+    reg_timing0 = TIMING0_RESET;
+    reg_timing1 = TIMING1_RESET;
+  endtask
+
+  // scenario helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic traffic(input int ch, input int mode, input int rate, input logic [15:0] banks, input int rows,
+                         input logic [15:0] sources, input int write_percent, input int count = -1);
+    gen_mode[ch] = mode;
+    gen_rate[ch] = rate;
+    gen_banks[ch] = banks;
+    gen_rows[ch] = rows;
+    gen_sources[ch] = sources;
+    gen_write[ch] = write_percent;
+    gen_left[ch] = count;
+    gen_spread[ch] = 1;
+    gen_sequence[ch] = 0;
+    phase_first_id[ch] = next_id[ch];
+  endtask
+
+  task automatic traffic_all(input int mode, input int rate, input logic [15:0] banks, input int rows,
+                             input logic [15:0] sources, input int write_percent, input int count = -1);
+    for (int ch = 0; ch < channel_total; ch++)
+      traffic(ch, mode, rate, banks, rows, sources, write_percent, count);
+  endtask
+
+  task automatic stop_traffic();
+    for (int ch = 0; ch < channel_total; ch++)
+      gen_mode[ch] = OFF;
+  endtask
+
+  // count-limited generators have sent everything
+  task automatic wait_generators(input int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      busy = 0;
+      for (int ch = 0; ch < channel_total; ch++)
+        if (gen_mode[ch] != OFF && gen_left[ch] != 0)
+          busy = 1;
+    end while (busy && waited < limit);
+  endtask
+
+  // every accepted request issued and nothing left on the ports
+  task automatic drain(input int limit, input string what);
+    int waited;
+    bit busy;
+    stop_traffic();
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = 0;
+      for (int ch = 0; ch < channel_total; ch++)
+        if (outstanding(ch) > 0 || presented[ch] >= 0 || seen_cmd_valid[ch] === 1'b1)
+          busy = 1;
+    end while (busy && waited < limit);
+    if (busy) begin
+      for (int ch = 0; ch < channel_total; ch++)
+        for (int b = 0; b < bank_total; b++)
+          if (pending_count[ch][b] > 0)
+            fail($sformatf("%s: channel %0d bank %0d still holds %0d requests (oldest tag %h) after %0d cycles",
+                           what, ch, b, pending_count[ch][b], rq_tag[ch][pending[ch][b][0] % RING], limit));
+    end
+    checks++;
+  endtask
+
+  task automatic all_ready(input int percent);
+    for (int ch = 0; ch < channel_total; ch++)
+      ready_percent[ch] = 8'(percent);
+  endtask
+
+  task automatic set_exact_spacing(input int from, input int to, input bit on);
+    for (int ch = from; ch <= to; ch++)
+      exact_spacing[ch] = on;
+  endtask
+
+  // start of every run: both resets, then entries per bank from channel 0's intake
+  task automatic start();
+    for (int ch = 0; ch < channel_total; ch++) begin
+      ready_percent[ch] = 8'd100;
+      block_rate[ch] = '0;
+      block_request[ch] = '0;
+      block_hold[ch] = '0;
+      gen_mode[ch] = OFF;
+      presented[ch] = -1;
+      next_id[ch] = 0;
+      script_head[ch] = 0;
+      script_tail[ch] = 0;
+      last_port_pick[ch] = 0;
+      exact_spacing[ch] = 0;
+      for (int b = 0; b < bank_total; b++) begin
+        row_base[ch][b] = 18'(scenario_draw());
+        pending_count[ch][b] = 0;
+        release_cycle[ch][b] = -10;
+      end
+      for (int i = 0; i < 4; i++)
+        free_cycles[ch][i] = -10 + i;
+      free_total[ch] = 0;
+    end
+    for (int ch = 0; ch < channel_total; ch++) begin
+      accepted[ch] = 0;
+      issued[ch] = 0;
+      burst_count[ch] = 0;
+      hit_columns[ch] = 0;
+      for (int t = 0; t < 65536; t++)
+        tag_owner[ch][t] = 0;
+    end
+    clear_history(0, HISTORY - 1);
+    for (int t = 0; t < 3; t++) begin
+      tracked_ids[t] = -1;
+      tracked_batch[t] = -1;
+      tracked_marked[t] = 0;
+    end
+    config_push(3'd4, 16'd1024, {TIMING1_RESET, TIMING0_RESET}, 0, NEVER);
+
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(16);
+    @(posedge pclk);
+    presetn <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+
+    // from the first cycle after the reset, one bank of channel 0
+    for (int i = 0; i < 12; i++)
+      script_push(0, 0, row_base[0][0] + 18'(i), 0, i % 2);
+    gen_mode[0] = SCRIPT;
+    wait (!in_reset_zone);
+    wait_cycles(16);
+    entries = calibration_accepts - 2;
+    expect_true(entries >= 3 && entries <= 6,
+                $sformatf("one bank took %0d requests before req_ready fell", calibration_accepts));
+    if (entries < 1)
+      entries = 4;
+    $display("entries per bank: %0d", entries);
+    gen_mode[0] = HOLD;
+    script_head[0] = script_tail[0];
+    model_enabled = 1;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int measured;
+    int worst;
+    real hit;
+    real accept;
+
+    // accept rate into empty queues, every bank taking exactly its entries
+    wait_cycles(60);
+    burst_phase = 1;
+    for (int ch = 1; ch < channel_total; ch++)
+      traffic(ch, BURST, 100, 16'hffff, 4, 16'hffff, 30, 16 * entries);
+    wait_cycles(16 * entries + 8);
+    burst_phase = 0;
+    drain(3000, "burst");
+
+    // row-hit streams on every channel
+    traffic_all(HIT, 100, 16'h00ff, 1, 16'h00ff, 0, 160);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      hit_columns[ch] = 0;
+      hit_first[ch] = -1;
+      hit_last[ch] = -1;
+    end
+    hit_phase = 1;
+    wait_generators(3000);
+    drain(3000, "row-hit stream");
+    hit_phase = 0;
+
+    // sustained traffic with writes
+    traffic_all(MIXED, 100, 16'hffff, 8, 16'hffff, 25);
+    wait_cycles(1000);
+    drain(3000, "traffic with writes");
+
+    // reads keep a command eligible in nearly every cycle, so the turnover bound is tight
+    traffic_all(MIXED, 100, 16'hffff, 8, 16'hffff, 0);
+    wait_cycles(100);
+    turnover_from = cyc;
+    wait_cycles(1700);
+    turnover_to = cyc;
+    drain(3000, "sustained traffic");
+
+    hit = 0.0;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      real interval;
+      expect_true(hit_columns[ch] > hit_skip + 50, $sformatf("channel %0d: %0d row-hit columns", ch, hit_columns[ch]));
+      interval = real'(hit_last[ch] - hit_first[ch]) / real'(hit_columns[ch] - hit_skip);
+      if (interval > hit)
+        hit = interval;
+    end
+    accept = 0.0;
+    for (int ch = 1; ch < channel_total; ch++) begin
+      real interval;
+      expect_true(burst_count[ch] == 16 * entries, $sformatf("channel %0d: burst of %0d requests", ch, burst_count[ch]));
+      interval = real'(burst_last[ch] - burst_first[ch] + 1) / real'(burst_count[ch]);
+      if (interval > accept)
+        accept = interval;
+    end
+    worst = turnover(measured);
+    expect_true(measured >= 6, $sformatf("turnover measured on %0d batches", measured));
+    expect_true(hit <= 3.0, $sformatf("row-hit streams took %0.3f cycles per column command", hit));
+    expect_true(accept <= 1.0, $sformatf("requests were accepted every %0.3f cycles", accept));
+    expect_true(worst >= 0 && worst <= 30, $sformatf("batch turnover of %0d cycles", worst));
+    $display("turnover measured on %0d batches; batches %0d drained, %0d timed out, %0d gaps", measured,
+             drained_batches, timeout_batches, gaps);
+    $display("FIGURE hit_column_interval %0.3f", hit);
+    $display("FIGURE accept_interval %0.3f", accept);
+    $display("FIGURE turnover_cycles %0d", worst);
+  endtask
+
+  task automatic run_backpressure();
+    all_ready(55);
+    for (int ch = 0; ch < channel_total; ch++)
+      block_rate[ch] = 10'd24;
+    traffic_all(RANDOM, 90, 16'hffff, 3, 16'hffff, 40);
+    traffic(2, RANDOM, 100, 16'h0f0f, 2, 16'h000f, 50);
+    wait_cycles(2500);
+    for (int ch = 0; ch < channel_total; ch++)
+      block_rate[ch] = 10'd0;
+    drain(4000, "back-pressure");
+  endtask
+
+  task automatic run_full();
+    // hot banks fill and stop the intake at its head; a row-hit stream reuses freed slots at once
+    traffic(0, HIT, 100, 16'h0001, 1, 16'h0001, 0, 400);
+    gen_sequence[0] = 0;
+    for (int ch = 1; ch < channel_total; ch++)
+      traffic(ch, RANDOM, 100, 16'h0003 << ch, 2, 16'h0007, 40);
+    traffic(1, CONFLICT, 100, 16'h0080, 1, 16'h0003, 0);
+    for (int i = 0; i < 5; i++) begin
+      all_ready(100);
+      wait_cycles(300);
+      all_ready(35);
+      wait_cycles(200);
+    end
+    all_ready(100);
+    drain(5000, "full queues");
+    expect_true(slot_reuse_at_once > 0, "no slot of a full bank was reused in the cycle after its read");
+    expect_true(intake_in_row_change > 0, "no request was written in the cycle of an ACT or PRE to its bank");
+  endtask
+
+  task automatic run_timeout();
+    int timeouts_before;
+    apb_write(12'h008, 32'd150);
+    wait_cycles(150);
+
+    // channel 3 bank 5 stays blocked with marked requests in it
+    block_request[3] = 16'h0020;
+    block_hold[3] = 16'h0020;
+    wait_cycles(40);
+    block_request[3] = 16'h0000;
+    script_push(3, 5, 18'h01234, 1, 0);
+    script_push(3, 5, 18'h01235, 2, 1);
+    gen_mode[3] = SCRIPT;
+    wait_cycles(20);
+    traffic_all(RANDOM, 100, 16'hffff, 3, 16'hffff, 30);
+    traffic(3, RANDOM, 100, 16'hffdf, 3, 16'hfff0, 30);
+    timeouts_before = timeout_batches;
+    wait_cycles(1500);
+    stop_traffic();
+    expect_true(timeout_period_low == 150 && timeout_period_high == 150,
+                $sformatf("batch period at timeout %0d to %0d cycles, programmed 150", timeout_period_low, timeout_period_high));
+    expect_true(timeout_batches - timeouts_before >= 6, $sformatf("%0d batches ended by timeout with bank 5 of channel 3 blocked",
+                                                          timeout_batches - timeouts_before));
+    block_hold[3] = 16'h0000;
+    drain(3000, "timeout");
+  endtask
+
+  task automatic run_cap(input int cap);
+    apb_write(12'h004, 32'(cap));
+    wait_cycles(150);
+
+    // source 0 holds three requests in bank 2 of channel 2, with a stream behind them
+    for (int i = 0; i < 3; i++) begin
+      script_push(2, 2, 18'h00100 + 18'(i), 0, 0);
+      tracked_ids[i] = next_id[2] + i;
+    end
+    gen_mode[2] = SCRIPT;
+    wait_cycles(10);
+    traffic_all(RANDOM, 100, 16'hffff, 3, (cap == 1) ? 16'h000f : 16'h0003, 30);
+    traffic(2, RANDOM, 100, 16'h0004, 4, 16'h0001, 30);
+    traffic(5, RANDOM, 100, 16'h0030, 2, 16'h0001, 20);
+    wait_cycles(1800);
+    drain(4000, "cap");
+    expect_true(tracked_marked[0], $sformatf("cap %0d: the oldest of three requests of source 0 in bank 2 issued unmarked", cap));
+    for (int t = 1; t < 3; t++)
+      if (cap == 1)
+        expect_true(!tracked_marked[t] || tracked_batch[t] > tracked_batch[t - 1],
+                    $sformatf("cap 1: requests %0d and %0d of source 0 in bank 2 both marked in batch %0d", t - 1, t,
+                              tracked_batch[t]));
+      else
+        expect_true(tracked_marked[t] && tracked_batch[t] == tracked_batch[0],
+                    $sformatf("cap %0d: request %0d of source 0 in bank 2 not marked with the first", cap, t));
+  endtask
+
+  task automatic run_config();
+    // conflict streams measure tRP, tRCD, tRAS and tRTP exactly
+    for (int ch = 0; ch < 4; ch++)
+      traffic(ch, CONFLICT, 100, 16'(1) << (3 * ch), 1, 16'h0001 << ch, 0);
+    for (int ch = 4; ch < channel_total; ch++)
+      traffic(ch, RANDOM, 90, 16'hffff, 3, 16'hffff, 40);
+    set_exact_spacing(0, 3, 1);
+    wait_cycles(700);
+    apb_write(12'h00c, {2'b0, 6'd20, 6'd5, 6'd40, 6'd21, 6'd18});
+    apb_write(12'h010, {2'b0, 6'd12, 6'd13, 6'd9, 6'd31, 6'd4});
+    apb_write(12'h004, 32'd2);
+    apb_write(12'h008, 32'd400);
+    wait_cycles(900);
+    apb_write(12'h00c, {2'b0, 6'd12, 6'd3, 6'd25, 6'd9, 6'd11});
+    apb_write(12'h010, {2'b0, 6'd8, 6'd8, 6'd5, 6'd20, 6'd2});
+    wait_cycles(900);
+    drain(4000, "configuration change");
+  endtask
+
+  task automatic run_core_reset();
+    // the core runs on a programmed tRP of 20
+    apb_write(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd20, 6'd15});
+    for (int ch = 0; ch < 4; ch++)
+      traffic(ch, CONFLICT, 100, 16'(1) << (3 * ch), 1, 16'h0001 << ch, 0);
+    for (int ch = 4; ch < channel_total; ch++)
+      traffic(ch, RANDOM, 100, 16'hffff, 3, 16'hffff, 40);
+    set_exact_spacing(0, 3, 1);
+    wait_cycles(700);
+
+    // rst_n alone; tRP rewritten to 24 while the core is held
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(4);
+    apb_write(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd24, 6'd15});
+    wait_cycles(6);
+    @(posedge clk);
+    rst_n <= 1'b1;
+
+    // reset values until the transfer that follows the reset, then the written ones
+    for (int i = 0; i < config_count; i++)
+      if (config_until[i] > reset_fall + 8)
+        config_until[i] = reset_fall + 8;
+    config_push(3'd4, 16'd1024, {TIMING1_RESET, TIMING0_RESET}, reset_fall, NEVER);
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, cyc + 12 * 8 + 40);
+    wait_cycles(1500);
+    drain(4000, "core reset");
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    int waits;
+    logic error;
+
+    apb_write(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd20, 6'd15});
+    for (int ch = 0; ch < 4; ch++)
+      traffic(ch, CONFLICT, 100, 16'(1) << (3 * ch), 1, 16'h0001 << ch, 0);
+    for (int ch = 4; ch < channel_total; ch++)
+      traffic(ch, RANDOM, 100, 16'hffff, 3, 16'hffff, 40);
+    set_exact_spacing(0, 3, 1);
+    wait_cycles(600);
+
+    // presetn alone: the core takes the reset values once, the channels keep running
+    @(posedge pclk);
+    presetn <= 1'b0;
+    registers_reset();
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, NEVER);
+    repeat (3) @(posedge pclk);
+    presetn <= 1'b1;
+    config_until[config_count - 2] = cyc + CONFIG_WINDOW;
+    wait_cycles(500);
+    apb_expect(12'h00c, {2'b0, TIMING0_RESET});
+
+    // a write whose setup phase starts at the edge where presetn rises
+    @(posedge pclk);
+    presetn <= 1'b0;
+    registers_reset();
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, NEVER);
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    fork
+      begin
+        @(posedge pclk);
+        presetn <= 1'b1;
+      end
+      apb.transfer(1, 12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd22, 6'd15}, data, error, waits);
+    join
+    expect_true(waits <= 3, $sformatf("write at the end of the APB reset waited %0d cycles", waits));
+    expect_true(error === 1'b0, "write at the end of the APB reset: pslverr");
+    register_written(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd22, 6'd15});
+    apb_expect(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd22, 6'd15});
+    wait_cycles(600);
+
+    // a read started during the APB reset completes once the two-flop synchronizer has let go,
+    // with presetn rising between edges so that the first flop takes it at the next edge
+    @(posedge pclk);
+    presetn <= 1'b0;
+    registers_reset();
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, NEVER);
+    @(negedge pclk);
+    fork
+      begin
+        repeat (3) @(posedge pclk);
+        @(negedge pclk);
+        presetn <= 1'b1;
+        config_until[config_count - 2] = cyc + CONFIG_WINDOW;
+      end
+      apb.transfer(0, 12'h000, 32'h0, data, error, waits);
+    join
+    expect_true(waits == 3, $sformatf("read during the APB reset waited %0d access cycles, 3 with a two-flop synchronizer", waits));
+    expect_true(data === ID_VALUE && error === 1'b0, $sformatf("read during the APB reset: %h, pslverr %b", data, error));
+    wait_cycles(600);
+    drain(4000, "APB reset");
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [31:0] pattern [4];
+    int pattern_total = 4;
+    int unmapped_total = 7;
+
+    // reset values
+    wait_cycles(200);
+    apb_expect(12'h000, ID_VALUE);
+    apb_expect(12'h004, 32'd4);
+    apb_expect(12'h008, 32'd1024);
+    apb_expect(12'h00c, {2'b0, TIMING0_RESET});
+    apb_expect(12'h010, {2'b0, TIMING1_RESET});
+    apb_expect(12'h014, 32'd0);
+
+    // write and read back
+    pattern[0] = 32'hffffffff;
+    pattern[1] = 32'h00000000;
+    pattern[2] = 32'ha5a5a5a5;
+    pattern[3] = 32'h5a5a5a5a;
+    for (int p = 0; p < pattern_total; p++) begin
+      apb_write(12'h004, pattern[p]);
+      apb_read(12'h014, data);
+      expect_true(data[1:0] != 0 && data[31:2] == 0, $sformatf("STATUS %h just after a write", data));
+      apb_expect(12'h004, {29'b0, (pattern[p][2:0] == 0) ? 3'd1 : pattern[p][2:0]});
+      apb_write(12'h008, pattern[p]);
+      apb_expect(12'h008, {16'b0, pattern[p][15:0]});
+      apb_write(12'h00c, pattern[p]);
+      apb_expect(12'h00c, {2'b0, pattern[p][29:0]});
+      apb_write(12'h010, pattern[p]);
+      apb_expect(12'h010, {2'b0, pattern[p][29:0]});
+      repeat (16) @(posedge pclk);
+      apb_expect(12'h014, 32'd0);
+    end
+
+    // read-only registers and unmapped offsets
+    apb_write(12'h000, 32'h12345678, 1);
+    apb_expect(12'h000, ID_VALUE);
+    apb_write(12'h014, 32'hffffffff, 1);
+    repeat (16) @(posedge pclk);
+    apb_expect(12'h014, 32'd0);
+    begin
+      logic [11:0] unmapped [7];
+      unmapped[0] = 12'h018;
+      unmapped[1] = 12'h01c;
+      unmapped[2] = 12'h020;
+      unmapped[3] = 12'h100;
+      unmapped[4] = 12'h800;
+      unmapped[5] = 12'hffc;
+      unmapped[6] = 12'h006;
+      for (int i = 0; i < unmapped_total; i++) begin
+        apb_read(unmapped[i], data, 1);
+        apb_write(unmapped[i], 32'hffffffff, 1);
+      end
+    end
+    apb_expect(12'h004, 32'd2);
+    apb_expect(12'h008, 32'h5a5a);
+    apb_expect(12'h00c, 32'h1a5a5a5a);
+    apb_expect(12'h010, 32'h1a5a5a5a);
+
+    // a write of 0 to CAP stores 1, and cap 1 is what the channels mark with
+    apb_write(12'h00c, {2'b0, TIMING0_RESET});
+    apb_write(12'h010, {2'b0, TIMING1_RESET});
+    apb_write(12'h008, 32'd1024);
+    apb_write(12'h004, 32'd0);
+    apb_expect(12'h004, 32'd1);
+    wait_cycles(150);
+    traffic_all(RANDOM, 100, 16'h0f0f, 3, 16'h0003, 30);
+    wait_cycles(600);
+    drain(3000, "APB");
+  endtask
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($value$plusargs("corrupt=%d", corrupt));
+    random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    backend_seed = 32'(seed) * 32'd7919 + 32'd17;
+    start();
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "full": run_full();
+      "timeout": run_timeout();
+      "cap1": run_cap(1);
+      "cap7": run_cap(7);
+      "config": run_config();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "apb": run_apb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish();
+  end
+
+  task automatic finish();
+    int backend_total_errors;
+    int backend_total_checks;
+    wait_cycles(20);
+    if (model_enabled)
+      for (int c = model_cycle; c <= horizon(); c++) begin
+        model_step(c);
+        model_cycle = c + 1;
+      end
+    if (epoch_count > epoch_base)
+      settle_epoch(epoch_count - 1);
+    backend_total_errors = 0;
+    backend_total_checks = 0;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      backend_total_errors += backend_errors[ch];
+      backend_total_checks += backend_checks[ch];
+      expect_true(issued[ch] + 0 <= accepted[ch], $sformatf("channel %0d: %0d issued of %0d accepted", ch, issued[ch], accepted[ch]));
+    end
+    $display("run %s: %0d cycles, %0d requests accepted, %0d issued, %0d flushed by reset", test_name, cyc,
+             accepted[0] + accepted[1] + accepted[2] + accepted[3] + accepted[4] + accepted[5] + accepted[6] + accepted[7],
+             issued[0] + issued[1] + issued[2] + issued[3] + issued[4] + issued[5] + issued[6] + issued[7], flushed);
+    $display("batches %0d (flips %0d, gaps %0d), rank epochs %0d (flips %0d), mark checks %0d, rank checks %0d, spacing checks %0d, skipped %0d",
+             batch_count, batch_flips, gaps, epoch_count, epoch_flips, mark_checks, rank_checks, spacing_checks, skipped);
+    $display("winner checks %0d, undecided for unknown ranks %0d", winner_checks, winner_undecided);
+    $display("channel order checks %0d, idle cycles judged %0d, cycles left undecided %0d", order_checks, idle_checks,
+             order_undecided);
+    $display("requests written in the cycle of an ACT or PRE to their bank %0d, slots reused the cycle after their read %0d",
+             intake_in_row_change, slot_reuse_at_once);
+    if (timeout_period_high >= 0)
+      $display("batch period at timeout %0d to %0d cycles", timeout_period_low, timeout_period_high);
+    $display("checks %0d, back-end checks %0d", checks, backend_total_checks);
+    if (errors == 0 && backend_total_errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, %0d back-end errors", errors, backend_total_errors);
+    $finish;
+  endtask
+
+  always @(negedge pclk)
+    if (debug && apb_psel)
+      $display("apb %0t: sel %b enable %b write %b addr %h wdata %h | ready %b error %b rdata %h presetn %b", $time,
+               apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pready, apb_pslverr, apb_prdata, presetn);
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cyc >= watchdog_cycles);
+    $display("BENCH FAIL: watchdog at cycle %0d", cyc);
+    $finish;
+  end
+
+endmodule
