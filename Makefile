@@ -39,3 +39,14 @@ early: early-channel early-top
 ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top
 
 ci: function-channel function-block ci-flow model-test
+
+# The block bench must fail on each of its eight injected faults (+corrupt=N changes what the bench sees).
+.PHONY: bench-selftest-block
+bench-selftest-block:
+	@mkdir -p build/sim
+	@for fault in 1 2 3 4 5 6 7 8; do \
+	  $(MAKE) --no-print-directory sim-block TEST="config +corrupt=$$fault" > build/sim/corrupt_$$fault.log 2>&1; \
+	  if tail -n 1 build/sim/corrupt_$$fault.log | grep -q "BENCH PASS"; then \
+	    echo "fault $$fault: the bench passed"; exit 1; fi; \
+	  grep -m 1 "BENCH FAIL" build/sim/corrupt_$$fault.log || { echo "fault $$fault: no failure line"; exit 1; }; \
+	done; echo "all eight faults caught"
