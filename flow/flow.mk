@@ -7,6 +7,7 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS := 8
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 ENTRIES ?= 3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -73,7 +74,8 @@ $(CHANNEL_NETLIST): $(CHANNEL_STAMPS)/synth.sha
 # layout stages: name, previous database, hook scripts
 define channel_stage
 $(CHANNEL_STAMPS)/$(1).sha: FORCE | $(2)
-	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(CHANNEL_CONFIG) flow/scripts/layer_rc.tcl --setting "$(CHANNEL_SETTINGS)"
+	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(CHANNEL_CONFIG) flow/scripts/layer_rc.tcl $(CHANNEL_MACRO_LIB) \
+	  --setting "$(CHANNEL_SETTINGS)"
 
 $(CHANNEL_RESULTS)/$(1).odb: $(CHANNEL_STAMPS)/$(1).sha
 	$(4)
@@ -118,7 +120,7 @@ $(eval $(call channel_stage,6_1_fill,$(CHANNEL_RESULTS)/5_3_fillcell.odb,,\
 # final database, netlist, parasitics and GDS
 $(CHANNEL_STAMPS)/6_final.sha: FORCE | $(CHANNEL_RESULTS)/6_1_fill.odb
 	@$(PYTHON) flow/scripts/stamp.py $@ $(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_CONFIG) flow/scripts/layer_rc.tcl \
-	  --setting "$(CHANNEL_SETTINGS)"
+	  $(CHANNEL_MACRO_LIB) --setting "$(CHANNEL_SETTINGS)"
 
 $(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_STAMPS)/6_final.sha
 	cp $(CHANNEL_RESULTS)/5_route.sdc $(CHANNEL_RESULTS)/6_1_fill.sdc
@@ -239,4 +241,48 @@ slvt-channel-fails: $(CHANNEL_DIR)/final.def
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHANNEL_FINAL_NETLIST) > $(CHANNEL_DIR)/bad_slvt.v
 	! $(PYTHON) scripts/check_slvt.py $(CHANNEL_DIR)/bad_slvt.v > $(CHANNEL_DIR)/bad_slvt.txt
 	grep "^FAIL SLVT" $(CHANNEL_DIR)/bad_slvt.txt
+
+# hand-off views: abstract, netlist, parasitics, GDS, constraints, and one timing view a corner
+# Each timing view is written in a session with one corner loaded, from the SDC without its driving cells, which
+# the model would otherwise count into every arc.
+CHANNEL_VIEWS := $(CHANNEL_DIR)/views
+VIEW_LIBS_ss := $(SLOW_CELL_LIBS)
+VIEW_LIBS_tt := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+VIEW_LIBS_ff := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+VIEW_SOURCE := $(CHANNEL_RESULTS)/6_final
+
+$(CHANNEL_VIEWS)/msch_channel.lef: $(CHANNEL_DIR)/final.def flow/scripts/views.tcl
+	@mkdir -p $(dir $@)
+	VIEW_ODB=$(VIEW_SOURCE).odb VIEW_LEF=$@ KEPT_TRACK_LAYER=M6 \
+	  $(PNR_CMD) flow/scripts/views.tcl > $(CHANNEL_VIEWS)/lef.log 2>&1 || (tail -20 $(CHANNEL_VIEWS)/lef.log; exit 1)
+
+$(CHANNEL_VIEWS)/timing_model.sdc: $(CHANNEL_SDC)
+	@mkdir -p $(dir $@)
+	sed '/set_driving_cell/d' $< > $@
+
+$(CHANNEL_VIEWS)/msch_channel_%.lib: $(CHANNEL_DIR)/final.def $(CHANNEL_VIEWS)/timing_model.sdc flow/scripts/views.tcl \
+    $(CHANNEL_MACRO_LIB)
+	SCAN_EN_FREE=1 VIEW_ODB=$(VIEW_SOURCE).odb VIEW_SPEF=$(VIEW_SOURCE).spef VIEW_LIB=$@ \
+	VIEW_SDC=$(CHANNEL_VIEWS)/timing_model.sdc VIEW_LIBS="$(VIEW_LIBS_$*) $(CHANNEL_MACRO_LIB)" \
+	VIEW_LIBRARY=msch_channel_$* \
+	  $(PNR_CMD) flow/scripts/views.tcl > $(CHANNEL_VIEWS)/lib_$*.log 2>&1 || (tail -20 $(CHANNEL_VIEWS)/lib_$*.log; exit 1)
+	grep -q "cell *( *\"*msch_channel" $@
+
+$(CHANNEL_VIEWS)/msch_channel.v: $(CHANNEL_DIR)/final.def
+	@mkdir -p $(dir $@)
+	cp $(VIEW_SOURCE).v $@
+	cp $(VIEW_SOURCE).spef $(CHANNEL_VIEWS)/msch_channel.spef
+	cp $(CHANNEL_DIR)/final.gds $(CHANNEL_VIEWS)/msch_channel.gds
+	cp constraints/msch_channel.func.sdc constraints/msch_channel.shift.sdc $(CHANNEL_VIEWS)/
+
+.PHONY: views-channel
+views-channel: $(CHANNEL_VIEWS)/msch_channel.lef $(CHANNEL_VIEWS)/msch_channel.v \
+  $(foreach corner,ss tt ff,$(CHANNEL_VIEWS)/msch_channel_$(corner).lib)
+
+# routed picture, cells coloured by unit, power hidden, SRAMs labelled
+.PHONY: picture-channel-routed
+picture-channel-routed: $(CHANNEL_DIR)/final.def flow/scripts/unit_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/unit_picture.py --def $< $(addprefix --lef ,$(CHANNEL_LEFS)) \
+	  --png $(CHANNEL_DIR)/routed_units.png --width 1400 > $(CHANNEL_DIR)/routed_units.txt
+	cat $(CHANNEL_DIR)/routed_units.txt
 

@@ -23,6 +23,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(CHANNEL_SRAM).lef
 export ADDITIONAL_LIBS = $(CHANNEL_BUILD)/macros/$(CHANNEL_SRAM).lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners
+# Setup is repaired at SS and hold at SS and FF. The SRAM has one typical view, which stands in both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT_RATIO = 0.94
@@ -44,6 +51,7 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = 4
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -53,3 +61,28 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+
+# clock tree
+export CHANNEL_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of SLVT buffers, a few hundred cells, to bring the insertion delay under 250 ps at SS.
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TAP_STAGES = 2
+export CLOCK_TREE_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# No skew on purpose: the tree builder would otherwise spend up to the limit on data paths.
+export CLOCK_TREE_MAX_SKEW = 0
+export CLOCK_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+export MIN_CLK_ROUTING_LAYER = M5
+# Hold is repaired to 15 ps at both corners, because flat timing of the block reads hold inside a partition a few
+# ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export TRUNK_LAYERS = M5-M6
+export TRUNK_ROUTING_TCL = $(PROJECT_ROOT)/tools/trunk_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TRUNK_ROUTING_TCL)
+export OR_SEED = 1

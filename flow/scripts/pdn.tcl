@@ -28,7 +28,9 @@ set offset [expr {round($offset * 1000) / 1000.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps every 2.7 um, so no cell stands more than about 1.3 um of rail from a strap: the partition's share of
+# the static drop is 0.5%, and clock buffers beside the SRAMs' halos went over it with straps every 5.4 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $period -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -178,7 +178,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     odb::dbNet_destroy $tied
   }
-  $scan_out connect $net
+
+  # port buffer
+  # The flow buffered the ports while the scan outputs were still tied, so each chain ends in a buffer of its own
+  # at the pin, and the last flop's output reaches the port through no other logic.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
 
   puts $report "chain $chain [llength $cells] [$scan_in getName] [$scan_out getName]"
   foreach cell $cells {

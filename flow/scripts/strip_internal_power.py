@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Copy a macro's Liberty without its internal_power groups.
+"""Copy a macro's Liberty without its internal power and with no leakage.
 
 The SRAM is counted at a fixed power per instance instead, set in the sign-off
 configuration, because the kit's figure for the fakeregfile overstates it.
 """
+import re
 import sys
 
 
@@ -40,7 +41,9 @@ def main():
     with open(source) as handle:
         text = handle.read()
     result = strip(text)
-    if "internal_power" in result or result.count("{") != result.count("}"):
+    result, count = re.subn(r"(\bcell_leakage_power\s*:\s*)[-\d.eE+]+", r"\g<1>0.0", result)
+    if "internal_power" in result or "leakage_power(" in result.replace(" ", "") or count != 1 \
+            or result.count("{") != result.count("}"):
         sys.exit(f"strip_internal_power: {source} did not parse")
     with open(target, "w") as handle:
         handle.write(result)
