@@ -49,3 +49,33 @@ um2 (macros aside).
      - not run
      - 2,328 (spine)
      - 003_top_placement.rst
+   * - 004
+     - msch_channel
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 004_channel_clock_tree.rst
+   * - 005
+     - msch_channel
+     - GDS
+     - +0.098
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 4,286
+     - 005_channel_route.rst
+   * - 006
+     - msch_channel
+     - whole sign-off (OPEN, record)
+     - +0.098
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 4,286
+     - 006_channel_signoff.rst
