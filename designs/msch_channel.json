@@ -33,7 +33,9 @@
       "tb/msch_channel_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/marking.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=2",

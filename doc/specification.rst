@@ -422,12 +422,22 @@ at once. A timeout of 0 turns the timeout off.
 
 A channel with no marked request is drained, so while the queues hold nothing
 to mark, empty batches follow each other every 7 cycles, each with its load
-report and rank order. The first batch after a core reset starts in this way;
-its mark reaches the partitions 4 cycles after they leave reset.
+report and rank order. The timeout count resets to 1, as in the cycle of a mark
+pulse, so the first batch after a core reset starts when the count reaches 7 and
+its mark pulse leaves the controller seven cycles after the controller leaves
+reset. With a timeout below 7 the count never reaches the round trip, so every
+batch is started by the timeout and no drained report is taken.
 
 Each combine stage passes a report on when both of its inputs are valid in the
 same cycle. The partitions report in step, since they receive every mark in the
-same cycle.
+same cycle. The column nodes' report valid flags are reset with the batch
+controller, not with the column nodes, so a report that a partition sends in its
+last cycle before a short reset never becomes a rank order after it. Load
+reports overlap: with empty batches every 7 cycles up to two reports per
+partition are in flight, so the combines and the sorter take a new report in
+every cycle, and the ranks of a batch reach the partitions after the marks of
+the next. The new ranks of the turnover definition are ranks computed from a
+batch later than the one that drained.
 
 Each report is combined as it travels to the middle: in each column node the two
 partitions' reports, between columns 0 and 1 and between columns 2 and 3 the two
@@ -542,6 +552,73 @@ Ordering rules
 * Requests of different sources to one address may issue in either order.
 * Within a bank the pick order is exact; across banks ages compare by the
   saturating count and ties go to the lower bank index.
+
+
+Protocol models
+---------------
+
+The batch protocol and the pick loop are model-checked with two Murphi models
+(``make model``, outside CI). Each model steps the design one core cycle per
+rule, with every register that it keeps in the state, and the environment
+chooses requests, ``cmd_ready``, ``bank_blocked``, the synchronized core reset,
+marks and rank orders freely in each cycle. A message that a unit does not
+expect is an error.
+
+The batch model holds two partitions with one bank of three entries and two
+sources, one column node, the middle, the rank sorter and the batch controller,
+with the mark and drained paths at the depths of the turnover table. It checks
+that no drained flag of an earlier batch starts a batch, and that a batch ends
+by drain only when every channel has received it and holds no mark of it. It
+also checks the cap and oldest-first marking, turnover, that load reports reach
+the column combine from both channels together, and that rank orders reach
+only partitions that sent a report. No mark or rank order sent before a reset
+may reach a partition after it, and none sent after the reset began may be lost
+in a partition's reset. The model is run with the timeout off, at 1 to 6 and
+at 7 and 8 cycles, with a synchronized reset of any length from one cycle.
+
+The pick model holds one partition with two banks of two entries, two sources
+and two rows, small timing parameters (tRTW above tCCD), the bank winners, the
+channel picker with its counters and turnaround hold, and the three-stage
+command output. It checks the row state of every command at the pick and at
+the port, two cycles between commands to one bank at the port, the hit bits,
+the consistency of the priority fields, same-source order, that every issued
+request leaves the port exactly once, that no slot is written before its word
+is read, that a marked write is not held off by later reads, and progress. Each
+run sends at most four requests with a few stalls, blocks, marks and rank
+changes.
+
+===========  ==========  ========
+Run          States      Time (s)
+===========  ==========  ========
+batch_off    799,996     45
+batch_short  2,108,648   98
+batch_long   1,632,848   84
+pick_output  762,370     36
+pick_order   593,317     24
+pick_marks   440,530     15
+pick_banks   393,356     14
+===========  ==========  ========
+
+Times are with three threads. The models leave out load and rank values, more
+than two channels and the pair combine, three of the nineteen turnover stages,
+timeouts above 8 or changed while the count runs, the activate counters and the
+other timing spacings at the port, the age count across banks, the intake
+buffer and ``req_ready``, and the partition reset in mid-traffic. The reference
+model's vectors and the testbenches cover the values, the timing spacings, the
+age count, the intake buffer and the resets.
+
+The models found three faults in earlier versions of this specification, each
+kept as a run of ``make model-fail`` that must go on failing: a timeout shorter
+than the round trip let a drained flag from two batches back start a batch; a
+one-cycle synchronized reset let a mark from before the reset reach a partition
+after it; and a winner registered in the cycle in which ``bank_blocked`` arrived
+fired after a one-cycle block, to a bank that the back end had closed.
+
+The batch model resets the timeout count to 7, where the design resets it to 1,
+so the model's first batch after a reset may start six cycles earlier than the
+design's. The model also lets the back end lower ``bank_blocked[b]`` in any cycle
+after the one in which it rose, once no command to bank b is in the command
+output, which admits every block the back end may make.
 
 
 Timing budgets

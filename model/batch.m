@@ -1,12 +1,12 @@
 const
   SLOTS: 3;
-  TIMEOUT_MAX: 6;
-  -- a timeout below the mark-to-drained round trip acts as TIMEOUT_MIN,
-  -- because a drained flag two batches old would match the parity
-  TIMEOUT_MIN: 6;
-  -- cycles of the synchronized core reset; one cycle lets a mark in flight
-  -- pass the column node, which leaves reset first
-  MIN_RESET: 2;
+  TIMEOUT_FIRST: 0;
+  TIMEOUT_LAST: 8;
+  ROUND_TRIP: 7;
+  -- every count from COUNT_MAX up acts alike, since both the round trip and
+  -- every timeout of the run have passed
+  COUNT_MAX: 8;
+  COUNT_RESET: 7;
   PENDING_MAX: 9;
   SORT_STAGES: 4;
   TURNOVER: 16;
@@ -20,7 +20,8 @@ type
   fill_t: 0..SLOTS;
   cap_t: 1..2;
   parity_t: 0..1;
-  timeout_t: 0..TIMEOUT_MAX;
+  timeout_t: 0..TIMEOUT_LAST;
+  count_t: 1..COUNT_MAX;
 
   -- ghost: batches started since the one described (2 means two or more),
   -- or PRE_RESET for content older than the last reset of the controller
@@ -67,7 +68,7 @@ type
     sorter: array [1..SORT_STAGES] of pulse_t;
     parity: parity_t;
     mark: pulse_t;
-    count: timeout_t;
+    count: count_t;
   end;
 
   kind_t: enum { idle, arrive, issue };
@@ -83,7 +84,6 @@ type
 var
   s: system_t;
   reset_in: boolean;
-  reset_held: 0..MIN_RESET;
   cap: cap_t;
   timeout: timeout_t;
   turn_active: boolean;
@@ -214,6 +214,12 @@ begin
   q := p;
 
   if s.reset[3] then
+    if s.column_mark.valid & s.column_mark.age != PRE_RESET then
+      error "mark sent to a partition in reset";
+    end;
+    if s.column_rank.valid & s.column_rank.age != PRE_RESET then
+      error "rank order sent to a partition in reset";
+    end;
     reset_partition(q);
     n.part[c] := q;
     return;
@@ -310,23 +316,19 @@ begin
   n.part[c] := q;
 end;
 
--- column node, one cycle
-procedure step_column(var n: system_t);
+-- the batch controller, the load combines and the rank sorter enter reset
+-- with the column node and leave it with the partitions
+function combine_reset(): boolean;
+begin
+  return s.reset[1] | s.reset[2] | s.reset[3];
+end;
+
+-- column node drained flag, one cycle
+procedure step_column_drained(var n: system_t);
 var
   both: boolean;
-  one: boolean;
   same: boolean;
 begin
-  if s.reset[1] then
-    clear_pulse(n.column_mark);
-    clear_flag(n.column_drained);
-    clear_pulse(n.column_report);
-    clear_pulse(n.column_rank);
-    return;
-  end;
-
-  n.column_mark := s.mark;
-
   -- drained when both channels are drained with equal parities
   both := forall c: channel_t do s.part[c].drained.drained end;
   if both then
@@ -348,7 +350,14 @@ begin
   else
     clear_flag(n.column_drained);
   end;
+end;
 
+-- column node load combine, one cycle
+procedure step_column_report(var n: system_t);
+var
+  both: boolean;
+  one: boolean;
+begin
   -- load reports combine only when both arrive together
   both := forall c: channel_t do s.part[c].report.valid end;
   one := exists c: channel_t do s.part[c].report.valid end;
@@ -367,8 +376,30 @@ begin
   else
     clear_pulse(n.column_report);
   end;
+end;
 
-  n.column_rank := s.sorter[SORT_STAGES];
+-- column node, one cycle
+procedure step_column(var n: system_t);
+var
+  report_reset: boolean;
+begin
+  if s.reset[1] then
+    clear_pulse(n.column_mark);
+    clear_flag(n.column_drained);
+    clear_pulse(n.column_rank);
+  else
+    step_column_drained(n);
+    n.column_mark := s.mark;
+    n.column_rank := s.sorter[SORT_STAGES];
+  end;
+
+  -- the load combine is reset with the batch controller
+  report_reset := combine_reset();
+  if report_reset then
+    clear_pulse(n.column_report);
+  else
+    step_column_report(n);
+  end;
 end;
 
 -- middle combine, sorter and batch controller, one cycle
@@ -377,22 +408,14 @@ var
   match: boolean;
   expire: boolean;
 begin
-  if s.reset[3] then
+  if combine_reset() then
     clear_flag(n.middle_drained);
     for i := 1 to SORT_STAGES do
       clear_pulse(n.sorter[i]);
     end;
     n.parity := 0;
     clear_pulse(n.mark);
-    n.count := 0;
-    if !s.reset[4] then
-      tag_pulse(n.column_mark);
-      tag_pulse(n.column_report);
-      tag_pulse(n.column_rank);
-      if n.column_drained.drained then
-        n.column_drained.age := PRE_RESET;
-      end;
-    end;
+    n.count := COUNT_RESET;
     return;
   end;
 
@@ -402,11 +425,11 @@ begin
     n.sorter[i] := s.sorter[i - 1];
   end;
 
-  match := s.middle_drained.drained;
+  match := s.middle_drained.drained & s.count >= ROUND_TRIP;
   if match then
     match := s.middle_drained.parity = s.parity;
   end;
-  expire := timeout != 0 & s.count + 1 >= timeout;
+  expire := timeout != 0 & s.count >= timeout;
 
   if match & !expire then
     if s.middle_drained.age = PRE_RESET then
@@ -427,11 +450,27 @@ begin
     n.mark.valid := true;
     n.mark.parity := 1 - s.parity;
     n.mark.age := 0;
-    n.count := 0;
+    n.count := 1;
   else
     clear_pulse(n.mark);
-    if timeout != 0 & s.count < TIMEOUT_MAX then
+    if s.count < COUNT_MAX then
       n.count := s.count + 1;
+    end;
+  end;
+end;
+
+-- content in flight when the partitions enter reset; a drained flag with
+-- parity 0 also describes the partitions after their reset
+procedure tag_in_flight(var n: system_t);
+begin
+  tag_pulse(n.column_mark);
+  tag_pulse(n.column_report);
+  tag_pulse(n.column_rank);
+  if n.column_drained.drained then
+    if n.column_drained.parity = 0 then
+      n.column_drained.age := 0;
+    else
+      n.column_drained.age := PRE_RESET;
     end;
   end;
 end;
@@ -448,6 +487,9 @@ begin
   end;
   step_column(n);
   step_controller(n);
+  if s.reset[3] & !s.reset[4] then
+    tag_in_flight(n);
+  end;
 
   n.reset[4] := s.reset[3];
   n.reset[3] := s.reset[2];
@@ -455,16 +497,11 @@ begin
   n.reset[1] := reset_in;
   s := n;
 
-  if reset_in & reset_held < MIN_RESET then
-    reset_held := reset_held + 1;
-  end;
-  if !reset_in then
-    reset_held := 0;
-  end;
-
-  -- turnover, from the last marked issue to new marks and ranks everywhere
+  -- turnover, from the last marked issue to new marks and ranks everywhere;
+  -- batch ages saturate at 2, which only holds up when batches are at least
+  -- the round trip apart
   idle_all := forall i: 1..4 do !s.reset[i] end;
-  if !idle_all then
+  if !idle_all | (timeout != 0 & timeout < ROUND_TRIP) then
     turn_active := false;
     undefine turn;
     undefine turn_age;
@@ -493,7 +530,7 @@ begin
   end;
 end;
 
-ruleset t: timeout_t do
+ruleset t: TIMEOUT_FIRST..TIMEOUT_LAST do
   startstate "reset"
   begin
     for c: channel_t do
@@ -512,15 +549,10 @@ ruleset t: timeout_t do
     end;
     s.parity := 0;
     clear_pulse(s.mark);
-    s.count := 0;
+    s.count := COUNT_RESET;
     reset_in := false;
-    reset_held := 0;
     cap := 1;
-    if t = 0 | t >= TIMEOUT_MIN then
-      timeout := t;
-    else
-      timeout := TIMEOUT_MIN;
-    end;
+    timeout := t;
     turn_active := false;
     undefine turn;
     undefine turn_age;
@@ -572,7 +604,7 @@ begin
 end;
 
 rule "core reset released"
-  reset_in & reset_held >= MIN_RESET
+  reset_in
 ==>
 begin
   reset_in := false;
@@ -614,10 +646,10 @@ cover "cap of one holds back a second entry"
   end end;
 
 cover "turnover reaches the pipeline length"
-  turn_active & turn + 2 = TURNOVER;
+  TIMEOUT_FIRST != 0 & TIMEOUT_LAST < ROUND_TRIP | turn_active & turn + 2 = TURNOVER;
 
 cover "two load reports in flight to one partition"
   exists c: channel_t do s.part[c].pending >= 2 end;
 
 cover "batch started by timeout while marks remain"
-  s.mark.valid & exists c: channel_t do any_marked(s.part[c]) end;
+  TIMEOUT_LAST = 0 | s.mark.valid & exists c: channel_t do any_marked(s.part[c]) end;

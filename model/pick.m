@@ -11,8 +11,6 @@ const
   T_WTR: 2;
   T_RTW: 3;
   PRE_WAIT_RESET: 1;
-  -- a one-cycle block lets the winner registered in its cycle fire after it
-  BLOCK_MIN: 2;
   WRITE_WAIT: 3;
   REQUESTS: 3;
   IDLE_MAX: 4;
@@ -27,6 +25,7 @@ type
   row_t: scalarset(2);
   source_t: scalarset(2);
   rank_t: 0..1;
+  parity_t: 0..1;
   wait_t: 0..2;
   budget_t: 0..2;
   stage_n: 1..3;
@@ -55,10 +54,10 @@ type
     col_wait: wait_t;
     pre_wait: wait_t;
     blocked: boolean;
-    blocked_for: 0..BLOCK_MIN;
     dram: dram_t;
     dram_row: row_t;
     write_wait: 0..WRITE_WAIT;
+    taken: boolean;
   end;
 
   winner_t: record
@@ -69,6 +68,9 @@ type
     mark: boolean;
     hit: boolean;
     rank: rank_t;
+    epoch: parity_t;
+    parity: parity_t;
+    mark_parity: parity_t;
   end;
 
   stage_t: record
@@ -93,6 +95,8 @@ var
   winner: array [bank_t] of winner_t;
   stage: array [stage_n] of stage_t;
   rank_of: array [source_t] of rank_t;
+  parity: parity_t;
+  epoch: parity_t;
   ccd_wait: wait_t;
   rd_wait: wait_t;
   wr_wait: wait_t;
@@ -127,6 +131,9 @@ begin
   undefine w.mark;
   undefine w.hit;
   undefine w.rank;
+  undefine w.epoch;
+  undefine w.parity;
+  undefine w.mark_parity;
 end;
 
 procedure clear_stage(var t: stage_t);
@@ -155,12 +162,12 @@ begin
 end;
 
 -- within a bank: mark, hit, rank, exact age
-function entry_before(b: bank_t; i: slot_t; j: slot_t): boolean;
+function entry_before(b: bank_t; i: slot_t; j: slot_t; closed: boolean): boolean;
 begin
   if entry[b][i].mark != entry[b][j].mark then
     return entry[b][i].mark;
   end;
-  if entry[b][i].hit != entry[b][j].hit then
+  if !closed & entry[b][i].hit != entry[b][j].hit then
     return entry[b][i].hit;
   end;
   if entry[b][i].rank != entry[b][j].rank then
@@ -279,6 +286,11 @@ var
   t: stage_t;
   taken: boolean;
   waiting: boolean;
+  closed: boolean;
+  keep_last: boolean;
+  field_epoch: parity_t;
+  field_parity: parity_t;
+  source: source_t;
 begin
   -- side inputs of this cycle
   if side = READY then
@@ -292,7 +304,6 @@ begin
     else
       bank[side_bank].blocked := true;
     end;
-    bank[side_bank].blocked_for := 0;
   end;
   new_rank := rank_of;
   if side = SWAP then
@@ -318,15 +329,17 @@ begin
     end;
   end;
 
-  -- bank winners for the next cycle, from this cycle's state
+  -- bank winners for the next cycle, from this cycle's state; a bank whose
+  -- block arrives counts as closed with its hits cleared
   for b: bank_t do
+    closed := bank[b].blocked;
     found := false;
     for i: slot_t do
       if entry[b][i].valid then
         if !found then
           found := true;
           best := i;
-        elsif entry_before(b, i, best) then
+        elsif entry_before(b, i, best, closed) then
           best := i;
         end;
       end;
@@ -335,16 +348,23 @@ begin
       w.valid := true;
       w.slot := best;
       w.mark := entry[b][best].mark;
-      w.hit := entry[b][best].hit;
+      w.hit := entry[b][best].hit & !closed;
       w.rank := entry[b][best].rank;
-      if entry[b][best].hit then
+      w.epoch := epoch;
+      w.parity := parity;
+      if w.mark then
+        w.mark_parity := parity;
+      else
+        undefine w.mark_parity;
+      end;
+      if w.hit then
         if entry[b][best].write then
           w.command := WR;
         else
           w.command := RD;
         end;
         undefine w.row;
-      elsif bank[b].open | bank[b].unknown then
+      elsif !closed & (bank[b].open | bank[b].unknown) then
         w.command := PRE;
         undefine w.row;
       else
@@ -402,6 +422,22 @@ begin
   -- updates of the firing cycle
   if fired then
     w := winner[pick];
+
+    -- priority fields come from the winner's cycle, so rank and epoch, mark
+    -- and parity agree
+    field_epoch := w.epoch;
+    field_parity := w.parity;
+    if entry[pick][w.slot].valid then
+      source := entry[pick][w.slot].source;
+      if field_epoch = epoch then
+        assert w.rank = rank_of[source] "priority fields: rank not of the epoch's order";
+      else
+        assert w.rank != rank_of[source] "priority fields: rank not of the epoch's order";
+      end;
+    end;
+    if w.mark then
+      assert field_parity = w.mark_parity "priority fields: marked bit not of the batch's parity";
+    end;
     switch w.command
     case RD, WR:
       slot := w.slot;
@@ -427,10 +463,10 @@ begin
       ccd_wait := T_CCD - 1;
       if w.command = RD then
         wr_wait := T_RTW - 1;
-        new_bank[pick].pre_wait := larger(bank[pick].pre_wait, T_RTP - 1);
+        new_bank[pick].pre_wait := larger(new_bank[pick].pre_wait, T_RTP - 1);
       else
         rd_wait := T_WTR - 1;
-        new_bank[pick].pre_wait := larger(bank[pick].pre_wait, T_WR - 1);
+        new_bank[pick].pre_wait := larger(new_bank[pick].pre_wait, T_WR - 1);
       end;
     case ACT:
       assert !bank[pick].open & !bank[pick].unknown "ACT to an open bank";
@@ -468,14 +504,12 @@ begin
           new_entry[b][i].hit := false;
         end;
       end;
-      if bank[b].blocked_for < BLOCK_MIN then
-        new_bank[b].blocked_for := bank[b].blocked_for + 1;
-      end;
     end;
   end;
 
   -- marks, oldest CAP of each source and bank; issued entry counts as older
   if side = MARK then
+    parity := 1 - parity;
     for b: bank_t do
       for i: slot_t do
         if new_entry[b][i].valid then
@@ -495,6 +529,7 @@ begin
 
   -- rank order
   if side = SWAP then
+    epoch := 1 - epoch;
     for b: bank_t do
       for i: slot_t do
         if new_entry[b][i].valid then
@@ -506,8 +541,13 @@ begin
 
   -- command output: port, SRAM read, stages
   taken := stage[3].valid & cmd_ready;
+  for b: bank_t do
+    new_bank[b].taken := false;
+  end;
   if taken then
     t := stage[3];
+    assert !bank[t.bank].taken "two commands to one bank taken in consecutive cycles";
+    new_bank[t.bank].taken := true;
     switch t.command
     case ACT:
       assert bank[t.bank].dram = CLOSED "ACT at the port to an open bank";
@@ -606,11 +646,15 @@ begin
   winner := new_winner;
   stage := new_stage;
   rank_of := new_rank;
-  last_valid := fired;
-  if fired then
-    last_bank := pick;
-  else
-    undefine last_bank;
+  -- a stalled cycle keeps the bank of the last issue
+  keep_last := stalled;
+  if !keep_last then
+    last_valid := fired;
+    if fired then
+      last_bank := pick;
+    else
+      undefine last_bank;
+    end;
   end;
 end;
 
@@ -630,10 +674,10 @@ begin
     bank[b].col_wait := 0;
     bank[b].pre_wait := PRE_WAIT_RESET;
     bank[b].blocked := false;
-    bank[b].blocked_for := 0;
     bank[b].dram := UNKNOWN;
     undefine bank[b].dram_row;
     bank[b].write_wait := 0;
+    bank[b].taken := false;
     clear_winner(winner[b]);
   end;
   for n: stage_n do
@@ -646,6 +690,8 @@ begin
       r := 1;
     end;
   end;
+  parity := 0;
+  epoch := 0;
   ccd_wait := 0;
   rd_wait := 0;
   wr_wait := 0;
@@ -677,9 +723,7 @@ begin
     return blocks_left > 0;
   end;
   -- the back end lowers a block once the bank's earlier commands have left
-  -- and the minimum hold has passed
-  return bank[b].blocked_for >= BLOCK_MIN
-    & forall n: stage_n do !(stage[n].valid & stage[n].bank = b) end;
+  return forall n: stage_n do !(stage[n].valid & stage[n].bank = b) end;
 end;
 
 procedure spend(side: side_t; b: bank_t);

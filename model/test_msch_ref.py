@@ -156,7 +156,7 @@ def test_generated_files_match_the_generator(tmp_path):
 
 def test_marking_vector_fields_decode():
     line = generate_cases.marking_line([(2, 0), (2, 0), (2, 0)], 1)
-    assert len(line) == 1 + 2 + 2 * generate_cases.SLOTS + 16 + 16 + 32
+    assert len(line) == 1 + 2 + 2 * generate_cases.FIELDS + 16 + 16 + 32
     value = int(line, 16)
     totals = value & (1 << 128) - 1
     largest = value >> 128 & (1 << 64) - 1
@@ -165,3 +165,16 @@ def test_marking_vector_fields_decode():
     assert largest == 1
     assert marks == 0b001
     assert line[:3] == "103"
+
+
+def test_marking_vectors_fit_the_design_queues():
+    cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    lines = [line for line in (cases / "marking.hex").read_text().splitlines() if not line.startswith("//")]
+    for line in lines:
+        count = int(line[1:3], 16)
+        fields = line[3:3 + 2 * generate_cases.FIELDS]
+        requests = [fields[len(fields) - 2 * (i + 1):len(fields) - 2 * i] for i in range(count)]
+        per_bank = [0] * 16
+        for request in requests:
+            per_bank[int(request[0], 16)] += 1
+        assert max(per_bank) <= generate_cases.ENTRIES

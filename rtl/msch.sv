@@ -140,6 +140,7 @@ module msch (
   msch_column u_column0 (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .report_rst_n         (middle_rst_n),
     .scan_en              (scan_en),
     .mark                 (mark),
     .parity               (parity),
@@ -175,6 +176,7 @@ module msch (
   msch_column u_column1 (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .report_rst_n         (middle_rst_n),
     .scan_en              (scan_en),
     .mark                 (mark),
     .parity               (parity),
@@ -210,6 +212,7 @@ module msch (
   msch_column u_column2 (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .report_rst_n         (middle_rst_n),
     .scan_en              (scan_en),
     .mark                 (mark),
     .parity               (parity),
@@ -245,6 +248,7 @@ module msch (
   msch_column u_column3 (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .report_rst_n         (middle_rst_n),
     .scan_en              (scan_en),
     .mark                 (mark),
     .parity               (parity),

@@ -5,6 +5,7 @@ module msch_column #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                report_rst_n,
   input  logic                                scan_en,
 
   input  logic                                mark,
@@ -84,8 +85,10 @@ module msch_column #(
   assign drained_parity = upper_parity_q;
 
   // load reports
+  // The valid flags take the middle's reset, which lasts until the partitions leave theirs, so a
+  // report that a partition sends in its last cycle before reset never becomes a rank order after it.
   always_ff @(posedge clk) begin
-    if (!rst_retimed_n) begin
+    if (!report_rst_n) begin
       upper_valid_q <= 1'b0;
       lower_valid_q <= 1'b0;
     end else begin

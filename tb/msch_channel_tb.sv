@@ -162,6 +162,11 @@ module msch_channel_tb;
                      data[40:35], data[44:41], data[45], data[46], data[47], mask);
   endfunction
 
+  // marking vectors of the reference model: cap, request count, 64 requests of bank and source, marks, largest and
+  // total load per source
+  localparam int MARKING_VECTORS = 128;
+  logic [779:0] marking_vector [MARKING_VECTORS];
+
   // bench random numbers: one generator per process, so that every simulator draws the same sequence
 
   logic [31:0] random_state = 32'h12345678;
@@ -841,6 +846,8 @@ module msch_channel_tb;
   logic [63:0] sb_mask   [REQUESTS];
   int          sb_accept [REQUESTS];
   int          sb_issue  [REQUESTS];
+  int          replay_mark [REQUESTS];
+  int          replayed = 0;
   int          next_id = 0;
   int          accepted = 0;
   int          issued = 0;
@@ -927,6 +934,12 @@ module msch_channel_tb;
       checks++;
       if (kind == WR && taken_mask != sb_mask[id])
         fail($sformatf("request %0d mask %h, WR carried %h", id, sb_mask[id], taken_mask));
+      if (replay_mark[id] >= 0) begin
+        checks++;
+        if (int'(taken_data[47]) != replay_mark[id])
+          fail($sformatf("request %0d of a marking vector issued with marked %b, vector gives %0d", id,
+                         taken_data[47], replay_mark[id]));
+      end
 
       // same source, same address: older requests first
       checks++;
@@ -1489,6 +1502,81 @@ module msch_channel_tb;
     cfg_cap <= 3'd7;
     wait_cycles(800);
     drain("cap");
+
+    // the directed marking vectors and every eleventh random one
+    traffic(0, 16'hffff, 2, 30);
+    spine_auto <= 0;
+    wait_cycles(1);
+    $readmemh("tests/cases/marking.hex", marking_vector);
+    replayed = 0;
+    for (int index = 0; index < MARKING_VECTORS; index++)
+      if (index < 6 || index % 11 == 7)
+        replay_marking(index);
+    $display("marking vectors replayed: %0d", replayed);
+    require(replayed - 16, "marking vectors replayed");
+  endtask
+
+  // every bank is held by the back end while the queue is built, so nothing issues before the mark
+  task automatic replay_marking(input int index);
+    logic [779:0] vector;
+    int count;
+    int waited;
+    vector = marking_vector[index];
+    checks++;
+    if ($isunknown(vector)) begin
+      fail($sformatf("marking vector %0d not read", index));
+      return;
+    end
+    count = int'(vector[775:768]);
+
+    be_block_hold <= 16'hffff;
+    be_block_request <= 16'hffff;
+    wait_cycles(1);
+    be_block_request <= 16'h0000;
+    waited = 0;
+    while (bank_blocked !== 16'hffff && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (bank_blocked !== 16'hffff)
+      fail($sformatf("marking vector %0d: banks not all blocked", index));
+    cfg_cap <= vector[778:776];
+
+    for (int i = 0; i < count; i++) begin
+      logic [7:0] request;
+      request = vector[256 + 8 * i +: 8];
+      queue_request(int'(request[7:4]), 18'h80 + int'(request[7:4]), i, i % 3 == 0, int'(request[3:0]), cycle);
+      replay_mark[next_id + i] = int'(vector[192 + i]);
+    end
+    while (directed_count > 0 || req_valid)
+      wait_cycles(1);
+    wait_cycles(4);
+
+    force_mark_cycle <= cycle + 1;
+    waited = 0;
+    wait_cycles(1);
+    while (batch_load_valid !== 1'b1 && waited < 12) begin
+      wait_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (batch_load_valid !== 1'b1) begin
+      fail($sformatf("marking vector %0d: no load report", index));
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        checks++;
+        if ({1'b0, batch_load_max[3 * s +: 3]} !== vector[128 + 4 * s +: 4] ||
+            {1'b0, batch_load_total[7 * s +: 7]} !== vector[8 * s +: 8])
+          fail($sformatf("marking vector %0d: source %0d load max %0d total %0d, expected max %0d total %0d",
+                         index, s, batch_load_max[3 * s +: 3], batch_load_total[7 * s +: 7],
+                         vector[128 + 4 * s +: 4], vector[8 * s +: 8]));
+      end
+    end
+
+    be_block_hold <= 16'h0000;
+    drain($sformatf("marking vector %0d", index));
+    replayed++;
   endtask
 
   task automatic run_config();
@@ -1663,8 +1751,10 @@ module msch_channel_tb;
       after_unblock[b] = 0;
       need_precharge[b] = 0;
     end
-    for (int id = 0; id < REQUESTS; id++)
+    for (int id = 0; id < REQUESTS; id++) begin
       sb_state[id] = 0;
+      replay_mark[id] = -1;
+    end
     for (int i = 0; i < SPINE_DELAY; i++) begin
       drained_line[i] = 0;
       drained_parity_line[i] = 0;
