@@ -23,7 +23,9 @@ ranks while the next ones are computed.
 Ports, registers and the outcome of every case in which requests meet on one
 address, bank or resource are listed in *Lomma-MSCH interface*.
 
-The RTL is frozen at commit bb94616. The partition's testbench covers all of its
+The RTL was frozen at commit bb94616. One change followed, for a fault that the
+batch model found: the column nodes' report valid flags now take the batch
+controller's reset (commit f8cb4f7, on which the RTL now stands). The partition's testbench covers all of its
 RTL's lines and branches and catches every drawn mutant; the block's covers all
 lines and 99.5% of branches and catches 90% of the drawn mutants and 85% of those
 in control logic, with the survivors listed in the README. A
