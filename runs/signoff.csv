@@ -1,0 +1,15 @@
+name,figure,value
+msch_channel,bench_accept_interval,1
+msch_channel,bench_hit_column_interval,3
+msch_channel,cell_area_um2,4286.1
+msch_channel,core_area_um2,7688.18
+msch_channel,die_area_um2,8071.81
+msch_channel,excepted_endpoints,0
+msch_channel,exceptions,2
+msch_channel,hold_slack_ns,0.010868
+msch_channel,period_ns,1.25
+msch_channel,power_mw,6.59322
+msch_channel,setup_slack_ns,0.097851
+msch_channel,synth_cells,26031
+msch_channel,timed_endpoints,18966
+msch_channel,wire_length_um,172061
