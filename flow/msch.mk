@@ -1,6 +1,7 @@
 # Flow targets for the block top, included by the top-level Makefile after flow/flow.mk.
-# The partition enters as a black box: its abstract LEF and one timing view a corner, written from one of the
-# partition's layout stages, the clock tree by default. Every stage writes its database and DEF under build/msch.
+# The partition enters as a black box: its LEF and one timing view a corner, the routed partition's final views once
+# they stand, else an abstract written from one of its layout stages. Every stage writes its database and DEF under
+# build/msch and reruns only when the content of one of its inputs changes.
 
 TOP_DIR := build/msch
 TOP_CONFIG := flow/msch/config.mk
@@ -9,7 +10,8 @@ TOP_NETLIST := $(TOP_DIR)/synth/msch.v
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/msch/base
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_SOURCES := $(filter-out rtl/msch_channel.sv,$(RTL_SOURCES))
-TOP_SETTINGS := DONT_USE=$(DONT_USE) FLOW_THREADS=$(FLOW_THREADS)
+TOP_THREADS := 6
+TOP_SETTINGS := DONT_USE=$(DONT_USE) TOP_THREADS=$(TOP_THREADS)
 
 CELL_LIBS_ss := $(SLOW_CELL_LIBS)
 CELL_LIBS_ff := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
@@ -49,19 +51,31 @@ $(ABSTRACT_DIR)/msch_channel_%.lib: $(ABSTRACT_SOURCE) $(ABSTRACT_DIR)/msch_chan
 .PHONY: abstract-channel
 abstract-channel: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(ABSTRACT_TYPICAL_LIB)
 
+# partition views
+# The routed partition's final views replace the abstract once their folder stands. A view missing from it then
+# stops the top's stamps rather than sending the top back to the abstract.
+CHANNEL_VIEWS := $(CHANNEL_DIR)/views
+TOP_VIEWS ?= $(if $(wildcard $(CHANNEL_VIEWS)/.),$(CHANNEL_VIEWS),$(ABSTRACT_DIR))
+VIEW_LEF := $(TOP_VIEWS)/msch_channel.lef
+VIEW_SLOW_LIB := $(TOP_VIEWS)/msch_channel_ss.lib
+VIEW_FAST_LIB := $(TOP_VIEWS)/msch_channel_ff.lib
+# The top builds the abstract itself; the final views are the partition's, so their content counts through the
+# stamps alone and no top target ever starts the partition's flow.
+VIEW_PREREQUISITES := $(if $(filter $(ABSTRACT_DIR),$(TOP_VIEWS)),$(VIEW_LEF) $(VIEW_SLOW_LIB) $(VIEW_FAST_LIB))
+
 # synthesis
 # The partition's source is left out, so its instances stay black boxes bound to the slow timing view.
-$(TOP_STAMPS)/synth.sha: FORCE | $(ABSTRACT_SLOW_LIB)
-	@$(PYTHON) flow/scripts/stamp.py $@ $(TOP_SOURCES) $(TOP_SDC) $(ABSTRACT_SLOW_LIB) tools/synth.tcl \
+$(TOP_STAMPS)/synth.sha: FORCE | $(VIEW_PREREQUISITES)
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TOP_SOURCES) $(TOP_SDC) $(VIEW_SLOW_LIB) tools/synth.tcl \
 	  --setting "$(TOP_SETTINGS)"
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(TOP_DIR)/synth
 	rm -rf $(TOP_DIR)/synth/stages
-	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=msch SYNTH_SOURCES="$(TOP_SOURCES)" \
+	SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=msch SYNTH_SOURCES="$(TOP_SOURCES)" \
 	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SCAN_EN_FREE=1 \
-	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS=$(ABSTRACT_SLOW_LIB) SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(CELL_LEFS) $(ABSTRACT_LEF)" \
+	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS=$(VIEW_SLOW_LIB) SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(CELL_LEFS) $(VIEW_LEF)" \
 	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_R H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_R L" \
 	SYNTH_STAGES=$(TOP_DIR)/synth/stages SYNTH_REPORTS=$(TOP_DIR)/synth SYNTH_NETLIST=$@.new \
 	  $(SYNTH_CMD) > $(TOP_DIR)/synth/synth.log 2>&1 || (tail -20 $(TOP_DIR)/synth/synth.log; exit 1)
@@ -76,8 +90,8 @@ synth-top: $(TOP_NETLIST)
 # layout stages: name, previous database, hook scripts
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_DIR)) \
-  WORK_HOME=$(abspath $(TOP_DIR)/orfs) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_ARGS)
+  WORK_HOME=$(abspath $(TOP_DIR)/orfs) FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \
+  TOP_VIEWS=$(abspath $(TOP_VIEWS)) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_ARGS)
 
 define top_stage
 $(TOP_STAMPS)/$(1).sha: FORCE | $(2)
@@ -90,10 +104,10 @@ $(TOP_RESULTS)/$(1).odb: $(TOP_STAMPS)/$(1).sha
 endef
 
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/msch/,floorplan_size.tcl floorplan.tcl partitions.tcl pins.tcl regions.tcl \
-  kept_tracks.tcl) flow/scripts/scan_swap.tcl
+  kept_tracks.tcl fastroute.tcl) flow/scripts/scan_swap.tcl
 TOP_PLACE_HOOKS := flow/scripts/padding.tcl
 
-$(eval $(call top_stage,1_synth,$(TOP_NETLIST),$(TOP_SDC) $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB),\
+$(eval $(call top_stage,1_synth,$(TOP_NETLIST),$(TOP_SDC) $(VIEW_LEF) $(VIEW_SLOW_LIB) $(VIEW_FAST_LIB),\
   mkdir -p $(TOP_RESULTS) && cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc))
 $(eval $(call top_stage,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb,$(TOP_FLOORPLAN_HOOKS)))
 $(eval $(call top_stage,2_2_floorplan_macro,$(TOP_RESULTS)/2_1_floorplan.odb,))
@@ -120,8 +134,65 @@ $(TOP_DIR)/placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 floorplan-top: $(TOP_DIR)/floorplan.def
 place-top: $(TOP_DIR)/placed.def
 
+# clock tree, routing and fill
+# The tree starts from the placement after timing repair. Detailed routing waits for the global route to pass its
+# judgement: no overflow, and setup within GRT_SETUP_ALLOWANCE of being met.
+TOP_CTS_HOOKS := $(addprefix flow/msch/,clock_trunk.tcl clock_tree_done.tcl) flow/scripts/padding.tcl $(TOP_SDC) \
+  $(VIEW_SLOW_LIB) $(VIEW_FAST_LIB)
+TOP_ROUTE_HOOKS := $(addprefix flow/msch/,route_setup.tcl fastroute.tcl route_repair.tcl) flow/scripts/padding.tcl \
+  tools/trunk_routing.tcl
+GRT_SETUP_ALLOWANCE := 25
+GRT_REPORTS := $(TOP_DIR)/grt
+
+$(eval $(call top_stage,4_1_cts,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_CTS_HOOKS),\
+  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_place.sdc))
+$(eval $(call top_stage,5_1_grt,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_ROUTE_HOOKS),\
+  cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb))
+$(eval $(call top_stage,5_2_route,$(GRT_REPORTS)/judgement.txt,tools/trunk_routing.tcl))
+$(eval $(call top_stage,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb,))
+$(eval $(call top_stage,6_1_fill,$(TOP_RESULTS)/5_3_fillcell.odb,,\
+  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc))
+
+# global route judgement: overflow, timing at both corners, and a picture with the congestion map
+GRT_REPORT = GRT_ODB=$(TOP_RESULTS)/5_1_grt.odb GRT_SDC=$(TOP_SDC) GRT_REPORTS=$(GRT_REPORTS) \
+  GRT_SETUP_ALLOWANCE=$(GRT_SETUP_ALLOWANCE) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR_CMD) flow/msch/grt_report.tcl
+$(GRT_REPORTS)/judgement.txt: $(TOP_RESULTS)/5_1_grt.odb flow/msch/grt_report.tcl flow/msch/grt_picture.py
+	@mkdir -p $(GRT_REPORTS)
+	GRT_CORNER=ff GRT_LIBS="$(CELL_LIBS_ff) $(VIEW_FAST_LIB)" $(GRT_REPORT) > $(GRT_REPORTS)/report_ff.log 2>&1 \
+	  || (tail -20 $(GRT_REPORTS)/report_ff.log; exit 1)
+	GRT_CORNER=ss GRT_LIBS="$(SLOW_CELL_LIBS) $(VIEW_SLOW_LIB)" $(GRT_REPORT) > $(GRT_REPORTS)/report_ss.log 2>&1; \
+	  status=$$?; cat $(GRT_REPORTS)/summary_ss.txt $(GRT_REPORTS)/summary_ff.txt $@ || status=1; \
+	  PICTURE_LEFS="$(CELL_LEFS) $(VIEW_LEF)" PICTURE_DEF=$(TOP_RESULTS)/5_1_grt.def PICTURE_PNG=$(GRT_REPORTS)/congestion.png \
+	  PICTURE_MARKERS=$(GRT_REPORTS)/congestion_markers.txt PICTURE_WIDTH=1600 $(PYTHON) flow/msch/grt_picture.py || status=1; \
+	  if [ $$status -ne 0 ]; then mv $@ $(GRT_REPORTS)/judgement_failed.txt; fi; exit $$status
+
+# final database, netlist, parasitics and GDS, merged with the eight partitions' GDS
+$(TOP_STAMPS)/6_final.sha: FORCE | $(TOP_RESULTS)/6_1_fill.odb
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TOP_RESULTS)/6_1_fill.odb $(TOP_CONFIG) flow/msch/mesh_rc.tcl \
+	  $(CHANNEL_DIR)/final.gds --setting "$(TOP_SETTINGS)"
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/6_final.sha
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_final.sdc
+	$(TOP_FLOW) do-6_report
+	$(TOP_FLOW) do-gds
+	test -s $(TOP_RESULTS)/6_final.gds
+
+$(TOP_DIR)/final.def: $(TOP_RESULTS)/6_final.odb flow/msch/final_def.tcl
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_CMD) flow/msch/final_def.tcl > $(TOP_DIR)/final_def.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/final_def.log; exit 1)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
+
+.PHONY: cts-top grt-top route-top final-top
+cts-top: $(TOP_RESULTS)/4_1_cts.odb
+grt-top: $(GRT_REPORTS)/judgement.txt
+route-top: $(TOP_RESULTS)/5_2_route.odb
+final-top: $(TOP_DIR)/final.def
+
 # checks and reports on the placed top
-TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ABSTRACT_LEF)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(VIEW_LEF)
 TOP_TIMING := $(TOP_DIR)/timing
 
 .PHONY: timing-top picture-top early-top
@@ -129,7 +200,7 @@ TOP_TIMING := $(TOP_DIR)/timing
 # unconstrained synchronizer inputs; every other item it lists fails the target.
 timing-top: $(TOP_DIR)/placed.def
 	for mode in func shift; do \
-	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(ABSTRACT_SLOW_LIB)" TIMING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(VIEW_SLOW_LIB)" TIMING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
 	  TIMING_SDC=constraints/msch.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) TIMING_REPORTS=$(TOP_TIMING)/$$mode \
 	    $(PNR_CMD) flow/scripts/placement_timing.tcl > $(TOP_TIMING)_$$mode.log 2>&1 || exit 1; \
 	  if grep -q "not found\|does nothing" $(TOP_TIMING)_$$mode.log; then \
@@ -146,4 +217,123 @@ picture-top: $(TOP_DIR)/placed.def
 	test -s $(TOP_DIR)/placed.png
 
 early-top: $(TOP_DIR)/placed.def
-	signoff run signoff/msch.toml --early $< -D channel_views=$(ABSTRACT_DIR) --out build/signoff/early-top
+	signoff run signoff/msch.toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-top
+
+# own checks of the block, on the routed top and the partition's final views
+TOP_FINAL_NETLIST := $(TOP_DIR)/final.v
+TOP_FINAL_SPEF := $(TOP_DIR)/final.spef
+CHANNEL_FINAL_VIEWS := $(CHANNEL_DIR)/views
+FLAT_DIR := $(TOP_DIR)/flat
+FLAT_SETTINGS = FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
+  FLAT_PARTITION_NETLIST=$(CHANNEL_FINAL_VIEWS)/msch_channel.v FLAT_PARTITION_SPEF=$(CHANNEL_FINAL_VIEWS)/msch_channel.spef \
+  FLAT_MAX_UNANNOTATED=400
+FLAT_LIBS_ss = $(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)
+FLAT_LIBS_ff = $(CELL_LIBS_ff) $(CHANNEL_MACRO_LIB)
+
+$(TOP_FINAL_SPEF): $(TOP_DIR)/final.def
+	cp $(TOP_RESULTS)/6_final.spef $@
+
+# flat setup and hold in both modes at SS and FF, each against the top's hierarchical figures
+.PHONY: flat-top flat-top-fails
+flat-top: $(TOP_FINAL_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	status=0; for mode in func shift; do for corner in ss ff; do \
+	  libs="$(FLAT_LIBS_ss)"; [ $$corner = ff ] && libs="$(FLAT_LIBS_ff)"; \
+	  hier_libs="$$libs $(CHANNEL_FINAL_VIEWS)/msch_channel_$$corner.lib"; \
+	  FLAT_KIND=hier FLAT_LIBS="$$hier_libs" FLAT_SDC=constraints/msch.$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_REPORTS=$(FLAT_DIR) $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}_hier.log 2>&1 \
+	    || { tail -5 $(FLAT_DIR)/$${mode}_$${corner}_hier.log; exit 1; }; \
+	  FLAT_KIND=flat FLAT_LIBS="$$libs" FLAT_SDC=constraints/msch.$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_REPORTS=$(FLAT_DIR) $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}_flat.log 2>&1 \
+	    || status=1; \
+	  grep -h "^unannotated\|^$$mode \|^FAIL" $(FLAT_DIR)/$${mode}_$${corner}_flat.log; \
+	done; done; exit $$status
+
+# The check must fail on the same layout timed at 800 ps in place of 1250.
+flat-top-fails: $(TOP_FINAL_SPEF)
+	@mkdir -p $(FLAT_DIR)/bad
+	sed 's/create_clock -name clk -period 1250/create_clock -name clk -period 800/' constraints/msch.func.sdc > $(FLAT_DIR)/bad/fast.sdc
+	FLAT_KIND=hier FLAT_LIBS="$(FLAT_LIBS_ss) $(CHANNEL_FINAL_VIEWS)/msch_channel_ss.lib" FLAT_SDC=$(FLAT_DIR)/bad/fast.sdc \
+	FLAT_MODE=func FLAT_CORNER=ss FLAT_REPORTS=$(FLAT_DIR)/bad $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/bad/hier.log 2>&1
+	! FLAT_KIND=flat FLAT_LIBS="$(FLAT_LIBS_ss)" FLAT_SDC=$(FLAT_DIR)/bad/fast.sdc FLAT_MODE=func FLAT_CORNER=ss \
+	FLAT_REPORTS=$(FLAT_DIR)/bad $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/flat.log 2>&1
+	grep "^FAIL func ss setup" $(FLAT_DIR)/bad/flat.log
+
+# insertion delay and skew from clk to every register of the block, flat at SS
+FLAT_CLOCK = FLAT_LIBS="$(FLAT_LIBS_ss)" FLAT_SDC=constraints/msch.func.sdc FLAT_MIN_REGISTERS=39000 \
+  FLAT_MAX_LATENCY=600 FLAT_MAX_SKEW=100 $(FLAT_SETTINGS)
+
+.PHONY: clock-top clock-top-fails
+clock-top: $(TOP_FINAL_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	$(FLAT_CLOCK) $(PNR_CMD) scripts/flat_clock.tcl > $(FLAT_DIR)/clock.log 2>&1; status=$$?; \
+	  grep -v "^\[\|^read \|generated-by" $(FLAT_DIR)/clock.log; exit $$status
+
+# The check must fail on the netlist with one partition clocked straight from the port, ahead of the trunk.
+clock-top-fails: $(TOP_FINAL_SPEF)
+	@mkdir -p $(FLAT_DIR)/bad
+	sed '/^ *msch_channel u_channel3 /,/;/s/\.clk([^)]*)/.clk(clk)/' $(TOP_FINAL_NETLIST) > $(FLAT_DIR)/bad/early_clock.v
+	! cmp -s $(TOP_FINAL_NETLIST) $(FLAT_DIR)/bad/early_clock.v
+	! $(FLAT_CLOCK) FLAT_TOP_NETLIST=$(FLAT_DIR)/bad/early_clock.v $(PNR_CMD) scripts/flat_clock.tcl \
+	  > $(FLAT_DIR)/bad/clock.log 2>&1
+	grep "^FAIL skew" $(FLAT_DIR)/bad/clock.log
+
+# SLVT share of the top and of the whole block
+.PHONY: slvt-top slvt-top-fails
+slvt-top: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/flat_slvt.py $(TOP_FINAL_NETLIST) $(CHANNEL_FINAL_VIEWS)/msch_channel.v
+
+# The check must fail on the top's netlist with every RVT cell turned SLVT.
+slvt-top-fails: $(TOP_DIR)/final.def
+	@mkdir -p $(FLAT_DIR)/bad
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TOP_FINAL_NETLIST) > $(FLAT_DIR)/bad/slvt.v
+	! $(PYTHON) scripts/flat_slvt.py $(FLAT_DIR)/bad/slvt.v $(CHANNEL_FINAL_VIEWS)/msch_channel.v > $(FLAT_DIR)/bad/slvt.txt
+	grep "^FAIL SLVT share of the top" $(FLAT_DIR)/bad/slvt.txt
+
+# starting utilization and channel widths of the floorplan
+FLOORPLAN_CHECK = $(PYTHON) scripts/top_floorplan.py $(addprefix --lef ,$(CELL_LEFS) $(VIEW_LEF))
+
+.PHONY: floorplan-check-top floorplan-check-top-fails
+floorplan-check-top: $(TOP_DIR)/floorplan.def
+	$(FLOORPLAN_CHECK) --def $<
+
+# The check must fail with u_channel1 moved 3 um east, which widens the channel west of it past 12 um.
+floorplan-check-top-fails: $(TOP_DIR)/floorplan.def
+	@mkdir -p $(FLAT_DIR)/bad
+	awk '/^    - u_channel1 msch_channel / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 3000; break } } 1' \
+	  $< > $(FLAT_DIR)/bad/floorplan.def
+	! $(FLOORPLAN_CHECK) --def $(FLAT_DIR)/bad/floorplan.def > $(FLAT_DIR)/bad/floorplan.txt
+	grep "^FAIL channel between u_channel0 and u_channel1" $(FLAT_DIR)/bad/floorplan.txt
+
+# trunk layers, kept M7 tracks and padding on the routed top
+LAYOUT_CHECK_TOP = $(PYTHON) scripts/top_layout.py $(addprefix --lef ,$(TOP_LEFS)) --config $(TOP_CONFIG) \
+  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+.PHONY: layout-top layout-top-fails
+layout-top: $(TOP_DIR)/final.def
+	$(LAYOUT_CHECK_TOP) --def $< > $(TOP_DIR)/check_layout.txt; status=$$?; cat $(TOP_DIR)/check_layout.txt; exit $$status
+
+# The check must fail on three bad layouts: a piece of the trunk's M6 bar moved to M4, a wire laid on a kept M7
+# track, and every scan flop moved one site west into its padding.
+layout-top-fails: $(TOP_DIR)/final.def
+	@mkdir -p $(FLAT_DIR)/bad
+	sed '/^    - clock_net_bar /,/;$$/s/NEW M6 (/NEW M4 (/' $< > $(FLAT_DIR)/bad/trunk.def
+	! $(LAYOUT_CHECK_TOP) --def $(FLAT_DIR)/bad/trunk.def > $(FLAT_DIR)/bad/trunk.txt
+	grep "^FAIL trunk: clock_net_bar runs" $(FLAT_DIR)/bad/trunk.txt
+	sed '0,/^      NEW M7 (/s//      NEW M7 ( 336 100000 ) ( 336 110000 )\n      NEW M7 (/' $< > $(FLAT_DIR)/bad/kept.def
+	! $(LAYOUT_CHECK_TOP) --def $(FLAT_DIR)/bad/kept.def > $(FLAT_DIR)/bad/kept.txt
+	grep "^FAIL kept tracks" $(FLAT_DIR)/bad/kept.txt
+	awk '/^    - .* SDFHx[0-9]+_ASAP7_75t_[A-Z]+ / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) -= 54; break } } 1' \
+	  $< > $(FLAT_DIR)/bad/padding.def
+	! $(LAYOUT_CHECK_TOP) --def $(FLAT_DIR)/bad/padding.def > $(FLAT_DIR)/bad/padding.txt
+	grep "^FAIL padding" $(FLAT_DIR)/bad/padding.txt
+
+# power sources of the sign-off: points over the bump pads on the M9 straps, from the final layout
+.PHONY: power-sources-top
+power-sources-top: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/top_power_sources.py --def $< --output signoff/msch.sources.toml
+
+.PHONY: checks-top checks-top-fails
+checks-top: floorplan-check-top layout-top slvt-top clock-top flat-top
+checks-top-fails: floorplan-check-top-fails layout-top-fails slvt-top-fails clock-top-fails flat-top-fails

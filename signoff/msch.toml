@@ -1,4 +1,4 @@
-include = "signoff/msch.limits.toml"
+include = ["signoff/msch.limits.toml", "signoff/msch.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -41,9 +41,28 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each block reset passes through its own two-flop synchronizer at the west end of the spine"
 
+# configuration crossing, pclk to clk and back, under a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_crossing.request", "u_cfg_crossing.acknowledge", "u_cfg_crossing.full_request"]
+reason = "request, acknowledge and full-transfer request of the configuration handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_crossing.copy_cap", "u_cfg_crossing.copy_timeout", "u_cfg_crossing.copy_timing"]
+to = ["u_cfg_crossing.cfg_cap", "u_cfg_crossing.cfg_timeout", "u_cfg_crossing.cfg_timing"]
+reason = "the transfer copy changes only while request and synchronized acknowledge are low, and the core loads its shadows only on the synchronized request"
+
+# APB write data above the widest register field
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field above bit 29, and unlisted bits ignore writes"
+
+# Each partition draws its own run's workload power, SRAMs included (6.59 mW), which its timing views do not carry.
 [power]
 mode = "func"
-macro_mw.fakeregfile_64x64 = 1.2
+macro_mw.msch_channel = 6.59
 
 # scan ports in the functional mode, where they carry no data: the block keeps most of the period
 [[timing.port]]

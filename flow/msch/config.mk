@@ -15,11 +15,20 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/msch.func.sdc
 export SCAN_EN_FREE = 1
 
 # libraries
-# The partition enters by its abstract and its slow timing view.
+# The partition enters by its LEF and one timing view a corner, from the folder that TOP_VIEWS names.
+export TOP_VIEWS ?= $(TOP_BUILD)/abstract
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(TOP_BUILD)/abstract/msch_channel.lef
-export ADDITIONAL_LIBS = $(TOP_BUILD)/abstract/msch_channel_ss.lib
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/msch_channel.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/msch_channel_ss.lib
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/msch_channel/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# Setup is repaired at SS, hold at SS and FF, each with the partition's view of that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/msch_channel_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/msch_channel_ff.lib
 
 # floorplan
 # Sizes in um: the strip along the north and south edges for the port buffers, the spine between the rows, the
@@ -56,6 +65,43 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+# Slew is repaired only on the placement's estimates (the repair after global routing is timing alone), so it
+# keeps a fifth of each limit in hand for the routed wire; two long configuration nets across the spine came out
+# 12% over the limit without it.
+export SLEW_MARGIN = 20
+
+# clock tree
+# The trunk and the spine taps are the block's own (clock_trunk.tcl); the tree builder grows the trees under the
+# taps, the clock gates and the APB clock, and the spine taps are then delayed to the partitions' mean arrival.
+export TOP_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/clock_tree_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_STAGE = 32
+export CLOCK_VIEW_LIB = $(TOP_VIEWS)/msch_channel_ss.lib
+export CLOCK_TREE_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_TREE_MAX_SKEW = 0
+export HOLD_SLACK_MARGIN = 10
+export SCAN_OUTPUT_DELAY_CHAINS = 16 17
+export SCAN_OUTPUT_DELAY_STAGES = 6
+
+# routing
+# The flow's repair after global routing is replaced by timing repair alone (route_repair.tcl). Its design repair
+# buffers nearly every net that runs into or over a partition for sharper edges against crosstalk, which no limit
+# asks for, and those buffers overflowed the spine.
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_repair.tcl
+# Every clock net of the core clock's trunk and upper tree is held to M6 and M7.
+export TRUNK_LAYERS = M6-M7
+export TRUNK_ROUTING_TCL = $(PROJECT_ROOT)/tools/trunk_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TRUNK_ROUTING_TCL)
+export OR_SEED = 1
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/mesh_rc.tcl

@@ -1,10 +1,13 @@
 # placement regions of the spine units
 # The registers of each unit, found by their instance names, are held to a box of the spine: the APB slave, the
-# configuration crossing and the reset synchronizers at the west end, each column node under its partitions, the
-# batch controller, the middle combine and the rank sorter at the middle, and each pair combine between its outer
-# column node and the middle, so its input and output wires are equally long. The gates that feed only one unit's registers join that unit,
-# so an adder is not strung out along the wire that leads to it. Each box spans the spine's height and is as wide
-# as its cells need at the region density.
+# configuration crossing and the reset synchronizers at the west end, the batch controller, the middle combine and
+# the rank sorter at the middle, and each pair combine under the channel between its two column nodes. The gates
+# that feed only one unit's registers join that unit, so an adder is not strung out along the wire that leads to
+# it. Each box spans the spine's height and is as wide as its cells need at the region density.
+#
+# The column nodes have no box. Their registers retime the batch buses of the two partitions above and below, whose
+# pins spread along the whole spine edge, and the placer puts each between its two pins; held to a box, the buses
+# converged on its edges and overflowed the spine's horizontal tracks there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -30,12 +33,8 @@ proc channel_centre {left} {
 set units [list \
   [list middle {u_batch_ctrl.* u_middle_combine.* u_rank_sorter.* u_cfg_crossing.cfg_timeout*} centre [channel_centre 1]] \
   [list west {u_apb_regs.* u_cfg_crossing.* u_core_reset_sync.* u_apb_reset_sync.*} west [$die xMin]] \
-  [list column0 {u_column0.*} centre [partition_centre 0]] \
-  [list column1 {u_column1.*} centre [partition_centre 1]] \
-  [list column2 {u_column2.*} centre [partition_centre 2]] \
-  [list column3 {u_column3.*} centre [partition_centre 3]] \
-  [list pair0 {u_pair_combine0.*} centre [expr {([partition_centre 0] + [channel_centre 1]) / 2}]] \
-  [list pair1 {u_pair_combine1.*} centre [expr {([channel_centre 1] + [partition_centre 3]) / 2}]]]
+  [list pair0 {u_pair_combine0.*} centre [channel_centre 0]] \
+  [list pair1 {u_pair_combine1.*} centre [channel_centre 2]]]
 
 # the gates in the fan-in of a set of registers, back to registers, partitions and ports
 proc fan_in {registers} {
