@@ -79,3 +79,23 @@ um2 (macros aside).
      - 0
      - 4,286
      - 006_channel_signoff.rst
+   * - 007
+     - msch
+     - GDS, merged
+     - +0.053
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 2,435
+     - 007_top_route.rst
+   * - 008
+     - msch
+     - whole sign-off (FAIL)
+     - +0.053
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 2,435
+     - 008_top_signoff.rst
