@@ -155,3 +155,52 @@ Second review
      - serious
      - ``apb_pready`` is low while the synchronized APB reset is active.
      - block ``+test=apb_reset``
+
+Model checking
+--------------
+
+The Murphi models of the batch protocol and of the pick loop found these
+faults in earlier versions of the specification. Each old behaviour is kept as a
+run of ``make model-fail`` that must go on failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - TIMEOUT = 5 on an idle block: the timeout starts a batch before the
+       last mark's drained flags return, and a flag from two batches back,
+       with the current parity again, starts a third batch a cycle later.
+     - serious
+     - The controller takes a drained report only from the seventh cycle
+       after each mark pulse, the round trip of a fresh flag.
+     - batch model (``batch_short_timeout`` fails without the rule); block
+       ``+test=timeout``
+   * - M2
+     - A one-cycle synchronized core reset: a mark sent just before it passes
+       the column node, which is already out of reset, and reaches the
+       partitions after theirs with the old parity.
+     - serious
+     - The batch controller, load combines and rank sorter are in reset while
+       any of three retime flops is low.
+     - batch model (``batch_short_reset``)
+   * - M3
+     - ``bank_blocked[b]`` high for one cycle: the winner registered in that
+       cycle was chosen from the open bank and fires after the block, a PRE or
+       RD to a bank that the back end has closed.
+     - serious
+     - A bank's winner chosen in the cycle in which its block arrives is chosen
+       as if the bank were closed.
+     - pick model (``pick_block_one_cycle``); channel ``+test=blocked``
+   * - M4
+     - A load report sent in a partition's last cycle before a one-cycle core
+       reset passes the column node and reaches the partitions as a rank order
+       after the reset.
+     - minor
+     - The column nodes' report valid flags take the controller's reset.
+     - batch model (``batch_column_report_reset``)
