@@ -195,7 +195,7 @@ final-top: $(TOP_DIR)/final.def
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(VIEW_LEF)
 TOP_TIMING := $(TOP_DIR)/timing
 
-.PHONY: timing-top picture-top early-top
+.PHONY: timing-top picture-top picture-top-routed early-top
 # The resets are bounded by set_max_delay alone, which check_setup lists as inputs without a delay and as
 # unconstrained synchronizer inputs; every other item it lists fails the target.
 timing-top: $(TOP_DIR)/placed.def
@@ -215,6 +215,11 @@ picture-top: $(TOP_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(TOP_DIR)/placed.png \
 	PICTURE_WIDTH=1600 openroad -exit flow/msch/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 	test -s $(TOP_DIR)/placed.png
+
+picture-top-routed: $(TOP_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(TOP_DIR)/routed.png \
+	PICTURE_WIDTH=1600 openroad -exit flow/msch/picture.tcl > $(TOP_DIR)/picture_routed.log 2>&1
+	test -s $(TOP_DIR)/routed.png
 
 early-top: $(TOP_DIR)/placed.def
 	signoff run signoff/msch.toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-top
