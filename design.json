@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -66,6 +66,8 @@
       "+test=cap1",
       "+test=cap7",
       "+test=config",
+      "+test=turnaround",
+      "+test=load",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb"

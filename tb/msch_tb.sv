@@ -52,6 +52,7 @@ module msch_tb;
   localparam int SCRIPT = 5;
   localparam int HOLD = 6;
   localparam int MIXED = 7;
+  localparam int TURN = 8;
 
   // clocks and resets
   real period_ns;
@@ -350,6 +351,9 @@ module msch_tb;
   logic [17:0] row_base [CHANNELS][16];
   logic [63:0] script [CHANNELS][64];
   int script_head [CHANNELS];
+  int turn_bank [CHANNELS];
+  bit turn_write [CHANNELS];
+  bit turn_pending [CHANNELS];
   int script_tail [CHANNELS];
   int presented [CHANNELS];
   int phase_first_id [CHANNELS];
@@ -426,13 +430,35 @@ module msch_tb;
             return 0;
           bank = 4'(gen_sequence[ch] % 16);
         end else begin
-          if (below(100) >= gen_rate[ch])
+          if (gen_left[ch] == 0 || below(100) >= gen_rate[ch])
             return 0;
           bank = 4'(pick_bank(gen_banks[ch]));
         end
         row = row_base[ch][bank] + 18'(below(gen_rows[ch]));
         source = 4'(pick_bank(gen_sources[ch]));
         write = below(100) < gen_write[ch];
+      end
+      TURN: begin
+        // a stream in gen_banks at their open rows, and on request one command of the other direction in turn_bank
+        logic [15:0] open_banks;
+        if (turn_pending[ch]) begin
+          turn_pending[ch] = 0;
+          bank = 4'(turn_bank[ch]);
+          write = turn_write[ch];
+        end else begin
+          if (below(100) >= gen_rate[ch])
+            return 0;
+          open_banks = gen_banks[ch];
+          for (int b = 0; b < bank_total; b++)
+            if (pending_count[ch][b] > 0)
+              open_banks[b] = 1'b0;
+          if (open_banks == 0)
+            return 0;
+          bank = 4'(pick_bank(open_banks));
+          write = !turn_write[ch];
+        end
+        row = row_base[ch][bank];
+        source = bank;
       end
       HIT: begin
         if (gen_left[ch] == 0)
@@ -675,7 +701,8 @@ module msch_tb;
         last_column_kind[ch][bank] = RD;
       end
       PRE: begin
-        if (last_act_pick[ch][bank] >= 0 && last_column_pick[ch][bank] >= 0 && id >= 0) begin
+        if (last_act_pick[ch][bank] >= 0 && last_column_pick[ch][bank] >= 0 && id >= 0 &&
+            rq_accept[ch][id % RING] + 3 < pick) begin
           int ras;
           int rtp;
           bit match;
@@ -1016,6 +1043,21 @@ module msch_tb;
   int winner_undecided = 0;
   int rank_checks = 0;
 
+  // batches and rank epochs that start under a timeout shorter than the drained round trip are not modelled
+  int loose_from = NEVER;
+  int loose_to = NEVER;
+  bit batch_loose [BATCHES];
+  bit epoch_loose [EPOCHS];
+  bit epoch_unknown [EPOCHS];
+
+  // batch parity at every pick against batches exactly period_value cycles apart (phase and first parity open)
+  int period_value = 0;
+  int period_from = NEVER;
+  int period_to = NEVER;
+  bit period_alive [2][8];
+  int period_picks = 0;
+  bit period_failed = 0;
+
   // per batch and source and bank: marked issues, oldest unmarked and youngest marked
   int segment_marked [CHANNELS][16][16];
   int segment_oldest_unmarked [CHANNELS][16][16];
@@ -1208,6 +1250,13 @@ module msch_tb;
       return;
     end
     found = class_count[slot];
+    if (debug) begin
+      string text;
+      text = "";
+      for (int s = 0; s < source_total; s++)
+        text = {text, $sformatf(" %0d/%0d", scratch_max[s], scratch_total[s])};
+      $display("  batch %0d class %0d: mark at %0d, cap %0d, loads%s", k, found, m, cap, text);
+    end
     class_count[slot]++;
     class_alive[slot][found] = 1;
     class_lo[slot][found] = m;
@@ -1315,11 +1364,14 @@ module msch_tb;
     batch_timed_out[k] = 0;
     batch_marked_issues[k] = 0;
     batch_cap_max[k] = cap_max_at(lo, hi);
+    batch_loose[k] = hi >= loose_from && lo <= loose_to;
+    if (batch_loose[k])
+      batch_unknown[k] = 1;
     class_count[slot] = 0;
 
     if (debug)
       $display("batch %0d: first pick %0d, mark in %0d..%0d%s", k, first, lo, hi, gap ? ", gap" : "");
-    if (k > batch_base && !gap && !batch_gap[k - 1])
+    if (k > batch_base && !gap && !batch_gap[k - 1] && !batch_loose[k])
       check_batch_end(k - 1, lo, hi);
     if (k > batch_base && !gap)
       batch_flips++;
@@ -1415,11 +1467,20 @@ module msch_tb;
       $display("epoch %0d: first pick %0d, update in %0d..%0d%s", j, first, lo, hi, gap ? ", gap" : "");
     epoch_first[j] = first;
     epoch_gap[j] = gap;
+    epoch_loose[j] = hi >= loose_from && lo <= loose_to;
     candidate_count[slot] = 0;
     for (int s = 0; s < source_total; s++)
       observed_rank[slot][s] = -1;
     if (j > epoch_base && !gap)
       epoch_flips++;
+    // an epoch that carries the orders of one left unchecked is left unchecked too
+    epoch_unknown[j] = epoch_loose[j] || (carry && j > epoch_base && epoch_unknown[j - 1]);
+    if (epoch_unknown[j]) begin
+      epoch_batch_low[j] = -1;
+      epoch_batch_high[j] = -1;
+      skipped++;
+      return;
+    end
 
     if (from_reset) begin
       for (int s = 0; s < source_total; s++)
@@ -1461,12 +1522,21 @@ module msch_tb;
                      lo + 1, hi + 1, RANK_MIN, RANK_MAX));
     if (candidate_count[slot] == CANDIDATES) begin
       candidate_count[slot] = 0;
+      epoch_unknown[j] = 1;
       skipped++;
       if (debug)
         $display("skip: epoch %0d has too many candidate orders", j);
     end
     epoch_batch_low[j] = -1;
     epoch_batch_high[j] = -1;
+    if (debug)
+      for (int i = 0; i < candidate_count[slot]; i++) begin
+        string text;
+        text = "";
+        for (int s = 0; s < source_total; s++)
+          text = {text, $sformatf(" %0d", candidate_rank[slot][i][s])};
+        $display("  candidate %0d from batches %0d..%0d:%s", i, candidate_batch_low[slot][i], candidate_batch[slot][i], text);
+      end
   endtask
 
   task automatic settle_epoch(input int j);
@@ -1670,7 +1740,7 @@ module msch_tb;
         tracked_marked[t] = data[47];
       end
 
-    if (kind >= RD) begin
+    if (kind >= RD && !batch_loose[k] && !epoch_loose[j]) begin
       int r;
       int s;
       int b;
@@ -1772,7 +1842,10 @@ module msch_tb;
   int   rtw_value [CHANNELS];
   int   order_checks = 0;
   int   order_undecided = 0;
+  int   undecided_why [3];
   int   idle_checks = 0;
+  bit   hold_pairs [CHANNELS][16][16][2];
+  int   blocked_ready [CHANNELS];
   string pending_idle [$];
 
   task automatic order_reset(input int exit_cycle);
@@ -1818,7 +1891,7 @@ module msch_tb;
   // a counter loaded with value - 1 at the end of cycle t has reached 0 in cycle c: 1 yes, 0 no, 2 unknown
   function automatic int counted(input int ch, input int t, input int value, input int c);
     int need;
-    if (t < c - HISTORY + 8 || t < reset_exit - 1)
+    if (t < cyc - HISTORY + 8 || t < reset_exit - 1)
       return 1;
     if (value < 0)
       return 2;
@@ -1844,6 +1917,33 @@ module msch_tb;
     return count;
   endfunction
 
+  // channel order of the winners of banks a and b: 1 a first, 0 b first, -1 unknown
+  function automatic int comes_first(input int ch, input int j, input int a, input int b, input int winner [16],
+                                     input bit winner_mark [16], input bit winner_hit [16], input int age_low [16],
+                                     input int age_high [16]);
+    int rank_a;
+    int rank_b;
+    if (winner_mark[a] != winner_mark[b])
+      return winner_mark[a] ? 1 : 0;
+    if (winner_hit[a] != winner_hit[b])
+      return winner_hit[a] ? 1 : 0;
+    if (rq_source[ch][winner[a]] != rq_source[ch][winner[b]]) begin
+      rank_a = rank_of(j, int'(rq_source[ch][winner[a]]));
+      rank_b = rank_of(j, int'(rq_source[ch][winner[b]]));
+      if (rank_a < 0 || rank_b < 0)
+        return -1;
+      if (rank_a != rank_b)
+        return (rank_a < rank_b) ? 1 : 0;
+    end
+    if (age_low[a] > age_high[b])
+      return 1;
+    if (age_high[a] < age_low[b])
+      return 0;
+    if (age_low[a] == age_high[a] && age_low[b] == age_high[b])
+      return (a < b) ? 1 : 0;
+    return -1;
+  endfunction
+
   // one channel's winners in cycle c and the order among the eligible ones
   task automatic check_order(input int ch, input int c, input int k, input int j, input bit picked, input int picked_bank,
                              input bit idle);
@@ -1854,16 +1954,26 @@ module msch_tb;
     int eligible [16];
     int age_low [16];
     int age_high [16];
+    int ready [16];
+    bit blocked [16];
+    int hold [16];
+    int barred [16];
+    int barred_by [16];
+    int bars [16];
     int last_free;
     bit undecided;
+    bit unknown;
     int bslot;
     bslot = k % BATCH_SLOTS;
     undecided = 0;
-    if (batch_unknown[k] || class_count[bslot] == 0)
+    unknown = 0;
+    if (batch_unknown[k] || class_count[bslot] == 0) begin
       undecided = 1;
+      undecided_why[0]++;
+    end
 
     last_free = c - 1;
-    while (last_free > c - 64 && stall_history[ch][last_free % HISTORY])
+    while (last_free > c - 400 && stall_history[ch][last_free % HISTORY])
       last_free--;
 
     for (int b = 0; b < bank_total && !undecided; b++) begin
@@ -1896,6 +2006,7 @@ module msch_tb;
                                unit_state[ch][b] == OPEN && rq_row[ch][r] == unit_row[ch][b]);
             if (first < 0) begin
               candidate = -2;
+              undecided_why[1]++;
               break;
             end
             if (first == r) begin
@@ -1905,13 +2016,21 @@ module msch_tb;
           end
         end
         if (candidate == -2 || (best >= 0 && (candidate != best || candidate_mark != best_mark))) begin
-          undecided = 1;
+          undecided_why[2] += candidate != -2;
+          best = -2;
           break;
         end
         best = candidate;
         best_mark = candidate_mark;
       end
-      if (undecided || best < 0)
+
+      // the mark sets still possible disagree on this bank's winner
+      if (best == -2) begin
+        winner[b] = -2;
+        unknown = 1;
+        continue;
+      end
+      if (best < 0)
         continue;
       winner[b] = best;
       winner_mark[b] = best_mark;
@@ -1921,24 +2040,31 @@ module msch_tb;
       age_high[b] = quarter_steps(rq_written[ch][best] + 1, c - 1);
 
       // eligibility
-      if (block_history[ch][(c - 1) % HISTORY][b] === 1'b1 || unit_last[ch][b] == last_free)
-        eligible[b] = 0;
-      else
-        case (winner_kind[b])
-          ACT: eligible[b] = both(both(counted(ch, pre_cycle[ch][b], pre_rp[ch][b], c), counted(ch, rrd_cycle[ch], rrd_value[ch], c)),
-                                  counted(ch, faw_cycle[ch][faw_pointer[ch]], faw_value[ch][faw_pointer[ch]], c));
-          PRE: eligible[b] = both(both(counted(ch, act_cycle[ch][b], act_ras[ch][b], c), counted(ch, read_cycle[ch][b], read_rtp[ch][b], c)),
-                                  counted(ch, write_cycle[ch][b], write_wr[ch][b], c));
-          RD: eligible[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
-                                 counted(ch, wtr_cycle[ch], wtr_value[ch], c));
-          default: eligible[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
-                                      counted(ch, rtw_cycle[ch], rtw_value[ch], c));
-        endcase
+      case (winner_kind[b])
+        ACT: ready[b] = both(both(counted(ch, pre_cycle[ch][b], pre_rp[ch][b], c), counted(ch, rrd_cycle[ch], rrd_value[ch], c)),
+                             counted(ch, faw_cycle[ch][faw_pointer[ch]], faw_value[ch][faw_pointer[ch]], c));
+        PRE: ready[b] = both(both(counted(ch, act_cycle[ch][b], act_ras[ch][b], c), counted(ch, read_cycle[ch][b], read_rtp[ch][b], c)),
+                             counted(ch, write_cycle[ch][b], write_wr[ch][b], c));
+        RD: ready[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
+                            counted(ch, wtr_cycle[ch], wtr_value[ch], c));
+        default: ready[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
+                                 counted(ch, rtw_cycle[ch], rtw_value[ch], c));
+      endcase
+      blocked[b] = block_history[ch][(c - 1) % HISTORY][b] === 1'b1;
+      eligible[b] = (blocked[b] || unit_last[ch][b] == last_free) ? 0 : ready[b];
 
-      // a marked column command held only by a turnaround leaves the cycle to the hold rule
-      if (winner_mark[b] && winner_kind[b] >= RD && eligible[b] == 0 && block_history[ch][(c - 1) % HISTORY][b] !== 1'b1 &&
-          unit_last[ch][b] != last_free)
-        undecided = 1;
+      // turnaround hold: 1 holds, 0 does not, 2 unknown
+      hold[b] = 0;
+      if (winner_mark[b] && winner_kind[b] >= RD && !blocked[b] && unit_last[ch][b] != last_free) begin
+        int column;
+        int turn;
+        column = counted(ch, act_cycle[ch][b], act_rcd[ch][b], c);
+        turn = (winner_kind[b] == WR) ? counted(ch, rtw_cycle[ch], rtw_value[ch], c) : counted(ch, wtr_cycle[ch], wtr_value[ch], c);
+        if (column == 1 && turn == 0)
+          hold[b] = 1;
+        else if (column != 0 && turn != 1)
+          hold[b] = 2;
+      end
     end
 
     if (undecided) begin
@@ -1946,43 +2072,69 @@ module msch_tb;
       return;
     end
 
-    if (picked) begin
+    // a held column winner bars the later winners of the other direction
+    for (int b = 0; b < bank_total; b++) begin
+      barred[b] = 0;
+      barred_by[b] = -1;
+      bars[b] = 0;
+    end
+    for (int i = 0; i < bank_total; i++) begin
+      if (winner[i] < 0 || hold[i] == 0)
+        continue;
+      for (int b = 0; b < bank_total; b++) begin
+        int first;
+        if (b == i || winner[b] < 0 || winner_kind[b] < RD || winner_kind[b] == winner_kind[i])
+          continue;
+        first = comes_first(ch, j, i, b, winner, winner_mark, winner_hit, age_low, age_high);
+        if (first != 0)
+          bars[b]++;
+        if (first == 1 && hold[i] == 1) begin
+          barred[b] = 1;
+          barred_by[b] = i;
+        end else if (first != 0 && barred[b] == 0)
+          barred[b] = 2;
+      end
+    end
+
+    // holds that alone decided that a winner was not picked
+    if (!stall_history[ch][c % HISTORY] && !unknown)
+      for (int b = 0; b < bank_total; b++)
+        if (barred[b] == 1 && bars[b] == 1 && eligible[b] == 1)
+          hold_pairs[ch][barred_by[b]][b][winner_kind[b] == RD ? 0 : 1] = 1;
+    for (int b = 0; b < bank_total; b++)
+      if (barred[b] == 1)
+        eligible[b] = 0;
+      else if ((barred[b] == 2 || (unknown && winner_kind[b] >= RD)) && winner[b] >= 0 && eligible[b] == 1)
+        eligible[b] = 2;
+
+    // a bank blocked in this cycle whose winner would otherwise be picked
+    if (!stall_history[ch][c % HISTORY])
+      for (int b = 0; b < bank_total; b++)
+        if (winner[b] >= 0 && blocked[b] && block_history[ch][(c - 2) % HISTORY][b] !== 1'b1 && unit_last[ch][b] != last_free &&
+            ready[b] == 1 && barred[b] == 0)
+          blocked_ready[ch]++;
+
+    if (picked && winner[picked_bank] == -2)
+      order_undecided++;
+    else if (picked) begin
       order_checks++;
       checks++;
       if (winner[picked_bank] < 0 || eligible[picked_bank] == 0) begin
-        fail($sformatf("channel %0d: pick at %0d of bank %0d, whose winner (type %0d) was not eligible", ch, c, picked_bank,
-                       winner[picked_bank] < 0 ? -1 : winner_kind[picked_bank]));
+        fail($sformatf("channel %0d: pick at %0d of bank %0d, whose winner (type %0d) was not eligible%s%s", ch, c, picked_bank,
+                       winner[picked_bank] < 0 ? -1 : winner_kind[picked_bank], blocked[picked_bank] ? ", bank blocked" : "",
+                       barred[picked_bank] == 1 ? ", barred by a turnaround hold" : ""));
+        if (debug)
+          $display("  last free %0d, bank last %0d, column %0d, ccd %0d (%0d at %0d), wtr %0d, rtw %0d, free now %0d", last_free,
+                   unit_last[ch][picked_bank], counted(ch, act_cycle[ch][picked_bank], act_rcd[ch][picked_bank], c),
+                   counted(ch, ccd_cycle[ch], ccd_value[ch], c), ccd_value[ch], ccd_cycle[ch], counted(ch, wtr_cycle[ch], wtr_value[ch], c),
+                   counted(ch, rtw_cycle[ch], rtw_value[ch], c), free_history[ch][(c - 1) % HISTORY]);
         return;
       end
-      for (int b = 0; b < bank_total; b++) begin
-        bit ahead;
-        int rank_b;
-        int rank_p;
-        if (b == picked_bank || winner[b] < 0 || eligible[b] != 1)
-          continue;
-        ahead = 0;
-        rank_b = rank_of(j, int'(rq_source[ch][winner[b]]));
-        rank_p = rank_of(j, int'(rq_source[ch][winner[picked_bank]]));
-        if (winner_mark[b] != winner_mark[picked_bank])
-          ahead = winner_mark[b];
-        else if (winner_hit[b] != winner_hit[picked_bank])
-          ahead = winner_hit[b];
-        else if (rank_b < 0 || rank_p < 0)
-          continue;
-        else if (rank_b != rank_p)
-          ahead = rank_b < rank_p;
-        else if (age_low[b] > age_high[picked_bank])
-          ahead = 1;
-        else if (age_high[b] < age_low[picked_bank])
-          ahead = 0;
-        else if (age_low[b] == age_high[b] && age_low[picked_bank] == age_high[picked_bank])
-          ahead = b < picked_bank;
-        else
-          continue;
-        if (ahead)
+      for (int b = 0; b < bank_total; b++)
+        if (b != picked_bank && winner[b] >= 0 && eligible[b] == 1 &&
+            comes_first(ch, j, b, picked_bank, winner, winner_mark, winner_hit, age_low, age_high) == 1)
           fail($sformatf("channel %0d: pick at %0d took bank %0d (type %0d) while bank %0d's eligible winner (type %0d) comes first",
                          ch, c, picked_bank, winner_kind[picked_bank], b, winner_kind[b]));
-      end
     end else if (idle) begin
       for (int b = 0; b < bank_total; b++)
         if (winner[b] >= 0 && eligible[b] == 1) begin
@@ -2043,6 +2195,24 @@ module msch_tb;
     end
   endtask
 
+  task automatic period_observe(input int c, input bit parity);
+    int alive;
+    alive = 0;
+    for (int p = 0; p < 2; p++)
+      for (int f = 0; f < period_value; f++) begin
+        if (period_alive[p][f] && (p[0] ^ (((c - f) / period_value) % 2 == 1)) != parity)
+          period_alive[p][f] = 0;
+        alive += period_alive[p][f];
+      end
+    period_picks++;
+    checks++;
+    if (alive == 0 && !period_failed) begin
+      period_failed = 1;
+      fail($sformatf("batch parity %0d at pick %0d fits no sequence of batches %0d cycles apart since %0d", parity, c,
+                     period_value, period_from));
+    end
+  endtask
+
   task automatic model_step(input int c);
     bit any;
     bit parity;
@@ -2068,6 +2238,9 @@ module msch_tb;
                            ch, data[46], data[45], c, parity, epoch));
         end
       end
+
+    if (any && period_value > 0 && c >= period_from && c <= period_to)
+      period_observe(c, parity);
 
     if (any) begin
       if (!timeline_started) begin
@@ -2310,8 +2483,40 @@ module msch_tb;
   endtask
 
   task automatic set_exact_spacing(input int from, input int to, input bit on);
-    for (int ch = from; ch <= to; ch++)
+    for (int ch = from; ch <= to; ch++) begin
       exact_spacing[ch] = on;
+      for (int b = 0; b < bank_total; b++) begin
+        last_act_pick[ch][b] = -1;
+        last_pre_pick[ch][b] = -1;
+        last_column_pick[ch][b] = -1;
+      end
+    end
+  endtask
+
+  // channels from..to hold no request and show no command
+  task automatic wait_empty(input int from, input int to, input int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = 0;
+      for (int ch = from; ch <= to; ch++)
+        if (outstanding(ch) > 0 || presented[ch] >= 0 || seen_cmd_valid[ch] === 1'b1)
+          busy = 1;
+    end while (busy && waited < limit);
+    expect_true(!busy, $sformatf("channels %0d to %0d still busy after %0d cycles", from, to, limit));
+  endtask
+
+  // one read to every bank of every channel at the bank's row, which then stays open
+  task automatic open_banks();
+    for (int ch = 0; ch < channel_total; ch++) begin
+      for (int b = 0; b < bank_total; b++)
+        script_push(ch, b, row_base[ch][b], b, 0);
+      gen_mode[ch] = SCRIPT;
+    end
+    wait_empty(0, channel_total - 1, 1000);
   endtask
 
   // start of every run: both resets, then entries per bank from channel 0's intake
@@ -2457,7 +2662,22 @@ module msch_tb;
     wait_cycles(2500);
     for (int ch = 0; ch < channel_total; ch++)
       block_rate[ch] = 10'd0;
+
+    // every bank of one channel blocked at once while its queues are full, the channels in turn
+    all_ready(100);
+    for (int round = 0; round < 6; round++)
+      for (int ch = 0; ch < channel_total; ch++) begin
+        block_request[ch] = 16'hffff;
+        wait_cycles(1);
+        block_request[ch] = 16'h0000;
+        wait_cycles(9);
+      end
     drain(4000, "back-pressure");
+    for (int ch = 0; ch < channel_total; ch++)
+      expect_true(blocked_ready[ch] > 0, $sformatf("channel %0d: no cycle in which a bank was blocked with its winner ready", ch));
+    $display("cycles with a blocked bank whose winner was ready, per channel: %0d %0d %0d %0d %0d %0d %0d %0d", blocked_ready[0],
+             blocked_ready[1], blocked_ready[2], blocked_ready[3], blocked_ready[4], blocked_ready[5], blocked_ready[6],
+             blocked_ready[7]);
   endtask
 
   task automatic run_full();
@@ -2504,6 +2724,50 @@ module msch_tb;
                                                           timeout_batches - timeouts_before));
     block_hold[3] = 16'h0000;
     drain(3000, "timeout");
+
+    // timeouts shorter than the drained round trip
+    loose_from = cyc;
+    short_timeout(5);
+    short_timeout(2);
+    apb_write(12'h008, 32'd1024);
+    wait_cycles(CONFIG_WINDOW);
+    loose_to = cyc + 8;
+    traffic_all(RANDOM, 100, 16'hffff, 3, 16'hffff, 30);
+    wait_cycles(300);
+    drain(3000, "timeout restored");
+  endtask
+
+  // batches exactly value cycles apart at every pick, with queues busy, idle and busy again
+  task automatic short_timeout(input int value);
+    int alive;
+    apb_write(12'h008, 32'(value));
+    wait_cycles(CONFIG_WINDOW);
+    period_value = value;
+    period_from = cyc;
+    period_to = NEVER;
+    period_picks = 0;
+    period_failed = 0;
+    for (int p = 0; p < 2; p++)
+      for (int f = 0; f < 8; f++)
+        period_alive[p][f] = f < value;
+    traffic_all(RANDOM, 100, 16'hffff, 2, 16'hffff, 30);
+    wait_cycles(200);
+    drain(2000, "short timeout, busy");
+    wait_cycles(150);
+    traffic_all(RANDOM, 40, 16'hffff, 2, 16'hffff, 30);
+    wait_cycles(200);
+    drain(2000, "short timeout, busy again");
+    period_to = cyc;
+    wait_cycles(20);
+    alive = 0;
+    for (int p = 0; p < 2; p++)
+      for (int f = 0; f < value; f++)
+        alive += period_alive[p][f];
+    expect_true(period_picks >= 100 && (alive == 1 || period_failed),
+                $sformatf("timeout %0d: %0d picks left %0d phases of the batch sequence open", value, period_picks, alive));
+    $display("timeout %0d: batch parity of %0d picks fits one sequence of batches %0d cycles apart: %0d", value, period_picks,
+             value, alive == 1);
+    period_value = 0;
   endtask
 
   task automatic run_cap(input int cap);
@@ -2549,7 +2813,126 @@ module msch_tb;
     apb_write(12'h00c, {2'b0, 6'd12, 6'd3, 6'd25, 6'd9, 6'd11});
     apb_write(12'h010, {2'b0, 6'd8, 6'd8, 6'd5, 6'd20, 6'd2});
     wait_cycles(900);
+
+    // wait counters loaded with 33 or more, so that bit 5 of each count is used: every bank of every channel in turn
+    // changes row 45 cycles after the one before, far enough apart for PRE to ACT and ACT to RD to be exact
+    stop_traffic();
+    wait_empty(0, channel_total - 1, 3000);
+    set_exact_spacing(0, 3, 0);
+    open_banks();
+    apb_write(12'h00c, {2'b0, 6'd60, 6'd34, 6'd50, 6'd41, 6'd36});
+    apb_write(12'h010, {2'b0, 6'd42, 6'd39, 6'd37, 6'd45, 6'd35});
+    wait_cycles(CONFIG_WINDOW);
+    set_exact_spacing(0, channel_total - 1, 1);
+    for (int step = 0; step < 32; step++) begin
+      for (int ch = 0; ch < channel_total; ch++) begin
+        int bank;
+        bank = (step + 5 * ch) % 16;
+        script_push(ch, bank, row_base[ch][bank] + 18'(1 + step / 16), ch, step % 3 == 0);
+        gen_mode[ch] = SCRIPT;
+      end
+      wait_cycles(45);
+    end
+    wait_empty(0, channel_total - 1, 1000);
+    set_exact_spacing(0, channel_total - 1, 0);
+    apb_write(12'h00c, {2'b0, 6'd12, 6'd3, 6'd25, 6'd9, 6'd11});
+    apb_write(12'h010, {2'b0, 6'd8, 6'd8, 6'd5, 6'd20, 6'd2});
     drain(4000, "configuration change");
+  endtask
+
+  task automatic run_turnaround();
+    int timeouts_before;
+    int covered [2];
+
+    // a timeout far beyond what a drained batch takes here, so that every batch must end by draining
+    apb_write(12'h008, 32'd400);
+    open_banks();
+    timeouts_before = timeout_batches;
+
+    // a marked WR behind a stream of reads in every other bank, each bank in turn, then a marked RD behind writes
+    for (int step = 0; step < 32; step++) begin
+      for (int ch = 0; ch < channel_total; ch++) begin
+        turn_bank[ch] = (step + 5 * ch) % 16;
+        turn_write[ch] = step < 16;
+        turn_pending[ch] = 0;
+        traffic(ch, TURN, 60, ~(16'h0001 << turn_bank[ch]), 1, 16'hffff, 0);
+      end
+      // the stream turns round once, before the first marked RD
+      if (step == 16)
+        wait_cycles(120);
+
+      // the channels take turns, so that some channel picks in every cycle and each mark is seen exactly
+      for (int t = 0; t < 90; t++) begin
+        for (int ch = 0; ch < channel_total; ch++)
+          if (t == 5 + 4 * ch)
+            turn_pending[ch] = 1;
+        wait_cycles(1);
+      end
+    end
+    drain(3000, "turnaround");
+    expect_true(timeout_batches == timeouts_before,
+                $sformatf("%0d batches ended by timeout while a marked command waited behind the other direction",
+                          timeout_batches - timeouts_before));
+    for (int ch = 0; ch < channel_total; ch++) begin
+      for (int d = 0; d < 2; d++) begin
+        covered[d] = 0;
+        for (int i = 0; i < bank_total; i++)
+          for (int b = 0; b < bank_total; b++)
+            covered[d] += hold_pairs[ch][i][b][d];
+      end
+      if (debug)
+        for (int d = 0; d < 2; d++)
+          for (int i = 0; i < bank_total; i++) begin
+            string text;
+            text = "";
+            for (int b = 0; b < bank_total; b++)
+              if (b != i && !hold_pairs[ch][i][b][d])
+                text = {text, $sformatf(" %0d", b)};
+            $display("channel %0d direction %0d holder %0d: not barred%s", ch, d, i, text);
+          end
+      expect_true(covered[0] > 0 && covered[1] > 0, $sformatf("channel %0d: no pick decided by a turnaround hold", ch));
+      $display("channel %0d: turnaround holds decided picks for %0d of 240 pairs of banks behind a WR and %0d behind a RD", ch,
+               covered[0], covered[1]);
+    end
+  endtask
+
+  task automatic run_load();
+    apb_write(12'h008, 32'd20);
+    open_banks();
+
+    // each source's largest bank load in one pair of banks of one channel, every pair and source in every channel in turn;
+    // the port is held while the queues fill so that the ranks of the full loads are in force when they issue
+    for (int round = 0; round < 64; round++) begin
+      int waited;
+      all_ready(0);
+      for (int ch = 0; ch < channel_total; ch++)
+        gen_mode[ch] = SCRIPT;
+      for (int ch = 0; ch < channel_total; ch++)
+        script_push(ch, (2 * ((round / 8 + ch) % 8) + 4) % 16, row_base[ch][(2 * ((round / 8 + ch) % 8) + 4) % 16], ch, 0);
+      waited = 0;
+      while (seen_cmd_valid !== 8'hff && waited < 40) begin
+        wait_cycles(1);
+        waited++;
+      end
+      expect_true(seen_cmd_valid === 8'hff, $sformatf("load round %0d: port not held, cmd_valid %b", round, seen_cmd_valid));
+      for (int ch = 0; ch < channel_total; ch++) begin
+        int low;
+        int first;
+        low = 2 * ((round / 8 + ch) % 8);
+        first = 2 * ((ch + round % 8) % 8) + (round / 8) % 2;
+        script_push(ch, low, row_base[ch][low], first, 0);
+        script_push(ch, low, row_base[ch][low], first, 0);
+        script_push(ch, low, row_base[ch][low], first ^ 1, 0);
+        script_push(ch, low + 1, row_base[ch][low + 1], first, 0);
+        script_push(ch, low + 1, row_base[ch][low + 1], first ^ 1, 0);
+        script_push(ch, low + 1, row_base[ch][low + 1], first ^ 1, 0);
+      end
+      wait_cycles(50);
+      all_ready(100);
+      wait_empty(0, channel_total - 1, 300);
+      wait_cycles(4);
+    end
+    drain(3000, "load");
   endtask
 
   task automatic run_core_reset();
@@ -2739,6 +3122,8 @@ module msch_tb;
       "cap1": run_cap(1);
       "cap7": run_cap(7);
       "config": run_config();
+      "turnaround": run_turnaround();
+      "load": run_load();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "apb": run_apb();
@@ -2772,8 +3157,8 @@ module msch_tb;
     $display("batches %0d (flips %0d, gaps %0d), rank epochs %0d (flips %0d), mark checks %0d, rank checks %0d, spacing checks %0d, skipped %0d",
              batch_count, batch_flips, gaps, epoch_count, epoch_flips, mark_checks, rank_checks, spacing_checks, skipped);
     $display("winner checks %0d, undecided for unknown ranks %0d", winner_checks, winner_undecided);
-    $display("channel order checks %0d, idle cycles judged %0d, cycles left undecided %0d", order_checks, idle_checks,
-             order_undecided);
+    $display("channel order checks %0d, idle cycles judged %0d, cycles left undecided %0d (%0d %0d %0d)", order_checks,
+             idle_checks, order_undecided, undecided_why[0], undecided_why[1], undecided_why[2]);
     $display("requests written in the cycle of an ACT or PRE to their bank %0d, slots reused the cycle after their read %0d",
              intake_in_row_change, slot_reuse_at_once);
     if (timeout_period_high >= 0)
