@@ -718,9 +718,9 @@ end margins                     5.18, west and east
 Channels 0 to 3 stand left to right in the upper row at R0 and channels 4 to 7 in
 the lower row at MX, so channel c faces channel c+4 across the spine. The APB
 slave, the reset synchronizers and the scan ports sit at the west end of the
-spine, each column node under the gap between its two partitions' batch pins,
-each pair combine midway between its outer column node and the middle, and the
-batch controller, the middle combine and the rank sorter at the middle. The top's
+spine, each column node's registers between the two partition pins they serve,
+each pair combine under the channel between its two columns, and the batch
+controller, the middle combine and the rank sorter at the middle. The top's
 logic takes about 22% of the spine's rows, and the 2,083 port buffers stand in
 the north and south strips above their partitions' pins.
 
@@ -747,9 +747,14 @@ sources points spread over each bump's 16 um pad on the M9 straps beneath it.
 The static drop is limited to 2% per rail, shared as 0.5% inside a partition and
 1.5% in the top. The block holds about 40,000 flops (4,625 in each partition and
 3,030 in the top), which at about 1.1 uW each on the clock pin draw 44 mW, and 16
-SRAMs at 1.2 mW each, 19 mW. With the clock tree, logic and leakage the block's
-density is expected at 1.2 to 1.5 W/mm2 over its 0.083 mm2, the range in which
-sources spread over the pads keep the top's drop near 1.3%. The SRAMs are
+SRAMs at 1.2 mW each, 19 mW. That alone would be about 0.75 W/mm2 over the
+block's 0.083 mm2 if every flop were clocked in every cycle; the design review
+took 1.2 to 1.5 W/mm2 as the upper range. With its clock gates the partition
+draws 6.59 mW on the sign-off workload at TT (clock network 1.45 mW, SRAMs
+2.41 mW), so the block draws about 55 mW with the top's own 2 mW, about
+0.66 W/mm2. At that density the top's drop with sources spread over the bump
+pads is about 0.56%, within its 1.5% share, and the partition's 0.19% within
+its 0.5%. The SRAMs are
 counted at exactly 1.2 mW each: the flow and sign-off read a run-time copy of
 the macro's Liberty without internal power, and the configuration adds 1.2 mW
 per instance, since the kit's figure (about 4.4 mW at 800 MHz) would overstate
@@ -763,8 +768,17 @@ Clocking
 The clock enters at the west end of the spine. The top's trunk runs along the
 spine on M6 with drops on M7, branches symmetrically to the eight partition clock
 pins and feeds the spine's registers. Inside a partition the trunk runs on M5
-and M6 from the clock pin at the middle of the spine edge. Trunks use double width
-and double spacing. Insertion delay is at most 600 ps and skew at most 100 ps
+and M6 from the clock pin at the middle of the spine edge. Trunks use double
+spacing at the least width. Double width cannot be drawn: the kit's width tables
+for M5, M6 and M7 allow only the least width and five times it, and the router
+tapered the wider wire down to M4 where it did not fit.
+
+The partition's trunk feeds four register taps through two buffers in series and
+four clock-gate taps through one, which balances gated and free branches, since
+the tree builder does not balance trees under separate roots. The top's trunk
+feeds a pin buffer below each partition clock pin, and the spine's registers are
+balanced to the partitions' mean register arrival, taken from the partition's
+timing view, with delay buffers at each tap. Insertion delay is at most 600 ps and skew at most 100 ps
 from ``clk`` to every register of the block at the slow corner, split as at most
 300 ps from the port to the partition clock pins and 250 ps inside a partition.
 Clock gates are ASAP7 ICG cells behind ``msch_clock_gate``, with the test enable
