@@ -770,8 +770,8 @@ spine on M6 with drops on M7, branches symmetrically to the eight partition cloc
 pins and feeds the spine's registers. Inside a partition the trunk runs on M5
 and M6 from the clock pin at the middle of the spine edge. Trunks use double
 spacing at the least width. Double width cannot be drawn: the kit's width tables
-for M5, M6 and M7 allow only the least width and five times it, and the router
-tapered the wider wire down to M4 where it did not fit.
+for M5, M6 and M7 allow the least width and then five times it and more, and the
+router tapered a wider wire down to lower layers where it did not fit.
 
 The partition's trunk feeds four register taps through two buffers in series and
 four clock-gate taps through one, which balances gated and free branches, since
