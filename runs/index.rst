@@ -99,3 +99,23 @@ um2 (macros aside).
      - 0
      - 2,435
      - 008_top_signoff.rst
+   * - 009
+     - msch_channel
+     - whole sign-off (PASS)
+     - +0.098
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 4,286
+     - 009_channel_signoff_pass.rst
+   * - 010
+     - msch
+     - GDS, merged (rebuilt)
+     - +0.038 (global route)
+     - 0
+     - +0.039 (SS, global route)
+     - 0
+     - 0
+     - 
+     - 010_top_rebuild.rst
