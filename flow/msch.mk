@@ -62,6 +62,8 @@ VIEW_FAST_LIB := $(TOP_VIEWS)/msch_channel_ff.lib
 # The top builds the abstract itself; the final views are the partition's, so their content counts through the
 # stamps alone and no top target ever starts the partition's flow.
 VIEW_PREREQUISITES := $(if $(filter $(ABSTRACT_DIR),$(TOP_VIEWS)),$(VIEW_LEF) $(VIEW_SLOW_LIB) $(VIEW_FAST_LIB))
+# Sign-off also times the typical corner, so the early run needs that view as well.
+EARLY_VIEW_PREREQUISITES := $(if $(filter $(ABSTRACT_DIR),$(TOP_VIEWS)),$(ABSTRACT_TYPICAL_LIB))
 
 # synthesis
 # The partition's source is left out, so its instances stay black boxes bound to the slow timing view.
@@ -221,7 +223,7 @@ picture-top-routed: $(TOP_DIR)/final.def
 	PICTURE_WIDTH=1600 openroad -exit flow/msch/picture.tcl > $(TOP_DIR)/picture_routed.log 2>&1
 	test -s $(TOP_DIR)/routed.png
 
-early-top: $(TOP_DIR)/placed.def
+early-top: $(TOP_DIR)/placed.def $(EARLY_VIEW_PREREQUISITES)
 	signoff run signoff/msch.toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-top
 
 # own checks of the block, on the routed top and the partition's final views
