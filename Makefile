@@ -50,3 +50,12 @@ bench-selftest-block:
 	    echo "fault $$fault: the bench passed"; exit 1; fi; \
 	  grep -m 1 "BENCH FAIL" build/sim/corrupt_$$fault.log || { echo "fault $$fault: no failure line"; exit 1; }; \
 	done; echo "all eight faults caught"
+
+# Every level from the sources to GDS, the whole sign-off of each, and the project's own checks.
+# The partition's run must end before the top's, whose level check reads it.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel
+	$(SIGNOFF) run signoff/msch_channel.toml
+	$(MAKE) final-top checks-top picture-top-routed sim-checks
+	$(SIGNOFF) run signoff/msch.toml
