@@ -119,3 +119,13 @@ um2 (macros aside).
      - 0
      - 
      - 010_top_rebuild.rst
+   * - 011
+     - msch
+     - whole sign-off (PASS)
+     - +0.048
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 2,474
+     - 011_top_signoff_pass.rst
