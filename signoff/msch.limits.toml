@@ -94,3 +94,8 @@ max = 3.0
 [[goal]]
 figure = "bench_accept_interval"
 max = 1.0
+
+# outline of two rows of four partitions with the spine between them, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 83500

@@ -34,3 +34,8 @@ max = 3.0
 [[goal]]
 figure = "bench_accept_interval"
 max = 1.0
+
+# outline at the starting utilization of 52%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 8100
