@@ -76,3 +76,9 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+# An inverted SRAM write clock writes each word half a cycle early, which no port shows; the SRAM model's write clock
+# check must stop the bench.
+[[fault]]
+patch = "tests/faults/sram_write_clock.patch"
+fails = "bench"

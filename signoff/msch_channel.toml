@@ -71,3 +71,9 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# An inverted SRAM write clock writes each word half a cycle early, which no port shows; the SRAM model's write clock
+# check must stop the bench.
+[[fault]]
+patch = "tests/faults/sram_write_clock.patch"
+fails = "bench"

@@ -27,4 +27,27 @@ module fakeregfile_64x64 (
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // write clock check
+  // The wrapper ties both clock pins to one clock, so a write that is not on a rising edge of the read clock means
+  // the write clock was inverted or delayed on its way to the macro.
+  realtime read_edge = 0.0;
+  realtime write_edge = 0.0;
+  reg write_pending = 1'b0;
+
+  always @(posedge rclk)
+    read_edge = $realtime;
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      write_edge = $realtime;
+      write_pending = 1'b1;
+    end
+  end
+
+  always @(negedge wclk) begin
+    if (write_pending && write_edge != read_edge)
+      $error("%m: word %0d written at %0t, off the rising edge of the read clock at %0t", waddr_in, write_edge, read_edge);
+    write_pending = 1'b0;
+  end
+
 endmodule
