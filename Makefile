@@ -5,6 +5,7 @@ include flow/flow.mk
 -include flow/msch.mk
 -include model/model.mk
 -include sim/checks.mk
+-include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SEED ?= 1
@@ -51,11 +52,15 @@ bench-selftest-block:
 	  grep -m 1 "BENCH FAIL" build/sim/corrupt_$$fault.log || { echo "fault $$fault: no failure line"; exit 1; }; \
 	done; echo "all eight faults caught"
 
-# Every level from the sources to GDS, the whole sign-off of each, and the project's own checks.
-# The partition's run must end before the top's, whose level check reads it.
+# Every level from the sources to GDS, the whole sign-off of each, the hand-off views and the project's own checks.
+# The partition's run must end before the top's, whose level check reads it; the hand-off constraints take their
+# clock arrivals from both runs' reports.
 .PHONY: signoff
 signoff:
+	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel
 	$(SIGNOFF) run signoff/msch_channel.toml
 	$(MAKE) final-top checks-top picture-top-routed sim-checks
 	$(SIGNOFF) run signoff/msch.toml
+	$(MAKE) handoff check-views
+	@echo "signoff: ended $$(date -u '+%F %T')"

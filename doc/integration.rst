@@ -85,3 +85,59 @@ through its ``pclk`` registers. Shift runs at 10 ns with ``scan_en`` at 1 and
 both clocks running; no chain mixes clocks. The scan flops of ASAP7 have an
 inverting output, so a chain may invert: the chain lengths and polarities are
 printed by ``make scan-flush-top``.
+
+Views
+-----
+
+The views of the block and of its partition ``msch_channel`` are written under
+``build/handoff/`` from the finished layouts by ``make handoff``, which runs the
+targets below. The top's views time the partition through its own views, so the
+partition's files are handed over with them. Each Liberty view is written from
+the functional constraints with the scan enable left free, so it also holds the
+shift arcs.
+
+============  ==========  ==========  =======================================  ===============
+Level         Corner      Mode        File under ``build/handoff/``            Target
+============  ==========  ==========  =======================================  ===============
+msch          all         all         ``msch/msch.lef``                        handoff-top
+msch          SS          functional  ``msch/msch_ss.lib``                     handoff-top
+msch          TT          functional  ``msch/msch_tt.lib``                     handoff-top
+msch          FF          functional  ``msch/msch_ff.lib``                     handoff-top
+msch          all         all         ``msch/msch.v``                          handoff-top
+msch          all         all         ``msch/msch_channel.v``                  handoff-top
+msch          all         all         ``msch/msch.spef``                       handoff-top
+msch          all         all         ``msch/msch_channel.spef``               handoff-top
+msch          all         all         ``msch/msch.gds``                        handoff-top
+msch          SS, TT, FF  functional  ``msch/msch.func.sdc``                   handoff-sdc
+msch          SS, TT, FF  scan shift  ``msch/msch.shift.sdc``                  handoff-sdc
+msch_channel  all         all         ``msch_channel/msch_channel.lef``        handoff-channel
+msch_channel  SS          functional  ``msch_channel/msch_channel_ss.lib``     handoff-channel
+msch_channel  TT          functional  ``msch_channel/msch_channel_tt.lib``     handoff-channel
+msch_channel  FF          functional  ``msch_channel/msch_channel_ff.lib``     handoff-channel
+msch_channel  all         all         ``msch_channel/msch_channel.v``          handoff-channel
+msch_channel  all         all         ``msch_channel/msch_channel.spef``       handoff-channel
+msch_channel  all         all         ``msch_channel/msch_channel.gds``        handoff-channel
+msch_channel  SS, TT, FF  functional  ``msch_channel/msch_channel.func.sdc``   handoff-sdc
+msch_channel  SS, TT, FF  scan shift  ``msch_channel/msch_channel.shift.sdc``  handoff-sdc
+============  ==========  ==========  =======================================  ===============
+
+The top's GDS is merged with the eight partitions' GDS. Its abstract leaves the
+kept M7 bands open between strips of obstruction, and offers the M8 and M9
+straps of the mesh as the VDD and VSS pins.
+
+One constraint file serves every corner. The corner is set in the Tcl variable
+``msch_corner`` (``ss``, ``tt`` or ``ff``) before the file is read, and is SS
+when the variable is not set. The port budgets count from the clock at the
+port. Each delay includes the clock arrival at the level's registers at that
+corner, added to an input delay and subtracted from an output delay, with the
+mean arrival scaled by the late derate (1.05) for maximum delays and by the
+early derate (0.95) for minimum delays.
+
+``make check-views`` times each level at every corner on its Liberty view and
+LEF, with the kit's buffer library for the port drivers and the functional
+constraints, and compares the worst port slacks with sign-off's for paths to
+outputs and with the routed netlist's for paths from inputs, within 25 ps. The
+views read at most 16.3 ps more setup slack to the block's outputs at SS and
+10.5 ps more hold slack from its inputs at FF than the layout, so the chip
+should keep that much margin at the block's ports. The shift constraints are
+written but not read back.

@@ -341,6 +341,25 @@ layout-top-fails: $(TOP_DIR)/final.def
 power-sources-top: $(TOP_DIR)/final.def
 	$(PYTHON) scripts/top_power_sources.py --def $< --output signoff/msch.sources.toml
 
+# The committed sources must be the ones that the final layout gives.
+.PHONY: power-sources-check-top power-sources-check-top-fails
+power-sources-check-top: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/top_power_sources.py --def $< --output $(TOP_DIR)/sources.toml
+	cmp -s $(TOP_DIR)/sources.toml signoff/msch.sources.toml \
+	  || { echo "FAIL power sources: signoff/msch.sources.toml is not the final layout's (make power-sources-top)"; exit 1; }
+	@echo "power sources: signoff/msch.sources.toml matches the final layout"
+
+# The check must fail on the layout with every M9 strap moved 5 um east.
+power-sources-check-top-fails: $(TOP_DIR)/final.def
+	@mkdir -p $(FLAT_DIR)/bad
+	perl -pe 's/((?:ROUTED|NEW) M9 \d+ \+ SHAPE STRIPE \( )(-?\d+)( -?\d+ \) \( )(-?\d+)/$$1.($$2+5000).$$3.($$4+5000)/e' \
+	  $< > $(FLAT_DIR)/bad/sources.def
+	! cmp -s $< $(FLAT_DIR)/bad/sources.def
+	$(PYTHON) scripts/top_power_sources.py --def $(FLAT_DIR)/bad/sources.def --output $(FLAT_DIR)/bad/sources.toml
+	! cmp -s $(FLAT_DIR)/bad/sources.toml signoff/msch.sources.toml
+	@echo "power sources: the moved straps give other sources, as they must"
+
 .PHONY: checks-top checks-top-fails
-checks-top: floorplan-check-top layout-top slvt-top clock-top flat-top
-checks-top-fails: floorplan-check-top-fails layout-top-fails slvt-top-fails clock-top-fails flat-top-fails
+checks-top: floorplan-check-top layout-top slvt-top clock-top flat-top power-sources-check-top
+checks-top-fails: floorplan-check-top-fails layout-top-fails slvt-top-fails clock-top-fails flat-top-fails \
+  power-sources-check-top-fails
