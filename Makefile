@@ -36,10 +36,22 @@ function-block:
 
 early: early-channel early-top
 
-# everything that CI runs, in order of cost
+# everything that CI runs
+# The block's function sign-off takes about as long as all the rest, so it runs beside the others, each part in
+# order within itself.
 ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top
 
-ci: function-channel function-block ci-flow model-test
+CI_ORDER := function-block function-channel+ci-flow+model-test
+
+ci:
+	$(MAKE) -j2 --output-sync=recurse $(addprefix ci-part-,$(CI_ORDER))
+
+ci-part-%:
+	@start=$$(date +%s); status=0; \
+	for target in $(subst +, ,$*); do \
+	  $(MAKE) -j1 $$target || { status=1; break; }; \
+	  echo "ci: $$target ended after $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
 
 # The block bench must fail on each of its eight injected faults (+corrupt=N changes what the bench sees).
 .PHONY: bench-selftest-block
