@@ -10,12 +10,32 @@ can rely on.
 Placement and routing
 ---------------------
 
-The block is 410.99 x 202.50 um. Its request, command and bank-blocked pins for
-channels 0 to 3 are on the north edge above their partitions, those of channels
-4 to 7 on the south edge, and the clocks, resets, APB and scan pins on the west
-edge. The block routes signals on M2 to M7. A quarter of the M7 tracks over the
-block is kept free for the chip's routing, in evenly spaced bands that the
-abstract leaves open; M8 and M9 carry the block's power mesh.
+The block is 410.508 x 202.500 um, with its origin at the south-west corner. It
+routes signals on M2 to M7, and M8 and M9 carry its power mesh.
+
+=====  ===========================================  ======  =====================
+Edge   Pins                                         Count   Span (um)
+=====  ===========================================  ======  =====================
+north  channel 0: ``req_*``, ``cmd_*``,             260     x 16.764 to 86.172
+       ``bank_blocked`` of the channel
+north  channel 1                                    260     x 119.148 to 188.556
+north  channel 2                                    260     x 221.964 to 291.372
+north  channel 3                                    260     x 324.348 to 393.756
+south  channels 4 to 7, at the x spans of 0 to 3    1,040   as on the north edge
+west   ``pclk``, ``presetn``, APB                   85      y 110.172 down to 101.388
+west   ``clk``, ``rst_n``                           2       y 101.244, 101.052
+west   ``scan_en``, ``scan_in``, ``scan_out``       39      y 100.812 down to 92.364
+=====  ===========================================  ======  =====================
+
+Each channel's pins lie above (or, for channels 4 to 7, below) its partition,
+in the order of the partition's own pins. The east edge has no pins.
+
+A quarter of the M7 tracks over the block is kept for the chip's routing. The
+M7 tracks are vertical at a pitch of 0.064 um from x = 0.016 um. Of every 64
+tracks, the first 16 are kept, so the block offers 101 bands of 1.024 um at a
+pitch of 4.096 um, the first starting at x = 0.016 um (1,616 of 6,422 tracks).
+The block has no shape of any net on these tracks, power included, and the
+abstract LEF leaves them open over the whole height of the block.
 
 Power
 -----
@@ -70,21 +90,38 @@ Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 Configuration
 -------------
 
-The timing parameters reset to LPDDR5X-8533 values that are safe to run on, so
-traffic can start as soon as ``rst_n`` is released. Software programs the cap,
-the batch timeout and the ten timing parameters over APB; the registers are in
-*Lomma-MSCH interface*, section Registers.
+The configuration resets to values that are safe for LPDDR5X-8533, so traffic
+can start as soon as ``rst_n`` is released. Software may change them over APB;
+the registers are in *Lomma-MSCH interface*, section Registers. Timing
+parameters are in core cycles.
+
+==========  ===========  ==========  ===========
+Parameter   Reset value  Parameter   Reset value
+==========  ===========  ==========  ===========
+cap         4            tCCD        3
+timeout     1024         tWR         28
+tRCD        15           tRTP        6
+tRP         15           tWTR        10
+tRAS        34           tRTW        10
+tRRD        4            tFAW        16
+==========  ===========  ==========  ===========
 
 Scan
 ----
 
-The block has 19 scan chains: chains 0 to 15 run through the partitions (chain
-k through chain k mod 4 of the upper and then the lower partition of column
-k div 4), chains 16 and 17 through the top's ``clk`` registers and chain 18
-through its ``pclk`` registers. Shift runs at 10 ns with ``scan_en`` at 1 and
-both clocks running; no chain mixes clocks. The scan flops of ASAP7 have an
-inverting output, so a chain may invert: the chain lengths and polarities are
-printed by ``make scan-flush-top``.
+The block has 19 scan chains. Shift runs at 10 ns with ``scan_en`` at 1 and both
+clocks running. No chain mixes clocks. The scan flops of ASAP7 have an
+inverting output, so a chain may invert; the lengths and polarities are printed
+by ``make scan-flush-top``.
+
+=========  =======  =====================================================
+Chain      Clock    Path
+=========  =======  =====================================================
+0 to 15    ``clk``  chain k mod 4 of the upper partition of column k div 4,
+                    then the same chain of the lower partition
+16, 17     ``clk``  the top's core registers
+18         ``pclk`` the top's APB registers
+=========  =======  =====================================================
 
 Views
 -----
