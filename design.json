@@ -52,6 +52,7 @@
     "files": [
       "tb/msch_backend.sv",
       "tb/msch_apb_master.sv",
+      "tb/msch_channel_model.sv",
       "tb/msch_tb.sv"
     ],
     "inc": [],

@@ -30,6 +30,7 @@
     "top": "msch_channel_tb",
     "files": [
       "tb/msch_backend.sv",
+      "tb/msch_channel_model.sv",
       "tb/msch_channel_tb.sv"
     ],
     "inc": [],

@@ -195,20 +195,10 @@ module msch_channel_tb;
     return (range <= 1) ? 0 : int'(test_random % 32'(range));
   endfunction
 
-  // model state: inputs as registered on entry
+  // reference model of the partition, shared with the block bench
+  msch_channel_model #(.CHANNELS(1), .SLOTS(ENTRIES)) model ();
 
-  logic [15:0] in_blocked = '0;
-  bit          in_mark = 0;
-  bit          in_parity = 0;
-  logic [63:0] in_rank = RANK_IDENTITY;
-  bit          in_rank_valid = 0;
-  logic [2:0]  in_cap = 3'd4;
-  logic [59:0] in_timing = TIMING_RESET;
-
-  // model state: reset retiming and judging
-
-  bit rst_d1 = 1;
-  bit rst_d2 = 1;
+  // reset tracking and judging
   bit rst_d2_previous = 1;
   bit reset_acted_previous = 0;
   logic [15:0] bank_blocked_previous = '0;
@@ -217,626 +207,38 @@ module msch_channel_tb;
   int reset_end = 0;
   int resets = 0;
 
-  // model state: entries
-
-  bit          e_valid    [16][ENTRIES];
-  bit          e_reserved [16][ENTRIES];
-  logic [17:0] e_row      [16][ENTRIES];
-  logic [3:0]  e_source   [16][ENTRIES];
-  bit          e_write    [16][ENTRIES];
-  int          e_age      [16][ENTRIES];
-  bit          e_mark     [16][ENTRIES];
-  bit          e_hit      [16][ENTRIES];
-  logic [3:0]  e_rank     [16][ENTRIES];
-  int          e_order    [16][ENTRIES];
-  logic [63:0] e_header   [16][ENTRIES];
-  logic [63:0] e_mask     [16][ENTRIES];
-  int          arrivals = 0;
-
-  // model state: banks, channel timers, winners
-
-  bit          b_open     [16];
-  bit          b_unknown  [16];
-  logic [17:0] b_row      [16];
-  int          b_act_wait [16];
-  int          b_col_wait [16];
-  int          b_pre_wait [16];
-  int          c_rrd_wait = 0;
-  int          c_faw_wait [4];
-  int          c_faw_pointer = 0;
-  int          c_ccd_wait = 0;
-  int          c_rd_wait = 0;
-  int          c_wr_wait = 0;
-
-  bit          w_valid [16];
-  int          w_slot  [16];
-  int          w_cmd   [16];
-  logic [17:0] w_row   [16];
-  bit          w_mark  [16];
-  bit          w_hit   [16];
-  logic [3:0]  w_rank  [16];
-  int          w_age   [16];
-  bit          w_epoch = 0;
-  bit          w_parity = 0;
-  int          last_fired = -1;
-
-  int          prescaler = 0;
-  logic [63:0] rank_table = RANK_IDENTITY;
-  bit          epoch = 0;
-  bit          parity = 0;
-
-  // model state: intake buffer and command pipeline (issue, read, output)
-
-  int          buffer_count = 0;
-  logic [63:0] buffer_header [2];
-  logic [63:0] buffer_mask [2];
-
-  bit          p_valid  [3];
-  logic [47:0] p_data   [3];
-  logic [63:0] p_mask   [3];
-  bit          p_column [3];
-  int          p_bank   [3];
-  int          p_slot   [3];
-
-  // model state: marking report
-
-  bit          m_drained = 1;
-  bit          m_drained_parity = 0;
-  bit          mark_delayed = 0;
-  bit          count_valid = 0;
-  int          count_load [16][16];
-  bit          m_load_valid = 0;
-  bit          report_known = 0;
-  logic [47:0] m_load_max = '0;
-  logic [111:0] m_load_total = '0;
-
-  // coverage of the cases that the runs are built to reach
-
-  int cover_stall = 0;
-  int cover_blocked = 0;
-  int cover_write_in_act = 0;
-  int cover_write_in_pre = 0;
-  int cover_write_in_block = 0;
-  int cover_mark_with_write = 0;
-  int cover_mark_with_issue = 0;
-  int cover_rank_with_write = 0;
-  int cover_hold = 0;
-  int cover_full_wait = 0;
-  int cover_reuse = 0;
-  int cover_reports = 0;
-  int picks = 0;
-  int last_act_bank = -1;
-  int last_act_cycle = -1;
-  int last_write_bank = -1;
-
-  function automatic int param(input int lsb);
-    return int'(in_timing[lsb +: 6]);
-  endfunction
-
-  function automatic int load_value(input int lsb);
-    int value;
-    value = param(lsb);
-    return (value == 0) ? 0 : value - 1;
-  endfunction
-
-  function automatic int larger(input int a, input int b);
-    return (a > b) ? a : b;
-  endfunction
-
-  // bank picker order: mark, hit, rank, then exact arrival order; a bank blocked in this cycle has no hits
-  function automatic bit entry_before(input int b, input int s, input int t);
-    if (e_mark[b][s] != e_mark[b][t])
-      return e_mark[b][s];
-    if (!in_blocked[b] && e_hit[b][s] != e_hit[b][t])
-      return e_hit[b][s];
-    if (e_rank[b][s] != e_rank[b][t])
-      return e_rank[b][s] < e_rank[b][t];
-    return e_order[b][s] < e_order[b][t];
-  endfunction
-
-  // channel order: mark, hit, rank, larger age count, lower bank
-  function automatic bit winner_before(input int a, input int b);
-    if (w_mark[a] != w_mark[b])
-      return w_mark[a];
-    if (w_hit[a] != w_hit[b])
-      return w_hit[a];
-    if (w_rank[a] != w_rank[b])
-      return w_rank[a] < w_rank[b];
-    if (w_age[a] != w_age[b])
-      return w_age[a] > w_age[b];
-    return a < b;
-  endfunction
-
-  function automatic bit timers_clear(input int b);
-    case (w_cmd[b])
-      ACT: return b_act_wait[b] == 0 && c_rrd_wait == 0 && c_faw_wait[c_faw_pointer] == 0;
-      PRE: return b_pre_wait[b] == 0;
-      RD: return b_col_wait[b] == 0 && c_ccd_wait == 0 && c_rd_wait == 0;
-      default: return b_col_wait[b] == 0 && c_ccd_wait == 0 && c_wr_wait == 0;
-    endcase
-  endfunction
-
-  function automatic bit available(input int b);
-    return w_valid[b] && !in_blocked[b] && last_fired != b;
-  endfunction
-
-  function automatic int channel_pick();
-    bit eligible [16];
-    bit holds_write [16];
-    bit holds_read [16];
-    int pick;
-    for (int b = 0; b < 16; b++) begin
-      eligible[b] = available(b) && timers_clear(b);
-      holds_write[b] = available(b) && w_cmd[b] == WR && w_mark[b] && b_col_wait[b] == 0 && c_wr_wait != 0;
-      holds_read[b] = available(b) && w_cmd[b] == RD && w_mark[b] && b_col_wait[b] == 0 && c_rd_wait != 0;
-    end
-    for (int b = 0; b < 16; b++) begin
-      if (eligible[b] && (w_cmd[b] == RD || w_cmd[b] == WR)) begin
-        for (int a = 0; a < 16; a++) begin
-          if (a != b && winner_before(a, b) &&
-              ((w_cmd[b] == RD && holds_write[a]) || (w_cmd[b] == WR && holds_read[a]))) begin
-            eligible[b] = 0;
-          end
-        end
-        if (!eligible[b])
-          cover_hold++;
-      end
-    end
-    pick = -1;
-    for (int b = 0; b < 16; b++)
-      if (eligible[b] && (pick < 0 || winner_before(b, pick)))
-        pick = b;
-    return pick;
-  endfunction
-
-  function automatic logic [47:0] command_data(input int b);
-    logic [47:0] data;
-    logic [63:0] header;
-    data = '0;
-    data[1:0] = 2'(w_cmd[b]);
-    data[5:2] = 4'(b);
-    if (w_cmd[b] == ACT)
-      data[23:6] = w_row[b];
-    if (w_cmd[b] == RD || w_cmd[b] == WR) begin
-      header = e_header[b][w_slot[b]];
-      data[11:6] = header[5:0];
-      data[27:12] = header[47:32];
-      data[31:28] = header[51:48];
-      data[34:32] = header[31:29];
-    end
-    data[44:41] = w_rank[b];
-    data[45] = w_epoch;
-    data[46] = w_parity;
-    data[47] = w_mark[b];
-    return data;
-  endfunction
-
-  // low in every cycle at whose end the retimed reset acts
-  function automatic bit model_ready();
-    return rst_d2 && buffer_count <= 1;
-  endfunction
-
-  task automatic model_reset();
-    for (int b = 0; b < 16; b++) begin
-      for (int s = 0; s < ENTRIES; s++) begin
-        e_valid[b][s] = 0;
-        e_reserved[b][s] = 0;
-        e_mark[b][s] = 0;
-        e_hit[b][s] = 0;
-        e_age[b][s] = 0;
-      end
-      b_open[b] = 1;
-      b_unknown[b] = 1;
-      b_row[b] = '0;
-      b_act_wait[b] = 0;
-      b_col_wait[b] = 0;
-      b_pre_wait[b] = 63;
-      w_valid[b] = 0;
-    end
-    c_rrd_wait = 0;
-    for (int i = 0; i < 4; i++)
-      c_faw_wait[i] = 0;
-    c_faw_pointer = 0;
-    c_ccd_wait = 0;
-    c_rd_wait = 0;
-    c_wr_wait = 0;
-    last_fired = -1;
-    w_epoch = 0;
-    w_parity = 0;
-    prescaler = 0;
-    rank_table = RANK_IDENTITY;
-    epoch = 0;
-    parity = 0;
-    buffer_count = 0;
-    for (int i = 0; i < 3; i++)
-      p_valid[i] = 0;
-    m_drained = 1;
-    m_drained_parity = 0;
-    mark_delayed = 0;
-    count_valid = 0;
-    m_load_valid = 0;
-    report_known = 0;
-  endtask
-
-  // mark and rank inputs are reset with the partition
-  task automatic sample_inputs();
-    in_blocked = bank_blocked;
-    in_mark = rst_d2 && batch_mark;
-    in_parity = batch_parity;
-    in_rank = batch_rank;
-    in_rank_valid = rst_d2 && batch_rank_valid;
-    in_cap = cfg_cap;
-    in_timing = cfg_timing;
-  endtask
-
   task automatic compare_outputs();
-    checks++;
-    if (req_ready !== model_ready())
-      fail($sformatf("req_ready %b, expected %b", req_ready, model_ready()));
-    checks++;
-    if (cmd_valid !== p_valid[2]) begin
-      if (p_valid[2])
-        fail($sformatf("cmd_valid %b, expected %s", cmd_valid, command_text(p_data[2], p_mask[2])));
-      else
-        fail($sformatf("cmd_valid %b, expected 0; port shows %s", cmd_valid, command_text(cmd_data, cmd_mask)));
-    end else if (p_valid[2]) begin
-      checks++;
-      if (cmd_data !== p_data[2] || cmd_mask !== p_mask[2])
-        fail($sformatf("command %s, expected %s", command_text(cmd_data, cmd_mask),
-                       command_text(p_data[2], p_mask[2])));
-    end
-    checks++;
-    if (batch_drained !== m_drained || batch_drained_parity !== m_drained_parity)
-      fail($sformatf("batch_drained %b parity %b, expected %b parity %b", batch_drained,
-                     batch_drained_parity, m_drained, m_drained_parity));
-    checks++;
-    if (batch_load_valid !== m_load_valid)
-      fail($sformatf("batch_load_valid %b, expected %b", batch_load_valid, m_load_valid));
-    if (report_known) begin
-      checks++;
-      if (batch_load_max !== m_load_max || batch_load_total !== m_load_total)
-        fail($sformatf("load report max %h total %h, expected max %h total %h", batch_load_max,
-                       batch_load_total, m_load_max, m_load_total));
-    end
-  endtask
-
-  task automatic model_step();
-    bit          stalled;
-    int          pick;
-    int          kind;
-    int          head_bank;
-    int          free_slot;
-    bit          any_marked;
-    bit          new_mark [16][ENTRIES];
-    bit          next_valid [16];
-    int          next_slot [16];
-    int          next_cmd [16];
-    logic [17:0] next_row [16];
-    bit          next_mark [16];
-    bit          next_hit [16];
-    logic [3:0]  next_rank [16];
-    int          next_age [16];
     logic [47:0] data;
     logic [63:0] mask;
-    bit          epoch_now;
-    bit          parity_now;
-
-    stalled = p_valid[2] && cmd_ready !== 1'b1;
-    epoch_now = epoch;
-    parity_now = parity;
-
-    if (!rst_d2) begin
-      model_reset();
-      reset_acted = 1;
-      sample_inputs();
-      return;
+    data = model.p_data[0][2];
+    mask = model.p_mask[0][2];
+    checks++;
+    if (req_ready !== model.ready(0))
+      fail($sformatf("req_ready %b, expected %b", req_ready, model.ready(0)));
+    checks++;
+    if (cmd_valid !== model.p_valid[0][2]) begin
+      if (model.p_valid[0][2])
+        fail($sformatf("cmd_valid %b, expected %s", cmd_valid, command_text(data, mask)));
+      else
+        fail($sformatf("cmd_valid %b, expected 0; port shows %s", cmd_valid, command_text(cmd_data, cmd_mask)));
+    end else if (model.p_valid[0][2]) begin
+      checks++;
+      if (cmd_data !== data || cmd_mask !== mask)
+        fail($sformatf("command %s, expected %s", command_text(cmd_data, cmd_mask), command_text(data, mask)));
     end
-
-    if (stalled)
-      cover_stall++;
-    if (in_blocked != 0)
-      cover_blocked++;
-
-    // bank winners for the next cycle
-    for (int b = 0; b < 16; b++) begin
-      int best;
-      best = -1;
-      for (int s = 0; s < ENTRIES; s++)
-        if (e_valid[b][s] && (best < 0 || entry_before(b, s, best)))
-          best = s;
-      next_valid[b] = best >= 0;
-      next_slot[b] = (best < 0) ? 0 : best;
-      next_cmd[b] = ACT;
-      next_row[b] = '0;
-      next_mark[b] = 0;
-      next_hit[b] = 0;
-      next_rank[b] = '0;
-      next_age[b] = 0;
-      if (best >= 0) begin
-        next_row[b] = e_row[b][best];
-        next_mark[b] = e_mark[b][best];
-        next_hit[b] = e_hit[b][best] && !in_blocked[b];
-        next_rank[b] = e_rank[b][best];
-        next_age[b] = e_age[b][best];
-        if (next_hit[b])
-          next_cmd[b] = e_write[b][best] ? WR : RD;
-        else if ((b_open[b] || b_unknown[b]) && !in_blocked[b])
-          next_cmd[b] = PRE;
-      end
+    checks++;
+    if (batch_drained !== model.m_drained[0] || batch_drained_parity !== model.m_drained_parity[0])
+      fail($sformatf("batch_drained %b parity %b, expected %b parity %b", batch_drained,
+                     batch_drained_parity, model.m_drained[0], model.m_drained_parity[0]));
+    checks++;
+    if (batch_load_valid !== model.m_load_valid[0])
+      fail($sformatf("batch_load_valid %b, expected %b", batch_load_valid, model.m_load_valid[0]));
+    if (model.report_known[0]) begin
+      checks++;
+      if (batch_load_max !== model.m_load_max[0] || batch_load_total !== model.m_load_total[0])
+        fail($sformatf("load report max %h total %h, expected max %h total %h", batch_load_max,
+                       batch_load_total, model.m_load_max[0], model.m_load_total[0]));
     end
-
-    // channel pick
-    pick = -1;
-    if (!stalled)
-      pick = channel_pick();
-    kind = (pick >= 0) ? w_cmd[pick] : -1;
-    data = '0;
-    mask = '0;
-    if (pick >= 0) begin
-      picks++;
-      data = command_data(pick);
-      if (kind == WR)
-        mask = e_mask[pick][w_slot[pick]];
-      if (trace)
-        $display("TRACE cycle %0d pick %s", cycle, command_text(data, mask));
-    end
-
-    // intake slot from this cycle's state
-    head_bank = -1;
-    free_slot = -1;
-    if (buffer_count > 0) begin
-      head_bank = int'(buffer_header[0][9:6]);
-      for (int s = ENTRIES - 1; s >= 0; s--)
-        if (!e_valid[head_bank][s] && !e_reserved[head_bank][s])
-          free_slot = s;
-      if (free_slot < 0) begin
-        for (int s = 0; s < ENTRIES; s++)
-          if (e_reserved[head_bank][s])
-            cover_full_wait++;
-      end
-    end
-
-    // marks from this cycle's state
-    any_marked = 0;
-    for (int b = 0; b < 16; b++) begin
-      for (int s = 0; s < ENTRIES; s++) begin
-        int older;
-        older = 0;
-        for (int t = 0; t < ENTRIES; t++)
-          if (e_valid[b][t] && e_source[b][t] == e_source[b][s] && e_order[b][t] < e_order[b][s])
-            older++;
-        new_mark[b][s] = e_valid[b][s] && older < int'(in_cap);
-        if (e_valid[b][s] && e_mark[b][s])
-          any_marked = 1;
-      end
-    end
-    if (in_mark && free_slot >= 0)
-      cover_mark_with_write++;
-    if (in_mark && (kind == RD || kind == WR))
-      cover_mark_with_issue++;
-    if (in_rank_valid && free_slot >= 0)
-      cover_rank_with_write++;
-
-    // load report pipeline
-    if (count_valid) begin
-      for (int src = 0; src < 16; src++) begin
-        int most;
-        int total;
-        most = 0;
-        total = 0;
-        for (int b = 0; b < 16; b++) begin
-          most = larger(most, count_load[src][b]);
-          total += count_load[src][b];
-        end
-        m_load_max[3 * src +: 3] = 3'(most);
-        m_load_total[7 * src +: 7] = 7'(total);
-      end
-      report_known = 1;
-      cover_reports++;
-    end
-    m_load_valid = count_valid;
-    count_valid = mark_delayed;
-    if (mark_delayed) begin
-      for (int src = 0; src < 16; src++)
-        for (int b = 0; b < 16; b++)
-          count_load[src][b] = 0;
-      for (int b = 0; b < 16; b++)
-        for (int s = 0; s < ENTRIES; s++)
-          if (e_valid[b][s] && e_mark[b][s])
-            count_load[e_source[b][s]][b]++;
-    end
-    mark_delayed = in_mark;
-    m_drained = !any_marked;
-    m_drained_parity = parity;
-
-    // command pipeline
-    if (!stalled) begin
-      if (p_valid[0] && p_column[0]) begin
-        e_reserved[p_bank[0]][p_slot[0]] = 0;
-        if (head_bank == p_bank[0] && free_slot < 0)
-          cover_reuse++;
-      end
-      for (int i = 2; i > 0; i--) begin
-        p_valid[i] = p_valid[i - 1];
-        p_data[i] = p_data[i - 1];
-        p_mask[i] = p_mask[i - 1];
-        p_column[i] = p_column[i - 1];
-        p_bank[i] = p_bank[i - 1];
-        p_slot[i] = p_slot[i - 1];
-      end
-      p_valid[0] = pick >= 0;
-      p_data[0] = data;
-      p_mask[0] = mask;
-      p_column[0] = kind == RD || kind == WR;
-      p_bank[0] = pick;
-      p_slot[0] = (pick >= 0) ? w_slot[pick] : 0;
-    end
-
-    // counters
-    if (!stalled) begin
-      for (int b = 0; b < 16; b++) begin
-        if (b_act_wait[b] > 0) b_act_wait[b]--;
-        if (b_col_wait[b] > 0) b_col_wait[b]--;
-        if (b_pre_wait[b] > 0) b_pre_wait[b]--;
-      end
-      for (int i = 0; i < 4; i++)
-        if (c_faw_wait[i] > 0) c_faw_wait[i]--;
-      if (c_rrd_wait > 0) c_rrd_wait--;
-      if (c_ccd_wait > 0) c_ccd_wait--;
-      if (c_rd_wait > 0) c_rd_wait--;
-      if (c_wr_wait > 0) c_wr_wait--;
-    end
-
-    // updates of the firing cycle
-    if (pick >= 0) begin
-      case (kind)
-        ACT: begin
-          b_open[pick] = 1;
-          b_unknown[pick] = 0;
-          b_row[pick] = w_row[pick];
-          for (int s = 0; s < ENTRIES; s++)
-            if (e_valid[pick][s])
-              e_hit[pick][s] = e_row[pick][s] == w_row[pick];
-          b_col_wait[pick] = load_value(0);
-          b_pre_wait[pick] = load_value(12);
-          c_rrd_wait = load_value(18);
-          c_faw_wait[c_faw_pointer] = load_value(24);
-          c_faw_pointer = (c_faw_pointer + 1) % 4;
-          last_act_bank = pick;
-          last_act_cycle = cycle;
-        end
-        PRE: begin
-          b_open[pick] = 0;
-          b_unknown[pick] = 0;
-          for (int s = 0; s < ENTRIES; s++)
-            e_hit[pick][s] = 0;
-          b_act_wait[pick] = load_value(6);
-        end
-        RD: begin
-          e_valid[pick][w_slot[pick]] = 0;
-          e_reserved[pick][w_slot[pick]] = 1;
-          c_ccd_wait = load_value(30);
-          c_wr_wait = load_value(54);
-          b_pre_wait[pick] = larger(b_pre_wait[pick], load_value(42));
-        end
-        default: begin
-          e_valid[pick][w_slot[pick]] = 0;
-          e_reserved[pick][w_slot[pick]] = 1;
-          c_ccd_wait = load_value(30);
-          c_rd_wait = load_value(48);
-          b_pre_wait[pick] = larger(b_pre_wait[pick], load_value(36));
-        end
-      endcase
-    end
-
-    // blocked banks
-    for (int b = 0; b < 16; b++) begin
-      if (in_blocked[b]) begin
-        b_open[b] = 0;
-        b_unknown[b] = 0;
-        for (int s = 0; s < ENTRIES; s++)
-          e_hit[b][s] = 0;
-      end
-    end
-
-    // marks
-    if (in_mark) begin
-      for (int b = 0; b < 16; b++)
-        for (int s = 0; s < ENTRIES; s++)
-          e_mark[b][s] = new_mark[b][s];
-      parity = in_parity;
-    end
-
-    // ranks
-    if (in_rank_valid) begin
-      for (int b = 0; b < 16; b++)
-        for (int s = 0; s < ENTRIES; s++)
-          if (e_valid[b][s])
-            e_rank[b][s] = in_rank[4 * e_source[b][s] +: 4];
-      rank_table = in_rank;
-      epoch = !epoch;
-    end
-
-    // age counts
-    if (prescaler == 3) begin
-      for (int b = 0; b < 16; b++)
-        for (int s = 0; s < ENTRIES; s++)
-          if (e_valid[b][s] && e_age[b][s] < 15)
-            e_age[b][s]++;
-    end
-    prescaler = (prescaler + 1) % 4;
-
-    // intake write
-    if (free_slot >= 0) begin
-      logic [63:0] header;
-      logic [17:0] row;
-      header = buffer_header[0];
-      row = header[27:10];
-      e_valid[head_bank][free_slot] = 1;
-      e_reserved[head_bank][free_slot] = 0;
-      e_row[head_bank][free_slot] = row;
-      e_source[head_bank][free_slot] = header[51:48];
-      e_write[head_bank][free_slot] = header[28];
-      e_age[head_bank][free_slot] = 0;
-      e_mark[head_bank][free_slot] = 0;
-      e_hit[head_bank][free_slot] = b_open[head_bank] && !b_unknown[head_bank] && b_row[head_bank] == row;
-      e_rank[head_bank][free_slot] = rank_table[4 * header[51:48] +: 4];
-      e_order[head_bank][free_slot] = arrivals;
-      e_header[head_bank][free_slot] = header;
-      e_mask[head_bank][free_slot] = buffer_mask[0];
-      arrivals++;
-      if (trace)
-        $display("TRACE cycle %0d write id %0d bank %0d slot %0d hit %0d rank %0d", cycle, header[44:32], head_bank,
-                 free_slot, e_hit[head_bank][free_slot], e_rank[head_bank][free_slot]);
-      if (pick == head_bank && kind == ACT)
-        cover_write_in_act++;
-      if (pick == head_bank && kind == PRE)
-        cover_write_in_pre++;
-      if (in_blocked[head_bank])
-        cover_write_in_block++;
-      last_write_bank = head_bank;
-      buffer_header[0] = buffer_header[1];
-      buffer_mask[0] = buffer_mask[1];
-      buffer_count--;
-    end else begin
-      last_write_bank = -1;
-    end
-
-    // intake buffer
-    if (trace && (in_mark || in_rank_valid || in_blocked != 0 || stalled))
-      $display("TRACE cycle %0d mark %0d parity %0d cap %0d rank %0d %h blocked %h stalled %0d", cycle, in_mark,
-               in_parity, in_cap, in_rank_valid, in_rank, in_blocked, stalled);
-    // the model follows the transfers the port made, so a wrong req_ready is reported once
-    if (req_valid === 1'b1 && req_ready === 1'b1) begin
-      if (trace)
-        $display("TRACE cycle %0d accept id %0d bank %0d buffer %0d", cycle, req_header[44:32], req_header[9:6],
-                 buffer_count);
-      if (buffer_count < 2) begin
-        buffer_header[buffer_count] = req_header;
-        buffer_mask[buffer_count] = req_mask;
-        buffer_count++;
-      end else begin
-        fail("request taken with the intake buffer full");
-      end
-    end
-
-    // registered winners and inputs
-    for (int b = 0; b < 16; b++) begin
-      w_valid[b] = next_valid[b];
-      w_slot[b] = next_slot[b];
-      w_cmd[b] = next_cmd[b];
-      w_row[b] = next_row[b];
-      w_mark[b] = next_mark[b];
-      w_hit[b] = next_hit[b];
-      w_rank[b] = next_rank[b];
-      w_age[b] = next_age[b];
-    end
-    // the bank of the last cycle that was not stalled
-    if (!stalled)
-      last_fired = pick;
-    w_epoch = epoch_now;
-    w_parity = parity_now;
-    sample_inputs();
   endtask
 
   // scoreboard
@@ -959,6 +361,9 @@ module msch_channel_tb;
 
   // model, scoreboard and reset tracking at the rising edge
   always @(posedge clk) begin
+    bit rst_d1;
+    bit rst_d2;
+
     if (taken && judge)
       scoreboard_command();
 
@@ -992,8 +397,16 @@ module msch_channel_tb;
       end
     end
 
-    reset_acted = 0;
-    model_step();
+    rst_d1 = model.rst_d1[0];
+    rst_d2 = model.rst_d2[0];
+    model.cycle = cycle;
+    model.step(0, rst_n, cmd_ready, bank_blocked, req_valid === 1'b1 && req_ready === 1'b1, req_header, req_mask,
+               batch_mark, batch_parity, batch_rank, batch_rank_valid, cfg_cap, cfg_timing);
+    if (model.overflow[0]) begin
+      fail("request taken with the intake buffer full");
+      model.overflow[0] = 0;
+    end
+    reset_acted = model.reset_acted[0];
     reset_acted_previous = reset_acted;
     if (reset_acted && cycle >= 2)
       judge = 1;
@@ -1007,12 +420,10 @@ module msch_channel_tb;
     end
     if (trace && (!rst_n || !rst_d1 || !rst_d2 || cycle == reset_end))
       $display("TRACE cycle %0d rst_n %b retimed %b %b req_valid %b req_ready %b model %b", cycle, rst_n, rst_d1, rst_d2,
-               req_valid, req_ready, model_ready());
+               req_valid, req_ready, model.ready(0));
     if (trace && rst_n !== rst_d1)
       $display("TRACE cycle %0d rst_n %b, req_valid %b req_ready %b", cycle, rst_n, req_valid, req_ready);
     rst_d2_previous = rst_d2;
-    rst_d2 = rst_d1;
-    rst_d1 = rst_n;
     // a blocked bank is closed by the back end, so it needs no PRE after a reset
     for (int b = 0; b < 16; b++) begin
       if (bank_blocked_previous[b] && !bank_blocked[b])
@@ -1213,7 +624,7 @@ module msch_channel_tb;
 
     // the spine is held in reset with the partition and sends nothing before the partition's second cycle
     // out of reset; nothing sent before a reset arrives after it
-    if (rst_n !== 1'b1 || !rst_d2 || !rst_d2_previous) begin
+    if (rst_n !== 1'b1 || !model.rst_d2[0] || !rst_d2_previous) begin
       spine_parity = 0;
       spine_count = 0;
       rank_countdown = 0;
@@ -1284,8 +695,8 @@ module msch_channel_tb;
     start = cycle;
     gen_rate <= 0;
     wait_cycles(1);
-    while ((directed_count > 0 || req_valid || outstanding() > 0 || p_valid[0] || p_valid[1] ||
-            p_valid[2]) && cycle - start < 6000)
+    while ((directed_count > 0 || req_valid || outstanding() > 0 || model.p_valid[0][0] || model.p_valid[0][1] ||
+            model.p_valid[0][2]) && cycle - start < 6000)
       wait_cycles(1);
     checks++;
     if (cycle - start >= 6000)
@@ -1378,7 +789,7 @@ module msch_channel_tb;
     traffic(100, 16'h0f0f, 2, 50);
     wait_cycles(500);
     drain("mixed traffic");
-    require(cover_reports, "load reports");
+    require(model.cover_reports[0], "load reports");
   endtask
 
   task automatic run_stall();
@@ -1400,8 +811,8 @@ module msch_channel_tb;
     drain("stalls");
     be_block_rate <= 0;
     wait_cycles(100);
-    require(cover_stall, "stalled cycles");
-    require(cover_blocked, "blocked banks");
+    require(model.cover_stall[0], "stalled cycles");
+    require(model.cover_blocked[0], "blocked banks");
   endtask
 
   task automatic run_full_queue();
@@ -1417,8 +828,8 @@ module msch_channel_tb;
     traffic(100, 16'h0020, 2, 50);
     wait_cycles(400);
     drain("full queues");
-    require(cover_full_wait, "request waiting for a reserved slot");
-    require(cover_reuse, "slot reused right after its read");
+    require(model.cover_full_wait[0], "request waiting for a reserved slot");
+    require(model.cover_reuse[0], "slot reused right after its read");
   endtask
 
   task automatic run_order();
@@ -1433,12 +844,12 @@ module msch_channel_tb;
     wait_cycles(40);
     queue_request(5, 18'h100, 9, 0, 1, cycle);
     wait_cycles(40);
-    written_before = cover_write_in_act;
+    written_before = model.cover_write_in_act[0];
     be_block_hold <= 16'h0000;
     queue_request(5, 18'h100, 12, 0, 1, cycle + 1);
     queue_request(5, 18'h100, 12, 1, 1, cycle + 3);
     wait_cycles(60);
-    require(cover_write_in_act - written_before, "request written in the ACT cycle of its bank");
+    require(model.cover_write_in_act[0] - written_before, "request written in the ACT cycle of its bank");
     drain("act cycle");
 
     // marks, ranks and arrivals in one cycle
@@ -1454,10 +865,10 @@ module msch_channel_tb;
     traffic(60, 16'hffff, 2, 50);
     wait_cycles(500);
     drain("same-cycle cases");
-    require(cover_mark_with_write, "mark in the cycle of an arrival");
-    require(cover_mark_with_issue, "mark in the cycle of an issue");
-    require(cover_rank_with_write, "rank update in the cycle of an arrival");
-    require(cover_write_in_pre, "request written in the PRE cycle of its bank");
+    require(model.cover_mark_with_write[0], "mark in the cycle of an arrival");
+    require(model.cover_mark_with_issue[0], "mark in the cycle of an issue");
+    require(model.cover_rank_with_write[0], "rank update in the cycle of an arrival");
+    require(model.cover_write_in_pre[0], "request written in the PRE cycle of its bank");
   endtask
 
   task automatic run_cap();
@@ -1468,7 +879,7 @@ module msch_channel_tb;
     spine_auto <= 0;
     gen_sources <= 16'h8003;
     gen_columns <= 4;
-    reports_before = cover_reports;
+    reports_before = model.cover_reports[0];
     gen_round_robin <= 1;
     for (int round = 0; round < 6; round++) begin
       cfg_cap <= 3'(1 + round % 2);
@@ -1490,7 +901,7 @@ module msch_channel_tb;
       wait_cycles(8);
     end
     drain("frozen queues");
-    require(cover_reports - reports_before - 17, "load reports of full queues");
+    require(model.cover_reports[0] - reports_before - 17, "load reports of full queues");
 
     // batches under traffic at cap 1, then cap 7
     gen_round_robin <= 0;
@@ -1626,7 +1037,7 @@ module msch_channel_tb;
                      reset_end));
     queue_request(3, 18'h2a, 4, 1, 7, reset_end + 62);
     wait_cycles(120);
-    require(cover_write_in_pre, "request written in the PRE cycle of its bank");
+    require(model.cover_write_in_pre[0], "request written in the PRE cycle of its bank");
     drain("after reset");
     checks++;
     if (resets < 3)
@@ -1688,7 +1099,7 @@ module msch_channel_tb;
       fail($sformatf("marked read behind write hits issued at %0d, bound %0d", sb_issue[waiting], bound));
     traffic(0, 16'hfffe, 1, 0);
     drain("read behind writes");
-    require(cover_hold, "turnaround hold");
+    require(model.cover_hold[0], "turnaround hold");
   endtask
 
   task automatic run_blocked();
@@ -1708,8 +1119,8 @@ module msch_channel_tb;
       wait_cycles(200);
     end
     drain("blocked banks");
-    require(cover_blocked, "blocked banks");
-    require(cover_write_in_block, "request written to a blocked bank");
+    require(model.cover_blocked[0], "blocked banks");
+    require(model.cover_write_in_block[0], "request written to a blocked bank");
   endtask
 
   task automatic run_random();
@@ -1759,12 +1170,13 @@ module msch_channel_tb;
       drained_line[i] = 0;
       drained_parity_line[i] = 0;
     end
-    model_reset();
+    model.reset(0);
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
+    model.trace = trace;
     if (!$value$plusargs("error_limit=%d", error_limit))
       error_limit = 40;
     random_state = 32'(seed) * 32'h9e3779b9 + 32'h6a09e667;
@@ -1801,9 +1213,10 @@ module msch_channel_tb;
     $display("run %s: %0d cycles, %0d requests accepted, %0d issued, %0d dropped by reset, %0d commands",
              test, cycle, accepted, issued, lost, be_commands);
     $display("cases: stalled %0d, blocked %0d, write in ACT %0d, write in PRE %0d, write while blocked %0d, mark with write %0d, mark with issue %0d, rank with write %0d, hold %0d, full wait %0d, reuse %0d, reports %0d, marks %0d, ranks %0d",
-             cover_stall, cover_blocked, cover_write_in_act, cover_write_in_pre, cover_write_in_block,
-             cover_mark_with_write, cover_mark_with_issue, cover_rank_with_write, cover_hold,
-             cover_full_wait, cover_reuse, cover_reports, marks_sent, ranks_sent);
+             model.cover_stall[0], model.cover_blocked[0], model.cover_write_in_act[0], model.cover_write_in_pre[0],
+             model.cover_write_in_block[0], model.cover_mark_with_write[0], model.cover_mark_with_issue[0],
+             model.cover_rank_with_write[0], model.cover_hold[0], model.cover_full_wait[0], model.cover_reuse[0],
+             model.cover_reports[0], marks_sent, ranks_sent);
     $display("checks: bench %0d, back end %0d", checks, be_checks);
     if (checks == 0 || be_checks == 0 || be_commands == 0)
       fail("no checks made");

@@ -2304,6 +2304,820 @@ module msch_tb;
     cyc++;
   end
 
+  // block model: configuration crossing, spine and one partition model per channel, stepped at every edge of its clock
+
+  // The configuration crossing is asynchronous, so the cycle in which the core takes a new configuration, and which
+  // of the written registers it carries, is open within a window. Each open outcome is a hypothesis: a full copy of
+  // the spine and the eight partitions. Copies that contradict a port are dropped and equal ones merged.
+  localparam int HYPOTHESES = 512;
+  localparam int FILES_KEPT = 32;
+  localparam int EARLY = 12;
+  localparam int LATE = 16;
+
+  // Model channels past the hypotheses follow channel 0's port with 4, 5 and 6 entries per bank, and channel 0 of
+  // each hypothesis with 3, until the bench has found the count; the matching one then takes channel 0's place.
+  localparam int SPARE = 3;
+  localparam int SPARE_BASE = CHANNELS * HYPOTHESES;
+
+  msch_channel_model #(.CHANNELS(CHANNELS * HYPOTHESES + SPARE)) channel_model ();
+
+  // APB registers and the pclk side of the crossing
+  logic [2:0]  apb_cap = 3'd4;
+  logic [15:0] apb_timeout = 16'd1024;
+  logic [29:0] apb_timing0 = TIMING0_RESET;
+  logic [29:0] apb_timing1 = TIMING1_RESET;
+  bit          cfg_dirty = 1;
+  bit          cfg_request = 0;
+  bit          ack_sync [2];
+  bit          full_sync [2];
+  logic [2:0]  copy_cap;
+  logic [15:0] copy_timeout;
+  logic [59:0] copy_timing;
+  bit          cfg_acknowledge = 0;
+  bit          cfg_full = 1;
+
+  // register file after each write, with the core cycle of the write
+  logic [2:0]  written_cap [FILES_KEPT];
+  logic [15:0] written_timeout [FILES_KEPT];
+  logic [59:0] written_timing [FILES_KEPT];
+  int          written_time [FILES_KEPT];
+  int          written_done [FILES_KEPT];
+  int          written_count = 0;
+
+  task automatic file_written();
+    int n;
+    n = written_count % FILES_KEPT;
+    if (written_count > 0 && written_cap[(written_count - 1) % FILES_KEPT] == apb_cap &&
+        written_timeout[(written_count - 1) % FILES_KEPT] == apb_timeout &&
+        written_timing[(written_count - 1) % FILES_KEPT] == {apb_timing1, apb_timing0})
+      return;
+    written_cap[n] = apb_cap;
+    written_timeout[n] = apb_timeout;
+    written_timing[n] = {apb_timing1, apb_timing0};
+    written_time[n] = cyc;
+    written_done[n] = -1;
+    written_count++;
+  endtask
+
+  initial
+    file_written();
+
+  // The APB master and the resets change pins at pclk edges, so the model takes them a quarter period before the
+  // rising edge, where every simulator agrees on their value. Simulators differ in the edge at which the APB reset
+  // synchronizer takes presetn, so the registers follow apb_pready, which is that synchronizer's output.
+  logic        seen_psel;
+  logic        seen_penable;
+  logic        seen_pwrite;
+  logic [11:0] seen_paddr;
+  logic [31:0] seen_pwdata;
+  logic        seen_pready;
+
+  always @(negedge pclk) begin
+    #2.5;
+    seen_psel = apb_psel;
+    seen_penable = apb_penable;
+    seen_pwrite = apb_pwrite;
+    seen_paddr = apb_paddr;
+    seen_pwdata = apb_pwdata;
+    seen_pready = apb_pready;
+  end
+
+  // values that cross between the clocks change by nonblocking assignment, as flops do
+  always @(posedge pclk) begin
+    bit active;
+    bit write;
+    bit busy;
+    bit start;
+    active = seen_pready === 1'b1;
+    write = active && seen_psel === 1'b1 && seen_penable === 1'b1 && seen_pwrite === 1'b1 &&
+            seen_paddr inside {12'h004, 12'h008, 12'h00c, 12'h010};
+    busy = cfg_request || ack_sync[1];
+    start = active && cfg_dirty && !busy;
+    if (start) begin
+      copy_cap <= apb_cap;
+      copy_timeout <= apb_timeout;
+      copy_timing <= {apb_timing1, apb_timing0};
+    end
+    if (!active) begin
+      cfg_dirty = 1;
+      cfg_request <= 0;
+    end else begin
+      if (write || (full_sync[1] && !busy && !cfg_dirty))
+        cfg_dirty = 1;
+      else if (start)
+        cfg_dirty = 0;
+      if (start)
+        cfg_request <= 1;
+      else if (ack_sync[1])
+        cfg_request <= 0;
+    end
+    if (!active) begin
+      apb_cap = 3'd4;
+      apb_timeout = 16'd1024;
+      apb_timing0 = TIMING0_RESET;
+      apb_timing1 = TIMING1_RESET;
+      file_written();
+    end else if (write) begin
+      case (seen_paddr)
+        12'h004: apb_cap = (seen_pwdata[2:0] == 0) ? 3'd1 : seen_pwdata[2:0];
+        12'h008: apb_timeout = seen_pwdata[15:0];
+        12'h00c: apb_timing0 = seen_pwdata[29:0];
+        default: apb_timing1 = seen_pwdata[29:0];
+      endcase
+      file_written();
+    end
+    ack_sync[1] = ack_sync[0];
+    ack_sync[0] = cfg_acknowledge;
+    full_sync[1] = full_sync[0];
+    full_sync[0] = cfg_full;
+  end
+
+  // core side of the crossing, as this simulator orders the two clocks
+  bit          core_sync [2] = '{1, 1};
+  bit          request_sync [2];
+  logic [2:0]  crossing_cap = 3'd4;
+  logic [15:0] crossing_timeout = 16'd1024;
+  logic [59:0] crossing_timing = {TIMING1_RESET, TIMING0_RESET};
+  int          crossing_load = 0;
+  bit          column_rst_n = 1;
+  bit          middle_retime [3] = '{1, 1, 1};
+
+  // spine of each hypothesis
+  bit          alive [HYPOTHESES];
+  int          fork_parent [HYPOTHESES];
+  int          fork_file [HYPOTHESES];
+  int          fork_cover [HYPOTHESES];
+  int          loaded_file [HYPOTHESES];
+  int          load_file [HYPOTHESES];
+  bit          cfg_update [HYPOTHESES];
+  logic [2:0]  shadow_cap [HYPOTHESES];
+  logic [15:0] shadow_timeout [HYPOTHESES];
+  logic [59:0] shadow_timing [HYPOTHESES];
+  bit          column_up_drained [HYPOTHESES][4];
+  bit          column_up_parity [HYPOTHESES][4];
+  bit          column_low_drained [HYPOTHESES][4];
+  bit          column_low_parity [HYPOTHESES][4];
+  bit          middle_drained [HYPOTHESES];
+  bit          middle_parity [HYPOTHESES];
+  bit          spine_mark [HYPOTHESES];
+  bit          spine_parity [HYPOTHESES];
+  int          spine_count [HYPOTHESES];
+  bit          column_mark [HYPOTHESES];
+  bit          column_parity [HYPOTHESES];
+  bit          column_rank_valid [HYPOTHESES];
+  logic [63:0] column_rank [HYPOTHESES];
+  logic [2:0]  column_cap [HYPOTHESES];
+  logic [59:0] column_timing [HYPOTHESES];
+  bit          report_valid [HYPOTHESES][CHANNELS];
+  int          report_max [HYPOTHESES][CHANNELS][16];
+  int          report_total [HYPOTHESES][CHANNELS][16];
+  bit          pair_valid [HYPOTHESES][2];
+  int          pair_max [HYPOTHESES][2][16];
+  int          pair_total [HYPOTHESES][2][16];
+  bit          middle_valid [HYPOTHESES];
+  int          middle_max [HYPOTHESES][16];
+  int          middle_total [HYPOTHESES][16];
+  bit          sorter_valid [HYPOTHESES][3];
+  logic [63:0] sorter_rank [HYPOTHESES][2];
+  logic [63:0] sorter_out [HYPOTHESES];
+
+  initial
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      alive[h] = h == 0;
+      fork_parent[h] = -1;
+      loaded_file[h] = 0;
+      load_file[h] = -1;
+      cfg_update[h] = 0;
+      shadow_cap[h] = 3'd4;
+      shadow_timeout[h] = 16'd1024;
+      shadow_timing[h] = {TIMING1_RESET, TIMING0_RESET};
+      middle_drained[h] = 0;
+      middle_parity[h] = 0;
+      spine_mark[h] = 0;
+      spine_parity[h] = 0;
+      spine_count[h] = 1;
+      column_mark[h] = 0;
+      column_parity[h] = 0;
+      column_rank_valid[h] = 0;
+      column_rank[h] = '0;
+      column_cap[h] = 3'd4;
+      column_timing[h] = {TIMING1_RESET, TIMING0_RESET};
+      middle_valid[h] = 0;
+      sorter_out[h] = '0;
+      for (int i = 0; i < 3; i++)
+        sorter_valid[h][i] = 0;
+      for (int i = 0; i < 2; i++)
+        pair_valid[h][i] = 0;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        report_valid[h][ch] = 0;
+    end
+
+  task automatic spine_copy(input int from, input int to);
+    loaded_file[to] = loaded_file[from];
+    load_file[to] = -1;
+    cfg_update[to] = cfg_update[from];
+    shadow_cap[to] = shadow_cap[from];
+    shadow_timeout[to] = shadow_timeout[from];
+    shadow_timing[to] = shadow_timing[from];
+    for (int k = 0; k < 4; k++) begin
+      column_up_drained[to][k] = column_up_drained[from][k];
+      column_up_parity[to][k] = column_up_parity[from][k];
+      column_low_drained[to][k] = column_low_drained[from][k];
+      column_low_parity[to][k] = column_low_parity[from][k];
+    end
+    middle_drained[to] = middle_drained[from];
+    middle_parity[to] = middle_parity[from];
+    spine_mark[to] = spine_mark[from];
+    spine_parity[to] = spine_parity[from];
+    spine_count[to] = spine_count[from];
+    column_mark[to] = column_mark[from];
+    column_parity[to] = column_parity[from];
+    column_rank_valid[to] = column_rank_valid[from];
+    column_rank[to] = column_rank[from];
+    column_cap[to] = column_cap[from];
+    column_timing[to] = column_timing[from];
+    middle_valid[to] = middle_valid[from];
+    sorter_out[to] = sorter_out[from];
+    for (int i = 0; i < 3; i++)
+      sorter_valid[to][i] = sorter_valid[from][i];
+    for (int i = 0; i < 2; i++) begin
+      sorter_rank[to][i] = sorter_rank[from][i];
+      pair_valid[to][i] = pair_valid[from][i];
+    end
+    for (int s = 0; s < source_total; s++) begin
+      middle_max[to][s] = middle_max[from][s];
+      middle_total[to][s] = middle_total[from][s];
+      for (int i = 0; i < 2; i++) begin
+        pair_max[to][i][s] = pair_max[from][i][s];
+        pair_total[to][i][s] = pair_total[from][i][s];
+      end
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        report_max[to][ch][s] = report_max[from][ch][s];
+        report_total[to][ch][s] = report_total[from][ch][s];
+      end
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      report_valid[to][ch] = report_valid[from][ch];
+      channel_model.copy(from * CHANNELS + ch, to * CHANNELS + ch);
+    end
+  endtask
+
+  function automatic bit spine_same(input int a, input int b);
+    if (cfg_update[a] != cfg_update[b] || shadow_cap[a] != shadow_cap[b] || shadow_timeout[a] != shadow_timeout[b] ||
+        shadow_timing[a] != shadow_timing[b] || middle_drained[a] != middle_drained[b] ||
+        middle_parity[a] != middle_parity[b] || spine_mark[a] != spine_mark[b] ||
+        spine_parity[a] != spine_parity[b] || spine_count[a] != spine_count[b] || column_mark[a] != column_mark[b] ||
+        column_parity[a] != column_parity[b] || column_rank_valid[a] != column_rank_valid[b] ||
+        column_rank[a] != column_rank[b] || column_cap[a] != column_cap[b] || column_timing[a] != column_timing[b] ||
+        middle_valid[a] != middle_valid[b] || sorter_out[a] != sorter_out[b])
+      return 0;
+    for (int i = 0; i < 3; i++)
+      if (sorter_valid[a][i] != sorter_valid[b][i] || (i < 2 && sorter_rank[a][i] != sorter_rank[b][i]) ||
+          (i < 2 && pair_valid[a][i] != pair_valid[b][i]))
+        return 0;
+    for (int k = 0; k < 4; k++)
+      if (column_up_drained[a][k] != column_up_drained[b][k] || column_up_parity[a][k] != column_up_parity[b][k] ||
+          column_low_drained[a][k] != column_low_drained[b][k] || column_low_parity[a][k] != column_low_parity[b][k])
+        return 0;
+    for (int s = 0; s < source_total; s++) begin
+      if (middle_max[a][s] != middle_max[b][s] || middle_total[a][s] != middle_total[b][s])
+        return 0;
+      for (int i = 0; i < 2; i++)
+        if (pair_max[a][i][s] != pair_max[b][i][s] || pair_total[a][i][s] != pair_total[b][i][s])
+          return 0;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (report_max[a][ch][s] != report_max[b][ch][s] || report_total[a][ch][s] != report_total[b][ch][s])
+          return 0;
+    end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (report_valid[a][ch] != report_valid[b][ch] || !channel_model.same(a * CHANNELS + ch, b * CHANNELS + ch))
+        return 0;
+    return 1;
+  endfunction
+
+  // judging
+  bit          model_judge [CHANNELS];
+  bit          spare_judge = 0;
+  bit          hypothesis_missed [SPARE + 1];
+  bit          hypothesis_chosen = 0;
+  int          model_judged = 0;
+  int          hypothesis_cycles = 0;
+  int          model_picks = 0;
+  int          model_commands = 0;
+  int          model_unjudged = 0;
+  int          model_open = 0;
+  int          model_errors = 0;
+  int          forks = 0;
+  int          most_alive = 1;
+  int          windows = 0;
+
+  function automatic int hypothesis_channel(input int slots);
+    return (slots == 3) ? 0 : SPARE_BASE + slots - 4;
+  endfunction
+
+  function automatic int first_alive();
+    for (int h = 0; h < HYPOTHESES; h++)
+      if (alive[h])
+        return h;
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] sorted_ranks(input int most [16], input int total [16]);
+    logic [63:0] ranks;
+    for (int s = 0; s < source_total; s++) begin
+      int ahead;
+      ahead = 0;
+      for (int t = 0; t < source_total; t++) begin
+        int key_s;
+        int key_t;
+        key_s = most[s] * 1024 + total[s];
+        key_t = most[t] * 1024 + total[t];
+        if (key_t < key_s || (key_t == key_s && ((corrupt == 16) ? t > s : t < s)))
+          ahead++;
+      end
+      ranks[4 * s +: 4] = 4'(ahead);
+    end
+    return ranks;
+  endfunction
+
+  function automatic string model_command(input logic [47:0] data, input logic [63:0] mask);
+    string kind;
+    case (data[1:0])
+      2'd0: kind = "ACT";
+      2'd1: kind = "PRE";
+      2'd2: kind = "RD";
+      default: kind = "WR";
+    endcase
+    return $sformatf("%s bank %0d row %h col %0d tag %h src %0d qos %0d rank %0d epoch %0d batch %0d marked %0d mask %h",
+                     kind, data[5:2], data[23:6], data[11:6], data[27:12], data[31:28], data[34:32], data[44:41],
+                     data[45], data[46], data[47], mask);
+  endfunction
+
+  // the port of a channel against one model channel: empty when they agree
+  function automatic string port_miss(input int m, input int port);
+    bit          ready;
+    bit          valid;
+    logic [47:0] data;
+    logic [63:0] mask;
+    ready = channel_model.ready(m);
+    valid = channel_model.p_valid[m][2];
+    data = channel_model.p_data[m][2];
+    mask = channel_model.p_mask[m][2];
+    if (corrupt == 15 && port == 5 && cyc == 2000)
+      ready = !ready;
+    if (seen_req_ready[port] !== ready)
+      return $sformatf("req_ready %b, expected %b", seen_req_ready[port], ready);
+    if (seen_cmd_valid[port] !== valid)
+      return valid ? $sformatf("cmd_valid %b, expected %s", seen_cmd_valid[port], model_command(data, mask))
+                   : $sformatf("cmd_valid %b, expected 0; port shows %s", seen_cmd_valid[port],
+                               model_command(seen_cmd_data[48*port +: 48], seen_cmd_mask[64*port +: 64]));
+    if (valid && (seen_cmd_data[48*port +: 48] !== data || seen_cmd_mask[64*port +: 64] !== mask))
+      return $sformatf("command %s, expected %s", model_command(seen_cmd_data[48*port +: 48],
+                       seen_cmd_mask[64*port +: 64]), model_command(data, mask));
+    return "";
+  endfunction
+
+  function automatic bit same_output(input int a, input int b);
+    return channel_model.ready(a) == channel_model.ready(b) && channel_model.p_valid[a][2] == channel_model.p_valid[b][2] &&
+           (!channel_model.p_valid[a][2] || (channel_model.p_data[a][2] == channel_model.p_data[b][2] &&
+                                            channel_model.p_mask[a][2] == channel_model.p_mask[b][2]));
+  endfunction
+
+  // every hypothesis against the ports of the cycle that ends here
+  task automatic model_compare();
+    bit    fits [HYPOTHESES];
+    bit    any_fits;
+    int    first;
+    string what;
+    first = first_alive();
+    any_fits = 0;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      fits[h] = alive[h];
+      if (alive[h])
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (model_judge[ch] && (ch != 0 || hypothesis_chosen) && port_miss(h * CHANNELS + ch, ch) != "")
+            fits[h] = 0;
+      any_fits |= fits[h];
+    end
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      bit open;
+      if (!model_judge[ch]) begin
+        model_unjudged++;
+        continue;
+      end
+      if (ch == 0 && !hypothesis_chosen) begin
+        hypothesis_cycles++;
+        continue;
+      end
+      open = 0;
+      for (int h = 0; h < HYPOTHESES; h++)
+        if (alive[h] && h != first && !same_output(h * CHANNELS + ch, first * CHANNELS + ch))
+          open = 1;
+      checks++;
+      model_judged++;
+      model_open += open;
+      if (channel_model.p_valid[first * CHANNELS + ch][2])
+        model_commands++;
+      if (!any_fits) begin
+        what = port_miss(first * CHANNELS + ch, ch);
+        if (what != "") begin
+          model_errors++;
+          fail($sformatf("channel %0d: block model: %s", ch, what));
+        end
+      end
+    end
+    if (any_fits)
+      for (int h = 0; h < HYPOTHESES; h++)
+        alive[h] = fits[h];
+
+    // entries per bank: channel 0 of the first hypothesis and the spares
+    if (!hypothesis_chosen && spare_judge)
+      for (int i = 0; i <= SPARE; i++) begin
+        int m;
+        m = (i == 0) ? first * CHANNELS : SPARE_BASE + i - 1;
+        what = port_miss(m, 0);
+        if (what != "" && debug && !hypothesis_missed[i])
+          $display("cycle %0d: model of channel 0 with %0d entries: %s", cyc, channel_model.slots[m], what);
+        if (what != "")
+          hypothesis_missed[i] = 1;
+      end
+  endtask
+
+  // one clock edge of the spine and the partitions of hypothesis h
+  task automatic spine_step(input int h, input bit core_reset, input bit middle_reset);
+    bit          start;
+    bit          drained [CHANNELS];
+    bit          drained_parity [CHANNELS];
+    bit          load_valid [CHANNELS];
+    logic [47:0] load_max [CHANNELS];
+    logic [111:0] load_total [CHANNELS];
+    bit          column_drained [4];
+    bit          column_parity_now [4];
+    bit          column_valid [4];
+    int          column_max [4][16];
+    int          column_total [4][16];
+
+    // partition outputs before the edge
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int m;
+      m = h * CHANNELS + ch;
+      drained[ch] = channel_model.m_drained[m];
+      drained_parity[ch] = channel_model.m_drained_parity[m];
+      load_valid[ch] = channel_model.m_load_valid[m];
+      load_max[ch] = channel_model.m_load_max[m];
+      load_total[ch] = channel_model.m_load_total[m];
+    end
+    for (int k = 0; k < 4; k++) begin
+      column_drained[k] = column_up_drained[h][k] && column_low_drained[h][k] &&
+                          column_up_parity[h][k] == column_low_parity[h][k];
+      column_parity_now[k] = column_up_parity[h][k];
+      column_valid[k] = report_valid[h][k] && report_valid[h][k + 4];
+      for (int s = 0; s < source_total; s++) begin
+        column_max[k][s] = (report_max[h][k][s] > report_max[h][k + 4][s]) ? report_max[h][k][s]
+                                                                             : report_max[h][k + 4][s];
+        column_total[k][s] = report_total[h][k][s] + report_total[h][k + 4][s];
+      end
+    end
+
+    // partitions
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int m;
+      m = h * CHANNELS + ch;
+      channel_model.step(m, column_rst_n, cmd_ready[ch], bank_blocked[16*ch +: 16],
+                         req_valid[ch] === 1'b1 && seen_req_ready[ch] === 1'b1,
+                         req_header[64*ch +: 64], req_mask[64*ch +: 64], column_mark[h], column_parity[h],
+                         column_rank[h], column_rank_valid[h], column_cap[h], column_timing[h]);
+      if (channel_model.reset_acted[m] && cyc >= 2)
+        model_judge[ch] = 1;
+      if (channel_model.overflow[m] && (ch != 0 || hypothesis_chosen)) begin
+        fail($sformatf("channel %0d: request taken with the intake buffer full", ch));
+        channel_model.overflow[m] = 0;
+      end
+    end
+
+    // column registers toward the partitions
+    if (!column_rst_n) begin
+      column_mark[h] = 0;
+      column_parity[h] = 0;
+      column_rank_valid[h] = 0;
+    end else begin
+      column_mark[h] = spine_mark[h];
+      column_parity[h] = spine_parity[h];
+      column_rank_valid[h] = sorter_valid[h][2];
+    end
+    if (sorter_valid[h][2])
+      column_rank[h] = sorter_out[h];
+    if (cfg_update[h]) begin
+      column_cap[h] = shadow_cap[h];
+      column_timing[h] = shadow_timing[h];
+    end
+
+    // rank sorter
+    if (middle_reset) begin
+      for (int i = 0; i < 3; i++)
+        sorter_valid[h][i] = 0;
+    end else begin
+      if (sorter_valid[h][1])
+        sorter_out[h] = sorter_rank[h][1];
+      if (sorter_valid[h][0])
+        sorter_rank[h][1] = sorter_rank[h][0];
+      if (middle_valid[h])
+        sorter_rank[h][0] = sorted_ranks(middle_max[h], middle_total[h]);
+      sorter_valid[h][2] = sorter_valid[h][1];
+      sorter_valid[h][1] = sorter_valid[h][0];
+      sorter_valid[h][0] = middle_valid[h];
+    end
+
+    // combines
+    if (!middle_reset && pair_valid[h][0] && pair_valid[h][1])
+      for (int s = 0; s < source_total; s++) begin
+        middle_max[h][s] = (pair_max[h][0][s] > pair_max[h][1][s]) ? pair_max[h][0][s] : pair_max[h][1][s];
+        middle_total[h][s] = pair_total[h][0][s] + pair_total[h][1][s];
+      end
+    middle_valid[h] = !middle_reset && pair_valid[h][0] && pair_valid[h][1];
+    for (int p = 0; p < 2; p++) begin
+      bit both;
+      both = !middle_reset && column_valid[2 * p] && column_valid[2 * p + 1];
+      if (both)
+        for (int s = 0; s < source_total; s++) begin
+          pair_max[h][p][s] = (column_max[2 * p][s] > column_max[2 * p + 1][s]) ? column_max[2 * p][s]
+                                                                                 : column_max[2 * p + 1][s];
+          pair_total[h][p][s] = column_total[2 * p][s] + column_total[2 * p + 1][s];
+        end
+      pair_valid[h][p] = both;
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (load_valid[ch])
+        for (int s = 0; s < source_total; s++) begin
+          report_max[h][ch][s] = int'(load_max[ch][3 * s +: 3]);
+          report_total[h][ch][s] = int'(load_total[ch][7 * s +: 7]);
+        end
+      report_valid[h][ch] = !middle_reset && load_valid[ch];
+    end
+
+    // batch controller and the drained path
+    start = middle_drained[h] && middle_parity[h] == spine_parity[h] && spine_count[h] >= 7;
+    if (shadow_timeout[h] != 0 && spine_count[h] >= int'(shadow_timeout[h]))
+      start = 1;
+    if (middle_reset) begin
+      spine_mark[h] = 0;
+      spine_parity[h] = 0;
+      spine_count[h] = 1;
+      middle_drained[h] = 0;
+      middle_parity[h] = 0;
+    end else begin
+      spine_mark[h] = start;
+      if (start) begin
+        spine_parity[h] = !spine_parity[h];
+        spine_count[h] = 1;
+      end else if (spine_count[h] < 65535)
+        spine_count[h]++;
+      middle_drained[h] = column_drained[0] && column_drained[1] && column_drained[2] && column_drained[3] &&
+                          ((column_parity_now[0] && column_parity_now[1] && column_parity_now[2] &&
+                            column_parity_now[3]) ||
+                           !(column_parity_now[0] || column_parity_now[1] || column_parity_now[2] ||
+                             column_parity_now[3]));
+      middle_parity[h] = column_parity_now[0];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!column_rst_n) begin
+        column_up_drained[h][k] = 1;
+        column_up_parity[h][k] = 0;
+        column_low_drained[h][k] = 1;
+        column_low_parity[h][k] = 0;
+      end else begin
+        column_up_drained[h][k] = drained[k];
+        column_up_parity[h][k] = drained_parity[k];
+        column_low_drained[h][k] = drained[k + 4];
+        column_low_parity[h][k] = drained_parity[k + 4];
+      end
+    end
+
+    // configuration shadows
+    cfg_update[h] = core_reset || load_file[h] >= 0;
+    if (core_reset) begin
+      shadow_cap[h] = 3'd4;
+      shadow_timeout[h] = 16'd1024;
+      shadow_timing[h] = {TIMING1_RESET, TIMING0_RESET};
+    end else if (load_file[h] >= 0) begin
+      if (corrupt != 17)
+        shadow_cap[h] = written_cap[load_file[h] % FILES_KEPT];
+      shadow_timeout[h] = written_timeout[load_file[h] % FILES_KEPT];
+      shadow_timing[h] = written_timing[load_file[h] % FILES_KEPT];
+      loaded_file[h] = load_file[h];
+    end
+    load_file[h] = -1;
+  endtask
+
+  // Hypothesis h with empty queues, taking nothing in this cycle, loads in this cycle exactly as its copy that loaded
+  // in the cycle before, unless the timeout starts a batch under one value and not the other.
+  function automatic bit quiet(input int h, input int k);
+    bit old_start;
+    bit new_start;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int m;
+      m = h * CHANNELS + ch;
+      if (channel_model.buffer_count[m] != 0 || channel_model.p_valid[m][0] || channel_model.p_valid[m][1] ||
+          channel_model.p_valid[m][2] || (req_valid[ch] === 1'b1 && seen_req_ready[ch] === 1'b1))
+        return 0;
+      for (int b = 0; b < bank_total; b++)
+        for (int e = 0; e < channel_model.slots[m]; e++)
+          if (channel_model.e_valid[m][b][e])
+            return 0;
+    end
+    old_start = shadow_timeout[h] != 0 && spine_count[h] >= int'(shadow_timeout[h]);
+    new_start = written_timeout[k % FILES_KEPT] != 0 && spine_count[h] >= int'(written_timeout[k % FILES_KEPT]);
+    return old_start == new_start;
+  endfunction
+
+  // new hypotheses: every live one may take any later register file that is due, in this cycle
+  task automatic fork_loads();
+    bit was_alive [HYPOTHESES];
+    int free;
+    for (int h = 0; h < HYPOTHESES; h++)
+      was_alive[h] = alive[h];
+    free = 0;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (!was_alive[h])
+        continue;
+      for (int k = (loaded_file[h] > written_count - FILES_KEPT) ? loaded_file[h] : written_count - FILES_KEPT; k < written_count; k++) begin
+        int n;
+        n = k % FILES_KEPT;
+        if (written_time[n] - EARLY > cyc || (written_done[n] >= 0 && written_done[n] + LATE < cyc) ||
+            (k + 1 < written_count && written_time[(k + 1) % FILES_KEPT] + 2 * EARLY < cyc))
+          continue;
+        if (shadow_cap[h] == written_cap[n] && shadow_timeout[h] == written_timeout[n] && shadow_timing[h] == written_timing[n])
+          continue;
+        begin
+          bit covered;
+          covered = 0;
+          for (int g = 0; g < HYPOTHESES; g++)
+            if (was_alive[g] && fork_parent[g] == h && fork_file[g] == k && fork_cover[g] == cyc - 1 && quiet(h, k)) begin
+              fork_cover[g] = cyc;
+              covered = 1;
+            end
+          if (covered)
+            continue;
+        end
+        while (free < HYPOTHESES && alive[free])
+          free++;
+        if (free == HYPOTHESES) begin
+          fail("block model: more open configurations than hypotheses");
+          return;
+        end
+        for (int g = 0; g < HYPOTHESES; g++)
+          if (fork_parent[g] == free)
+            fork_parent[g] = -1;
+        spine_copy(h, free);
+        alive[free] = 1;
+        load_file[free] = k;
+        fork_parent[free] = h;
+        fork_file[free] = k;
+        fork_cover[free] = cyc;
+        forks++;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    bit load;
+    bit core_reset;
+    bit middle_reset;
+    int first;
+    int count;
+
+    // timing faults of the self-test: tRRD, tFAW, tCCD, tWR, tWTR and tRTW one cycle short in the model
+    if (corrupt >= 9 && corrupt <= 14 && channel_model.fault_lsb < 0) begin
+      channel_model.fault_lsb = (corrupt <= 12) ? 18 + 6 * (corrupt - 9) : 48 + 6 * (corrupt - 13);
+      channel_model.fault_amount = 1;
+    end
+    if (!hypothesis_chosen && channel_model.slots[SPARE_BASE] != 4)
+      for (int slots = 4; slots <= 6; slots++)
+        channel_model.slots[hypothesis_channel(slots)] = slots;
+    if (!hypothesis_chosen && channel_model.slots[0] != 3)
+      for (int h = 0; h < HYPOTHESES; h++)
+        channel_model.slots[h * CHANNELS] = 3;
+
+    // entries per bank, once the bench has found them
+    if (!hypothesis_chosen && entries >= 3 && entries <= 6) begin
+      int from;
+      from = entries - 3;
+      expect_true(!hypothesis_missed[from],
+                  $sformatf("block model with %0d entries per bank missed channel 0's port before the choice", entries));
+      for (int h = 0; h < HYPOTHESES; h++) begin
+        if (from != 0 && alive[h])
+          channel_model.copy(hypothesis_channel(entries), h * CHANNELS);
+        for (int ch = 0; ch < CHANNELS; ch++)
+          channel_model.slots[h * CHANNELS + ch] = entries;
+      end
+      hypothesis_chosen = 1;
+      model_judged += hypothesis_cycles;
+    end
+
+    model_compare();
+
+    // configuration hypotheses
+    core_reset = !core_sync[1];
+    middle_reset = !(middle_retime[0] && middle_retime[1] && middle_retime[2]);
+    if (!core_reset)
+      fork_loads();
+    for (int h = 0; h < HYPOTHESES; h++)
+      if (alive[h] && cyc > crossing_load + LATE && written_count > 0 &&
+          crossing_cap == written_cap[(written_count - 1) % FILES_KEPT] &&
+          crossing_timeout == written_timeout[(written_count - 1) % FILES_KEPT] &&
+          crossing_timing == written_timing[(written_count - 1) % FILES_KEPT] &&
+          (shadow_cap[h] != crossing_cap || shadow_timeout[h] != crossing_timeout || shadow_timing[h] != crossing_timing))
+        alive[h] = 0;
+    count = 0;
+    for (int h = 0; h < HYPOTHESES; h++)
+      count += alive[h];
+    if (count == 0) begin
+      fail("block model: no configuration fits the ports");
+      alive[0] = 1;
+    end
+
+    // spares for the entries per bank follow the first live hypothesis
+    first = first_alive();
+    if (!hypothesis_chosen)
+      for (int i = 0; i < SPARE; i++) begin
+        channel_model.step(SPARE_BASE + i, column_rst_n, cmd_ready[0], bank_blocked[15:0],
+                           req_valid[0] === 1'b1 && seen_req_ready[0] === 1'b1, req_header[63:0], req_mask[63:0],
+                           column_mark[first], column_parity[first], column_rank[first], column_rank_valid[first],
+                           column_cap[first], column_timing[first]);
+        if (channel_model.reset_acted[SPARE_BASE + i] && cyc >= 2)
+          spare_judge = 1;
+      end
+
+    for (int h = 0; h < HYPOTHESES; h++)
+      if (alive[h])
+        spine_step(h, core_reset, middle_reset);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      model_picks += channel_model.picked[first * CHANNELS + ch] >= 0;
+
+    // equal hypotheses merge
+    if (count > 1) begin
+      int digest [HYPOTHESES];
+      for (int h = 0; h < HYPOTHESES; h++)
+        if (alive[h]) begin
+          digest[h] = spine_count[h] + 2 * cfg_update[h] + int'(shadow_timing[h][31:0]) + int'(shadow_cap[h]);
+          for (int ch = 0; ch < CHANNELS; ch++)
+            digest[h] = digest[h] * 7 + channel_model.digest(h * CHANNELS + ch);
+        end
+      for (int a = 0; a < HYPOTHESES; a++)
+        if (alive[a])
+          for (int b = a + 1; b < HYPOTHESES; b++)
+            if (alive[b] && digest[a] == digest[b] && spine_same(a, b))
+              alive[b] = 0;
+    end
+    count = 0;
+    for (int h = 0; h < HYPOTHESES; h++)
+      count += alive[h];
+    if (count > most_alive)
+      most_alive = count;
+
+    // the crossing, as this simulator orders the clocks
+    load = request_sync[1] && !cfg_acknowledge;
+    if (core_reset) begin
+      crossing_cap = 3'd4;
+      crossing_timeout = 16'd1024;
+      crossing_timing = {TIMING1_RESET, TIMING0_RESET};
+      cfg_acknowledge <= 0;
+      cfg_full <= 1;
+      crossing_load = cyc;
+      written_done[(written_count - 1) % FILES_KEPT] = -1;
+    end else begin
+      if (load) begin
+        crossing_cap = copy_cap;
+        crossing_timeout = copy_timeout;
+        crossing_timing = copy_timing;
+        cfg_acknowledge <= 1;
+        cfg_full <= 0;
+        crossing_load = cyc;
+        windows++;
+        for (int k = written_count - 1; k >= 0 && k >= written_count - FILES_KEPT; k--)
+          if (written_cap[k % FILES_KEPT] == copy_cap && written_timeout[k % FILES_KEPT] == copy_timeout &&
+              written_timing[k % FILES_KEPT] == copy_timing) begin
+            for (int j = k; j >= 0 && j >= written_count - FILES_KEPT; j--)
+              if (written_done[j % FILES_KEPT] < 0)
+                written_done[j % FILES_KEPT] = cyc;
+            break;
+          end
+      end else if (!request_sync[1])
+        cfg_acknowledge <= 0;
+    end
+    request_sync[1] = request_sync[0];
+    request_sync[0] = cfg_request;
+
+    // resets
+    column_rst_n = core_sync[1];
+    middle_retime[2] = middle_retime[1];
+    middle_retime[1] = middle_retime[0];
+    middle_retime[0] = core_sync[1];
+    core_sync[1] = core_sync[0];
+    core_sync[0] = rst_n === 1'b1;
+  end
+
   // worst batch turnover at the ports
   function automatic int turnover(output int measured);
     int worst;
@@ -3137,6 +3951,7 @@ module msch_tb;
     int backend_total_errors;
     int backend_total_checks;
     wait_cycles(20);
+    expect_true(hypothesis_chosen, "block model: entries per bank never found");
     if (model_enabled)
       for (int c = model_cycle; c <= horizon(); c++) begin
         model_step(c);
@@ -3163,6 +3978,20 @@ module msch_tb;
              intake_in_row_change, slot_reuse_at_once);
     if (timeout_period_high >= 0)
       $display("batch period at timeout %0d to %0d cycles", timeout_period_low, timeout_period_high);
+    $display("block model: %0d channel cycles judged, %0d with a command, %0d picks, %0d misses",
+             model_judged, model_commands, model_picks, model_errors);
+    $display("block model: %0d channel cycles before the first reset, %0d left open by a configuration change (%0d transfers, %0d hypotheses, at most %0d at once)",
+             model_unjudged, model_open, windows, forks, most_alive);
+    begin
+      int tight [10];
+      for (int f = 0; f < field_total; f++) begin
+        tight[f] = 0;
+        for (int ch = 0; ch < channel_total; ch++)
+          tight[f] += channel_model.tight[first_alive() * CHANNELS + ch][f];
+      end
+      $display("picks in the first cycle a counter allowed: tRCD %0d, tRP %0d, tRAS %0d, tRRD %0d, tFAW %0d, tCCD %0d, tWR %0d, tRTP %0d, tWTR %0d, tRTW %0d",
+               tight[0], tight[1], tight[2], tight[3], tight[4], tight[5], tight[6], tight[7], tight[8], tight[9]);
+    end
     $display("checks %0d, back-end checks %0d", checks, backend_total_checks);
     if (errors == 0 && backend_total_errors == 0 && checks > 0)
       $display("BENCH PASS");
