@@ -556,6 +556,30 @@ Ordering rules
   saturating count and ties go to the lower bank index.
 
 
+Testbenches
+-----------
+
+The partition's testbench holds a cycle-level model of the partition, written
+from this specification, and checks every output in every cycle. The block's
+testbench sees only the block's ports. It models the reset synchronizers, the
+batch controller, the column nodes, the load combines, the rank sorter and the
+configuration crossing, steps one partition model per channel (the same model
+as the partition's testbench), and compares ``req_ready``, ``cmd_valid``,
+``cmd_data`` and ``cmd_mask`` of every channel in every cycle. Every command
+spacing of *Lomma-MSCH interface*, section Command timing at the port, is
+therefore checked exactly, with the parameters in force, stalls under
+``cmd_ready`` and blocked banks included.
+
+Two kinds of cycles stay open in the block's testbench. A configuration write
+crosses from ``pclk`` to ``clk`` through two-flop synchronizers, so the cycle in
+which the core takes it, and which written registers a transfer carries, are
+not fixed. The testbench keeps one model copy for each possible outcome, drops
+the copies that a port contradicts and merges equal ones, and counts a channel
+cycle as open when the remaining copies disagree on it (0 to 38 channel cycles
+a run). A run fails when no copy fits the ports or more than 512 are kept. The
+six cycles of each channel before the first reset reaches the partitions are
+not judged, because the outputs are unknown until then.
+
 Protocol models
 ---------------
 
