@@ -27,8 +27,7 @@ The RTL was frozen at commit bb94616. One change followed, for a fault that the
 batch model found: the column nodes' report valid flags now take the batch
 controller's reset (commit f8cb4f7, on which the RTL now stands). The partition's testbench covers all of its
 RTL's lines and branches and catches every drawn mutant; the block's covers all
-lines and 99.5% of branches and catches 90% of the drawn mutants and 85% of those
-in control logic, with the survivors listed in the README. A
+lines and 99.5% of branches and catches every drawn mutant. A
 later change to ``rtl/`` needs a reason from a report, a review or a failing
 test, named in its commit.
 

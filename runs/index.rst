@@ -129,3 +129,13 @@ um2 (macros aside).
      - 0
      - 2,474
      - 011_top_signoff_pass.rst
+   * - 012
+     - both
+     - clean rebuild, whole sign-off of both levels (PASS)
+     - +0.098 / +0.048
+     - 0
+     - +0.011 / +0.005
+     - 0
+     - 0
+     - 4,286 / 2,474
+     - 012_clean_rebuild.rst
