@@ -139,3 +139,13 @@ um2 (macros aside).
      - 0
      - 4,286 / 2,474
      - 012_clean_rebuild.rst
+   * - 013
+     - both
+     - release sign-off of both levels (PASS)
+     - +0.098 / +0.048
+     - 0
+     - +0.011 / +0.005
+     - 0
+     - 0
+     - 4,286 / 2,474
+     - 013_release.rst
