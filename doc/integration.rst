@@ -114,14 +114,14 @@ clocks running. No chain mixes clocks. The scan flops of ASAP7 have an
 inverting output, so a chain may invert; the lengths and polarities are printed
 by ``make scan-flush-top``.
 
-=========  =======  =====================================================
-Chain      Clock    Path
-=========  =======  =====================================================
-0 to 15    ``clk``  chain k mod 4 of the upper partition of column k div 4,
-                    then the same chain of the lower partition
-16, 17     ``clk``  the top's core registers
-18         ``pclk`` the top's APB registers
-=========  =======  =====================================================
+=========  ========  =====================================================
+Chain      Clock     Path
+=========  ========  =====================================================
+0 to 15    ``clk``   chain k mod 4 of the upper partition of column k div 4,
+                     then the same chain of the lower partition
+16, 17     ``clk``   the top's core registers
+18         ``pclk``  the top's APB registers
+=========  ========  =====================================================
 
 Views
 -----

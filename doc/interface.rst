@@ -14,34 +14,34 @@ Channel c uses slice c of every per-channel bus, for example
 ``bank_blocked[16*c+15:16*c]``. Every port is synchronous to ``clk`` except the
 APB ports (``pclk``), the resets and the scan ports.
 
-===============  =========  =====  =====================================================
-Port             Direction  Width  Meaning
-===============  =========  =====  =====================================================
-``clk``          in         1      core clock, 800 MHz
-``rst_n``        in         1      core reset, active low, asynchronous
-``pclk``         in         1      APB clock, 100 MHz
-``presetn``      in         1      APB reset, active low, asynchronous
-``apb_psel``     in         1      APB select
-``apb_penable``  in         1      APB enable
-``apb_pwrite``   in         1      APB write
-``apb_paddr``    in         12     APB byte address
-``apb_pwdata``   in         32     APB write data
-``apb_prdata``   out        32     APB read data
-``apb_pready``   out        1      APB ready
-``apb_pslverr``  out        1      APB error
-``req_valid``    in         8      request valid, one per channel
-``req_ready``    out        8      request ready, from a register
-``req_header``   in         512    request header, 64 bits per channel
-``req_mask``     in         512    write byte mask, 64 bits per channel
-``cmd_valid``    out        8      command valid
-``cmd_ready``    in         8      command taken by the back end
-``cmd_data``     out        384    command, 48 bits per channel
-``cmd_mask``     out        512    byte mask of each WR, 64 bits per channel
-``bank_blocked`` in         128    back end holds the bank, 16 per channel
-``scan_en``      in         1      scan shift enable
-``scan_in``      in         19     scan chain inputs
-``scan_out``     out        19     scan chain outputs
-===============  =========  =====  =====================================================
+================  =========  =====  =====================================================
+Port              Direction  Width  Meaning
+================  =========  =====  =====================================================
+``clk``           in         1      core clock, 800 MHz
+``rst_n``         in         1      core reset, active low, asynchronous
+``pclk``          in         1      APB clock, 100 MHz
+``presetn``       in         1      APB reset, active low, asynchronous
+``apb_psel``      in         1      APB select
+``apb_penable``   in         1      APB enable
+``apb_pwrite``    in         1      APB write
+``apb_paddr``     in         12     APB byte address
+``apb_pwdata``    in         32     APB write data
+``apb_prdata``    out        32     APB read data
+``apb_pready``    out        1      APB ready
+``apb_pslverr``   out        1      APB error
+``req_valid``     in         8      request valid, one per channel
+``req_ready``     out        8      request ready, from a register
+``req_header``    in         512    request header, 64 bits per channel
+``req_mask``      in         512    write byte mask, 64 bits per channel
+``cmd_valid``     out        8      command valid
+``cmd_ready``     in         8      command taken by the back end
+``cmd_data``      out        384    command, 48 bits per channel
+``cmd_mask``      out        512    byte mask of each WR, 64 bits per channel
+``bank_blocked``  in         128    back end holds the bank, 16 per channel
+``scan_en``       in         1      scan shift enable
+``scan_in``       in         19     scan chain inputs
+``scan_out``      out        19     scan chain outputs
+================  =========  =====  =====================================================
 
 Channels 0 to 3 have their request, command and bank-blocked ports on the north
 edge, channels 4 to 7 on the south edge, and the clocks, resets, APB and scan
@@ -199,6 +199,7 @@ request taken at the end of cycle a                    earliest command for it a
 pick in cycle n                                        command on the port at n+3
 ``batch_mark`` at the partition pin, sampled at the    marks in force (in the entry
 end of cycle m - 1                                     state) from cycle m+1
-``batch_rank_valid`` sampled at the end of cycle r - 1 ranks in force from cycle r+1
+``batch_rank_valid`` sampled at the end of cycle       ranks in force from cycle r+1
+r - 1
 ``bank_blocked[b]`` sampled at the end of cycle n - 1  no pick of bank b from cycle n
 =====================================================  ==============================

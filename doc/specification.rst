@@ -680,23 +680,23 @@ it stalls the channel picker, every bank and channel counter and the command
 output pipeline. After its 490 ps outside, 720 ps remain for that fan-out and
 setup, less the clock uncertainty.
 
-==========================================  =====  ===========  ===========  =========
-Partition ports                             Dir.   Block (ps)   Top (ps)     SDC (ps)
-==========================================  =====  ===========  ===========  =========
-``req_valid``, ``req_header``, ``req_mask``  in     550          40           590
-``req_ready``                               out    550          65           615
-``cmd_valid``, ``cmd_data``, ``cmd_mask``    out    450          65           515
-``cmd_ready``                               in     450          40           490
-``bank_blocked``                            in     500          40           540
-``batch_mark``, ``batch_parity``,           in     \-           625          625
+============================================  =====  ===========  ===========  =========
+Partition ports                               Dir.   Block (ps)   Top (ps)     SDC (ps)
+============================================  =====  ===========  ===========  =========
+``req_valid``, ``req_header``, ``req_mask``   in     550          40           590
+``req_ready``                                 out    550          65           615
+``cmd_valid``, ``cmd_data``, ``cmd_mask``     out    450          65           515
+``cmd_ready``                                 in     450          40           490
+``bank_blocked``                              in     500          40           540
+``batch_mark``, ``batch_parity``,             in     \-           625          625
 ``batch_rank``, ``batch_rank_valid``,
 ``cfg_cap``, ``cfg_timing``, ``rst_n``
-``batch_drained``, ``batch_drained_parity``, out    \-           625          625
+``batch_drained``, ``batch_drained_parity``,  out    \-           625          625
 ``batch_load_max``, ``batch_load_total``,
 ``batch_load_valid``
-``scan_in``, ``scan_en``                    in     \-           625          625
-``scan_out``                                out    \-           625          625
-==========================================  =====  ===========  ===========  =========
+``scan_in``, ``scan_en``                      in     \-           625          625
+``scan_out``                                  out    \-           625          625
+============================================  =====  ===========  ===========  =========
 
 In the shift mode both the block and the partition run the scan clock at 10 ns,
 and every port of the partition gets half of it, 5000 ps, each way.

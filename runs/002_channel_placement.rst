@@ -13,7 +13,7 @@ synthesized cells          26,221 (4,625 flops, 52 clock gates)
 cell area                  3,528 um2, SRAMs 468 um2
 core                       90.45 x 85.05 um, starting utilization 51.9%
 placed instances           28,345 with the SRAMs, taps aside
-area after scan and repair 4,516 um2 (59% of the core)
+area with scan and repair  4,516 um2 (59% of the core)
 scan chains                4, of 1,156 to 1,157 flops
 ``scan_en`` tree           9 levels, largest fan-out 36
 kept M6 tracks             20.2%, no strap in a band

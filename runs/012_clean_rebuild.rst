@@ -55,24 +55,24 @@ DRC violations                             0                      0
 
 The project's own checks on the same layouts:
 
-=========================================  ============================================
-Check                                      Result
-=========================================  ============================================
-flat timing (``flat-top``)                 setup +36.8 ps at SS, hold +11.1 ps at FF
-insertion delay and skew (``clock-top``)   404.6 ps and 83.8 ps over 39,831 registers
-partition clock (``clock-channel``)        215.9 ps insertion, 81.2 ps skew
-SLVT share (``slvt-top``)                  block 1.4%, partition 1.4%, top 0.2%
-floorplan (``check-channel``,              starting utilization 52.0%; widest
-``floorplan-check-top``)                   channel 10.26 um
-layout (``layout-channel``,                partition trunk 99.3% on M5 and M6, top
-``layout-top``)                            trunk all on M6 and M7; no shape on a kept
-                                           track; no padding violation
-power sources (``power-sources-check-top``) the committed sources are the layout's
-scan flush (``sim-checks``)                every chain of both levels
-four-state reset (``sim-checks``)          RTL and netlist of both levels
-hand-off views (``check-views``)           every port slack within 25 ps of the
-                                           layout's, at most 16.3 ps apart
-=========================================  ============================================
+============================================  ============================================
+Check                                         Result
+============================================  ============================================
+flat timing (``flat-top``)                    setup +36.8 ps at SS, hold +11.1 ps at FF
+insertion delay and skew (``clock-top``)      404.6 ps and 83.8 ps over 39,831 registers
+partition clock (``clock-channel``)           215.9 ps insertion, 81.2 ps skew
+SLVT share (``slvt-top``)                     block 1.4%, partition 1.4%, top 0.2%
+floorplan (``check-channel``,                 starting utilization 52.0%; widest
+``floorplan-check-top``)                      channel 10.26 um
+layout (``layout-channel``,                   partition trunk 99.3% on M5 and M6, top
+``layout-top``)                               trunk all on M6 and M7; no shape on a kept
+                                              track; no padding violation
+power sources (``power-sources-check-top``)   the committed sources are the layout's
+scan flush (``sim-checks``)                   every chain of both levels
+four-state reset (``sim-checks``)             RTL and netlist of both levels
+hand-off views (``check-views``)              every port slack within 25 ps of the
+                                              layout's, at most 16.3 ps apart
+============================================  ============================================
 
 Not run here: the failing cases of the own checks (``checks-top-fails``,
 ``check-views-fails`` and the others), which were run on the same layouts in the
