@@ -419,15 +419,19 @@ The timeout counter is 1 in the cycle of a mark pulse and counts core cycles up
 to 65,535. A new batch starts in a cycle in which the count is at least the
 programmed timeout, so batches that the timeout alone starts are exactly that
 many cycles apart, and a timeout written below the running count starts a batch
-at once. A timeout of 0 turns the timeout off.
+at once. A timeout of 0 turns the timeout off. A write of 1 to 6 to TIMEOUT
+stores 7, since a timeout below the round trip would switch the drained path
+off without saying so; 0 and 7 to 65,535 are stored as written.
 
 A channel with no marked request is drained, so while the queues hold nothing
 to mark, empty batches follow each other every 7 cycles, each with its load
 report and rank order. The timeout count resets to 1, as in the cycle of a mark
 pulse, so the first batch after a core reset starts when the count reaches 7 and
 its mark pulse leaves the controller seven cycles after the controller leaves
-reset. With a timeout below 7 the count never reaches the round trip, so every
-batch is started by the timeout and no drained report is taken.
+reset. The registers never hold a timeout of 1 to 6; the batch controller
+still keeps the rule for any value it is given, so with a timeout below 7 the
+count would never reach the round trip, every batch would be started by the
+timeout and no drained report would be taken.
 
 Each combine stage passes a report on when both of its inputs are valid in the
 same cycle. The partitions report in step, since they receive every mark in the

@@ -226,9 +226,13 @@ picture-top-routed: $(TOP_DIR)/final.def
 early-top: $(TOP_DIR)/placed.def $(EARLY_VIEW_PREREQUISITES)
 	signoff run signoff/msch.toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-top
 
+# the top as it is signed off and handed over
+TOP_FINAL_DIR := $(TOP_DIR)
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
+
 # own checks of the block, on the routed top and the partition's final views
-TOP_FINAL_NETLIST := $(TOP_DIR)/final.v
-TOP_FINAL_SPEF := $(TOP_DIR)/final.spef
+TOP_FINAL_NETLIST := $(TOP_FINAL_DIR)/final.v
+TOP_FINAL_SPEF := $(TOP_FINAL_DIR)/final.spef
 CHANNEL_FINAL_VIEWS := $(CHANNEL_DIR)/views
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_SETTINGS = FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \

@@ -32,7 +32,7 @@ module msch_apb_regs (
   localparam logic [11:0] TIMING1_OFFSET = 12'h010;
   localparam logic [11:0] STATUS_OFFSET  = 12'h014;
 
-  localparam logic [31:0] ID_VALUE = 32'h4d53_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4d53_0101;
 
   // reset values, LPDDR5X-8533 at 800 MHz
   localparam logic [2:0]  CAP_RESET     = 3'd4;
@@ -119,9 +119,12 @@ module msch_apb_regs (
     end
   end
 
+  // a timeout of 1 to 6 is stored as 7, the round trip of a drained report
   always_ff @(posedge timeout_clk) begin
     if (!rst_n) begin
       reg_timeout <= TIMEOUT_RESET;
+    end else if (apb_pwdata[15:0] != 16'd0 && apb_pwdata[15:0] < 16'd7) begin
+      reg_timeout <= 16'd7;
     end else begin
       reg_timeout <= apb_pwdata[15:0];
     end
