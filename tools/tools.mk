@@ -36,3 +36,10 @@ EQUIV_WALL_S ?= 3600
 SIM_BUILD_THREADS ?= 2
 sim_run = $(SIM_CMD) --top $(1) --seed $(2) -nospecify --threads 1 --build-threads $(SIM_BUILD_THREADS) \
   $(3) $(addprefix -v ,$(4)) $(5)
+
+# equivalence of two netlists of one top, registers paired by name and scan held off
+# $(call netlist_equiv,FOLDER,TOP,LIBERTY,CLOCKS): FOLDER/in holds golden.v and candidate.v, the report goes to
+# FOLDER/report.json, and the exit status is 0 only for equal netlists.
+netlist_equiv = cd $$(realpath $(1)) && $(EQUIV_EXE) in/golden.v in/candidate.v --top $(2) --paired \
+  $(addprefix --lib ,$(abspath $(3))) $(addprefix --clock ,$(4)) --const scan_en=0 --report report.json \
+  --log equivalence.log --threads 4 --wall $(EQUIV_WALL_S) > run.log 2>&1
