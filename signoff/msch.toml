@@ -1,14 +1,15 @@
-include = ["signoff/msch.limits.toml", "signoff/msch.sources.toml"]
+include = ["signoff/msch.limits.toml", "signoff/msch.sources.toml", "signoff/msch.frozen.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
 channel_views = "build/msch_channel/views"
 
+# the layout of release 1.1: the routed top of release 1.0 with the functional ECO
 [files]
-synth = "build/msch/synth/msch.v"
-def = "build/msch/final.def"
-gds = "build/msch/final.gds"
+synth = "build/msch_eco/synth/msch.v"
+def = "build/msch_eco/final.def"
+gds = "build/msch_eco/final.gds"
 
 [[macro]]
 name = "msch_channel"
