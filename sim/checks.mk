@@ -2,13 +2,14 @@
 
 CHECK_DIR := build/checks
 CHECK_SEED ?= 1
-CHECK_CHANNEL_STAGE ?= 3_5_place_dp
-CHECK_TOP_STAGE ?= 3_6_place_repair_timing
 CHECK_REMOVED_CELLS := TAPCELL* FILLER* DECAP*
 CHECK_SRAM_MODEL := rtl/macros/$(CHANNEL_SRAM).v
 CHECK_RTL_SRAM_MODELS := $(sort $(wildcard rtl/macros/fakeregfile_*.v))
 TOP_REPORTS := $(TOP_DIR)/orfs/reports/asap7/msch/base
 check_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+
+# ID register value of the revision under check, in hexadecimal, for the RTL and the netlist run
+CHECK_BLOCK_ID ?= 4d530101
 
 # cell models
 # The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so their models are copies
@@ -30,22 +31,31 @@ check-cell-models: $(CHECK_CELL_MODELS)
 	@test $(words $(KIT_CELL_MODELS)) -eq 5 || (echo "cell models: expected five RVT files in the kit"; exit 1)
 
 # netlists
-# They are written from the layout databases as they stand. The DEF that each stage writes beside its database
-# is the prerequisite, because the database's own target would restart the layout stage.
-CHANNEL_CHECK_NETLIST := $(CHECK_DIR)/msch_channel_$(CHECK_CHANNEL_STAGE).v
-TOP_CHECK_NETLIST := $(CHECK_DIR)/msch_$(CHECK_TOP_STAGE).v
+# Both levels are written from their final databases without the cells that carry no logic, and must match the
+# netlists handed over. They are written on every run and replaced only when they change, because the databases
+# can't be prerequisites: their own targets would restart the layout, and the top's may stand outside the flow.
+CHANNEL_FINAL_ODB := $(CHANNEL_RESULTS)/6_final.odb
+CHANNEL_HANDOFF_NETLIST := $(CHANNEL_VIEWS)/msch_channel.v
+TOP_HANDOFF_NETLIST := $(TOP_FINAL_DIR)/final.v
+CHANNEL_CHECK_NETLIST := $(CHECK_DIR)/msch_channel_final.v
+TOP_CHECK_NETLIST := $(CHECK_DIR)/msch_final.v
 
-write_check_netlist = STAGE_ODB=$(basename $(1)).odb STAGE_NETLIST=$(2).new NETLIST_REMOVE_CELLS="$(CHECK_REMOVED_CELLS)" \
-  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(basename $(2))_netlist.log 2>&1 \
-  || (tail -5 $(basename $(2))_netlist.log; exit 1); mv $(2).new $(2)
+# $(call write_check_netlist,DATABASE,HANDOFF_NETLIST,OUTPUT)
+write_check_netlist = @mkdir -p $(dir $(3)); \
+  for file in $(1) $(2); do test -s $$file || { echo "FAIL netlist: $$file is missing"; exit 1; }; done; \
+  STAGE_ODB=$(1) STAGE_NETLIST=$(3).new NETLIST_REMOVE_CELLS="$(CHECK_REMOVED_CELLS)" \
+  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(basename $(3))_netlist.log 2>&1 \
+  || { tail -5 $(basename $(3))_netlist.log; exit 1; }; \
+  diff -q -I '^// generated-by' $(3).new $(2) > /dev/null \
+  || { echo "FAIL netlist: $(2) is not the netlist of $(1)"; exit 1; }; \
+  echo "netlist: $(1) without $(CHECK_REMOVED_CELLS), the same as $(2)"; \
+  if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); fi
 
-$(CHANNEL_CHECK_NETLIST): $(CHANNEL_RESULTS)/$(CHECK_CHANNEL_STAGE).def flow/scripts/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	$(call write_check_netlist,$<,$@)
+$(CHANNEL_CHECK_NETLIST): FORCE flow/scripts/write_netlist.tcl
+	$(call write_check_netlist,$(CHANNEL_FINAL_ODB),$(CHANNEL_HANDOFF_NETLIST),$@)
 
-$(TOP_CHECK_NETLIST): $(TOP_RESULTS)/$(CHECK_TOP_STAGE).def flow/scripts/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	$(call write_check_netlist,$<,$@)
+$(TOP_CHECK_NETLIST): FORCE flow/scripts/write_netlist.tcl
+	$(call write_check_netlist,$(TOP_FINAL_ODB),$(TOP_HANDOFF_NETLIST),$@)
 
 # The block is simulated flat: its netlist holds the eight partitions as instances of the partition's netlist.
 CHANNEL_GATES := $(CHANNEL_CHECK_NETLIST) $(CHECK_SRAM_MODEL)
@@ -53,14 +63,14 @@ BLOCK_GATES := $(TOP_CHECK_NETLIST) $(CHANNEL_GATES)
 
 # expected chains, traced in the netlists and held to the stitch reports
 CHANNEL_CHAINS := $(basename $(CHANNEL_CHECK_NETLIST)).args
-BLOCK_CHAINS := $(basename $(TOP_CHECK_NETLIST))_$(CHECK_CHANNEL_STAGE).args
+BLOCK_CHAINS := $(basename $(TOP_CHECK_NETLIST)).args
 
-$(CHANNEL_CHAINS): $(CHANNEL_CHECK_NETLIST) scripts/scan_flush.py
+$(CHANNEL_CHAINS): $(CHANNEL_CHECK_NETLIST) $(CHANNEL_REPORTS)/scan_chains.txt scripts/scan_flush.py
 	$(PYTHON) scripts/scan_flush.py $< --top msch_channel --report $(CHANNEL_REPORTS)/scan_chains.txt \
 	  --output $@.new > $(basename $@)_chains.txt; status=$$?; cat $(basename $@)_chains.txt; \
 	  test $$status -eq 0 && mv $@.new $@
 
-$(BLOCK_CHAINS): $(TOP_CHECK_NETLIST) $(CHANNEL_CHECK_NETLIST) scripts/scan_flush.py
+$(BLOCK_CHAINS): $(TOP_CHECK_NETLIST) $(CHANNEL_CHECK_NETLIST) $(TOP_REPORTS)/scan_chains.txt scripts/scan_flush.py
 	$(PYTHON) scripts/scan_flush.py $(CHANNEL_CHECK_NETLIST) $< --top msch --partition msch_channel \
 	  --report $(TOP_REPORTS)/scan_chains.txt --output $@.new > $(basename $@)_chains.txt; status=$$?; \
 	  cat $(basename $@)_chains.txt; test $$status -eq 0 && mv $@.new $@
@@ -88,7 +98,7 @@ scan-flush-top: $(BLOCK_GATES) $(BLOCK_CHAINS) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/scan_flush_top.log,SCAN FLUSH,msch_scan_tb,\
 	  $(SCAN_FLUSH_BENCH) tb/scan/msch_scan_tb.sv $(BLOCK_GATES),$$(cat $(BLOCK_CHAINS)))
 
-# four-state reset, on the RTL and on the placed netlist
+# four-state reset, on the RTL and on the final netlist
 xcheck-channel: $(CHANNEL_GATES) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/xcheck_channel_rtl.log,XCHECK,msch_channel_xcheck_tb,\
 	  $(CHANNEL_XCHECK_BENCH) $(call check_rtl,designs/msch_channel.json) $(CHECK_RTL_SRAM_MODELS),)
@@ -97,9 +107,9 @@ xcheck-channel: $(CHANNEL_GATES) check-cell-models
 
 xcheck-top: $(BLOCK_GATES) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_rtl.log,XCHECK,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,design.json) $(CHECK_RTL_SRAM_MODELS),)
+	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,design.json) $(CHECK_RTL_SRAM_MODELS),+id=$(CHECK_BLOCK_ID))
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_netlist.log,XCHECK,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(BLOCK_GATES),)
+	  $(BLOCK_XCHECK_BENCH) $(BLOCK_GATES),+id=$(CHECK_BLOCK_ID))
 
 sim-checks: scan-flush-channel scan-flush-top xcheck-channel xcheck-top
 
@@ -126,8 +136,9 @@ scan-flush-top-fails: $(BLOCK_GATES) $(BLOCK_CHAINS) check-cell-models
 	  $(SCAN_FLUSH_BENCH) tb/scan/msch_scan_tb.sv $(BAD_DIR)/msch_cut_link.v $(CHANNEL_GATES),\
 	  $$(cat $(BLOCK_CHAINS)))
 
-# The four-state check must fail on a partition netlist whose cmd_valid output buffer is cut from the port, and on
-# block RTL in which each partition's reset retiming holds its unknown start value.
+# The four-state check must fail on a partition netlist whose cmd_valid output buffer is cut from the port, on
+# block RTL in which each partition's reset retiming holds its unknown start value, and on the block's netlists
+# with the same fault: the D pin of the partition's reset retiming flop cut.
 xcheck-channel-fails: $(CHANNEL_GATES) check-cell-models
 	@mkdir -p $(BAD_DIR)
 	sed 's/\.Y(cmd_valid)/.Y(cmd_valid_cut)/' $(CHANNEL_CHECK_NETLIST) > $(BAD_DIR)/msch_channel_floating.v
@@ -135,12 +146,18 @@ xcheck-channel-fails: $(CHANNEL_GATES) check-cell-models
 	$(call sim_fails,$(BAD_DIR)/xcheck_channel.log,xcheck: cycle .* cmd_valid z,msch_channel_xcheck_tb,\
 	  $(CHANNEL_XCHECK_BENCH) $(BAD_DIR)/msch_channel_floating.v $(CHECK_SRAM_MODEL),)
 
-xcheck-top-fails: check-cell-models
+xcheck-top-fails: $(BLOCK_GATES) check-cell-models
 	@mkdir -p $(BAD_DIR)/rtl
 	sed 's/^\( *reset_n *<= *\)reset_stage;/\1reset_n;/' rtl/msch_channel.sv > $(BAD_DIR)/rtl/msch_channel.sv
 	! cmp -s rtl/msch_channel.sv $(BAD_DIR)/rtl/msch_channel.sv
-	$(call sim_fails,$(BAD_DIR)/xcheck_top.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
+	$(call sim_fails,$(BAD_DIR)/xcheck_top_rtl.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
 	  $(BLOCK_XCHECK_BENCH) $(patsubst rtl/msch_channel.sv,$(BAD_DIR)/rtl/msch_channel.sv,$(call check_rtl,design.json)) \
-	  $(CHECK_RTL_SRAM_MODELS),)
+	  $(CHECK_RTL_SRAM_MODELS),+id=$(CHECK_BLOCK_ID))
+	awk '/^ SDFH/ { inside = ($$2 == "\\reset_n$$_DFF_P_") } inside && !cut && sub(/\.D\(/, ".D(cut_") { cut = 1 } 1' \
+	  $(CHANNEL_CHECK_NETLIST) > $(BAD_DIR)/msch_channel_reset_cut.v
+	! cmp -s $(CHANNEL_CHECK_NETLIST) $(BAD_DIR)/msch_channel_reset_cut.v
+	$(call sim_fails,$(BAD_DIR)/xcheck_top_netlist.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
+	  $(BLOCK_XCHECK_BENCH) $(TOP_CHECK_NETLIST) $(BAD_DIR)/msch_channel_reset_cut.v $(CHECK_SRAM_MODEL),\
+	  +id=$(CHECK_BLOCK_ID))
 
 sim-checks-fail: scan-flush-channel-fails scan-flush-top-fails xcheck-channel-fails xcheck-top-fails

@@ -9,7 +9,6 @@ module msch_xcheck_tb;
   localparam int CHECK_FROM = 32;
   localparam int IDLE_CYCLES = 400;
   localparam int TRAFFIC_CYCLES = 600;
-  localparam logic [31:0] ID_VALUE = 32'h4d530100;
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -32,6 +31,7 @@ module msch_xcheck_tb;
   logic [383:0] cmd_data;
   logic [511:0] cmd_mask;
   logic [18:0]  scan_out;
+  logic [31:0]  id_value;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
@@ -150,14 +150,17 @@ module msch_xcheck_tb;
     $finish;
   end
 
+  // expected ID from the make target, one value for the RTL and the netlist run
   initial begin
+    if (!$value$plusargs("id=%h", id_value))
+      $fatal(1, "xcheck: no expected ID (+id=)");
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (IDLE_CYCLES) @(negedge clk);
 
     // registers: ID, an unmapped word, a timeout written and read back
-    apb_access(1'b0, 12'h000, '0, ID_VALUE, 1'b0);
+    apb_access(1'b0, 12'h000, '0, id_value, 1'b0);
     apb_access(1'b0, 12'h040, '0, '0, 1'b1);
     apb_access(1'b1, 12'h008, 32'd512, '0, 1'b0);
     apb_access(1'b0, 12'h008, '0, 32'd512, 1'b0);
