@@ -25,6 +25,14 @@ proc net_of {kind name {pin ""}} {
       error "eco: port $name is not in the layout"
     }
     set net [$bterm getNet]
+    # logic reads an input port behind its port buffer
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+      set buffer [[lindex $loads 0] getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]]} {
+        set net [[$buffer findITerm Y] getNet]
+      }
+    }
   } else {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
