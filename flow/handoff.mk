@@ -1,131 +1,201 @@
 # Hand-off views of both levels, written under build/handoff from the finished layouts, the partition's views and
-# the sign-off reports. No target here starts a layout stage, so every input must already stand.
+# the sign-off runs of both levels. No target here starts a layout stage or a sign-off run, so every input must
+# already stand.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CHANNEL := $(HANDOFF_DIR)/msch_channel
 HANDOFF_TOP := $(HANDOFF_DIR)/msch
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 HANDOFF_PNR = $(PNR_CMD) -threads 4
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CHANNEL_REPORT := build/signoff/msch_channel/report.json
-TOP_REPORT := build/signoff/msch/report.json
-CHANNEL_VIEW_FILES := $(addprefix $(CHANNEL_VIEWS)/msch_channel,.lef .v .spef .gds $(HANDOFF_CORNERS:%=_%.lib))
-TOP_FINAL_FILES := $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds
+CHANNEL_SIGNOFF := build/signoff/msch_channel
+TOP_SIGNOFF := build/signoff/msch
+CHANNEL_REPORT := $(CHANNEL_SIGNOFF)/report.json
+TOP_REPORT := $(TOP_SIGNOFF)/report.json
+CHANNEL_FINAL_ODB := $(VIEW_SOURCE).odb
+CHANNEL_FINAL_DEF := $(CHANNEL_DIR)/final.def
+TOP_FINAL_DEF := $(TOP_FINAL_DIR)/final.def
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+signoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(call upper,$(corner)).spef)
+CHANNEL_VIEW_FILES := $(addprefix $(CHANNEL_VIEWS)/msch_channel,.lef .v .gds)
+TOP_FINAL_FILES := $(TOP_FINAL_ODB) $(TOP_FINAL_DIR)/final.v $(TOP_FINAL_DEF) $(TOP_FINAL_DIR)/final.gds
 
 # The inputs are read where they stand and are never prerequisites, so make can't send a level back through layout.
 handoff_require = @for file in $(1); do test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 
-.PHONY: handoff handoff-sdc handoff-channel handoff-top
+.PHONY: handoff handoff-layout handoff-sdc handoff-channel handoff-top
 handoff: handoff-channel handoff-top
 
+# netlists, parasitics and GDS
+# The parasitics are sign-off's own extraction of each level, which its timing was judged on. The router's
+# extraction moves a port's slack by up to 25 ps at the top and 15 ps in the partition, either way, and a view
+# written from it carries that to the chip. On ASAP7 sign-off extracts every corner with one rule set, so one file
+# a level is handed over, and the three must be equal.
+handoff-layout:
+	$(call handoff_require,$(CHANNEL_REPORT) $(TOP_REPORT) $(CHANNEL_FINAL_DEF) $(TOP_FINAL_FILES) $(CHANNEL_VIEW_FILES) \
+	  $(call signoff_spefs,$(CHANNEL_SIGNOFF)) $(call signoff_spefs,$(TOP_SIGNOFF)))
+	$(PYTHON) flow/scripts/signoff_layout.py --report $(CHANNEL_REPORT) --layout $(CHANNEL_FINAL_DEF)
+	$(PYTHON) flow/scripts/signoff_layout.py --report $(TOP_REPORT) --layout $(TOP_FINAL_DEF)
+	@for folder in $(CHANNEL_SIGNOFF) $(TOP_SIGNOFF); do \
+	  for spef in $(call signoff_spefs,$$folder); do cmp -s $$folder/parasitics/SS.spef $$spef \
+	    || { echo "handoff: $$spef differs from $$folder/parasitics/SS.spef"; exit 1; }; done; done
+	@mkdir -p $(HANDOFF_CHANNEL) $(HANDOFF_TOP) $(HANDOFF_WORK)
+	cp $(CHANNEL_VIEW_FILES) $(HANDOFF_CHANNEL)/
+	cp $(CHANNEL_SIGNOFF)/parasitics/SS.spef $(HANDOFF_CHANNEL)/msch_channel.spef
+	cp $(TOP_FINAL_DIR)/final.v $(HANDOFF_TOP)/msch.v
+	cp $(TOP_FINAL_DIR)/final.gds $(HANDOFF_TOP)/msch.gds
+	cp $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/msch.spef
+	cp $(CHANNEL_VIEWS)/msch_channel.v $(HANDOFF_CHANNEL)/msch_channel.spef $(HANDOFF_TOP)/
+
 # constraints of each level and mode, the corner chosen when they are read
-handoff-sdc:
-	$(call handoff_require,$(CHANNEL_REPORT) $(TOP_REPORT))
-	@mkdir -p $(HANDOFF_CHANNEL) $(HANDOFF_TOP)
-	for mode in func shift; do \
-	  $(PYTHON) flow/scripts/handoff_sdc.py --sdc constraints/msch_channel.$$mode.sdc --report $(CHANNEL_REPORT) \
-	    --mode $$mode --output $(HANDOFF_CHANNEL)/msch_channel.$$mode.sdc || exit 1; \
-	  $(PYTHON) flow/scripts/handoff_sdc.py --sdc constraints/msch.$$mode.sdc --report $(TOP_REPORT) \
-	    --mode $$mode --output $(HANDOFF_TOP)/msch.$$mode.sdc || exit 1; \
-	done
+# The arrivals at each clock's reference register are measured on the routed netlist of each level, mode and
+# corner. The top times the partitions through the partition's views, as its layout and sign-off did.
+handoff_libs_msch_channel = $(CELL_LIBS_$(1)) $(CHANNEL_MACRO_LIB)
+handoff_libs_msch = $(CELL_LIBS_$(1)) $(CHANNEL_VIEWS)/msch_channel_$(1).lib
+
+# $(call handoff_arrivals,LEVEL,MODE,CORNER)
+define handoff_arrivals
+	ARRIVAL_LEVEL=$(1) ARRIVAL_LIBS="$(strip $(call handoff_libs_$(1),$(3)))" ARRIVAL_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	ARRIVAL_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef ARRIVAL_SDC=constraints/$(1).$(2).sdc \
+	ARRIVAL_OUTPUT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals \
+	  $(HANDOFF_PNR) flow/scripts/handoff_arrivals.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
+	  || (grep "^FAIL\|rror" $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1)
+
+endef
+
+# $(call handoff_constraints,LEVEL,MODE,REPORT)
+define handoff_constraints
+	$(PYTHON) flow/scripts/handoff_sdc.py --sdc constraints/$(1).$(2).sdc --report $(3) --mode $(2) \
+	  --arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_WORK)/$(1)_$(2)_$(corner).arrivals) \
+	  --output $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
+
+endef
+
+handoff-sdc: handoff-layout
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_arrivals,msch_channel,$(mode),$(corner))$(call handoff_arrivals,msch,$(mode),$(corner))))
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call handoff_constraints,msch_channel,$(mode),$(CHANNEL_REPORT))$(call handoff_constraints,msch,$(mode),$(TOP_REPORT)))
+
+# timing views
+# Each is written in a session with one corner loaded, from the functional constraints without their driving
+# cells, which the model would otherwise count into every arc, and with the scan enable free, so that it also
+# holds the shift arcs. Clocks are propagated and carry no source latency.
+# $(call handoff_view,LEVEL,CORNER,DATABASE,VIEW)
+define handoff_view
+	sed '/set_driving_cell/d' $(HANDOFF_DIR)/$(1)/$(1).func.sdc > $(HANDOFF_WORK)/$(1)_model_$(2).sdc
+	SCAN_EN_FREE=1 VIEW_ODB=$(3) VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef VIEW_CORNER=$(2) \
+	VIEW_LIBS="$(strip $(call handoff_libs_$(1),$(2)))" VIEW_SDC=$(HANDOFF_WORK)/$(1)_model_$(2).sdc \
+	VIEW_LIB=$(4) VIEW_LIBRARY=$(1)_$(2) \
+	  $(HANDOFF_PNR) flow/scripts/top_views.tcl > $(HANDOFF_WORK)/$(1)_lib_$(2).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/$(1)_lib_$(2).log; exit 1)
+	grep -q 'cell *( *"*$(1)"* *)' $(4)
+endef
 
 # partition
-handoff-channel: handoff-sdc
-	$(call handoff_require,$(CHANNEL_VIEW_FILES))
-	cp $(CHANNEL_VIEW_FILES) $(HANDOFF_CHANNEL)/
+$(HANDOFF_CHANNEL)/msch_channel_%.lib: handoff-sdc
+	$(call handoff_require,$(CHANNEL_FINAL_ODB) $(CHANNEL_MACRO_LIB))
+	$(call handoff_view,msch_channel,$*,$(CHANNEL_FINAL_ODB),$@)
 
-# top: abstract, one timing view a corner, netlists, parasitics and the merged GDS
+handoff-channel: $(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/msch_channel_%.lib)
+
+# top: abstract and one timing view a corner
 $(HANDOFF_TOP)/msch.lef: FORCE
-	$(call handoff_require,$(TOP_RESULTS)/6_final.odb)
+	$(call handoff_require,$(TOP_FINAL_ODB))
 	@mkdir -p $(HANDOFF_WORK) $(dir $@)
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ KEPT_TRACK_LAYER=M7 VIEW_SUPPLY_LAYERS="M8 M9" \
+	VIEW_ODB=$(TOP_FINAL_ODB) VIEW_LEF=$@ KEPT_TRACK_LAYER=M7 VIEW_SUPPLY_LAYERS="M8 M9" \
 	  $(HANDOFF_PNR) flow/scripts/top_views.tcl > $(HANDOFF_WORK)/msch_lef.log 2>&1; status=$$?; \
 	  grep "^top views\|^FAIL" $(HANDOFF_WORK)/msch_lef.log; exit $$status
 
-# The timing views are written as the partition's are: propagated clocks, no source latency, no driving cells.
 $(HANDOFF_TOP)/msch_%.lib: handoff-sdc
-	$(call handoff_require,$(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.spef $(CHANNEL_VIEWS)/msch_channel_$*.lib)
-	@mkdir -p $(HANDOFF_WORK)
-	sed '/set_driving_cell/d' $(HANDOFF_TOP)/msch.func.sdc > $(HANDOFF_WORK)/msch_model_$*.sdc
-	SCAN_EN_FREE=1 VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_DIR)/final.spef VIEW_CORNER=$* \
-	VIEW_LIBS="$(CELL_LIBS_$*) $(CHANNEL_VIEWS)/msch_channel_$*.lib" VIEW_SDC=$(HANDOFF_WORK)/msch_model_$*.sdc \
-	VIEW_LIB=$@ VIEW_LIBRARY=msch_$* \
-	  $(HANDOFF_PNR) flow/scripts/top_views.tcl > $(HANDOFF_WORK)/msch_lib_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF_WORK)/msch_lib_$*.log; exit 1)
-	grep -q 'cell *( *"*msch"* *)' $@
+	$(call handoff_require,$(TOP_FINAL_ODB) $(CHANNEL_VIEWS)/msch_channel_$*.lib)
+	$(call handoff_view,msch,$*,$(TOP_FINAL_ODB),$@)
 
 handoff-top: $(HANDOFF_TOP)/msch.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/msch_%.lib)
-	$(call handoff_require,$(TOP_FINAL_FILES) $(CHANNEL_VIEWS)/msch_channel.v $(CHANNEL_VIEWS)/msch_channel.spef)
-	cp $(TOP_DIR)/final.v $(HANDOFF_TOP)/msch.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_TOP)/msch.spef
-	cp $(TOP_DIR)/final.gds $(HANDOFF_TOP)/msch.gds
-	cp $(CHANNEL_VIEWS)/msch_channel.v $(CHANNEL_VIEWS)/msch_channel.spef $(HANDOFF_TOP)/
 
 # read-back of the hand-off views
-# Each level is timed at every corner on its own timing view and LEF in a wrapper, with the hand-off constraints,
-# and on its routed netlist with its parasitics and the project's constraints. The port slacks of the views must
-# match sign-off for paths to outputs and the routed session for paths from inputs.
+# Each level is timed in each mode at every corner on its own timing view and LEF in a wrapper, with the hand-off
+# constraints, and on its routed netlist with the hand-off parasitics and the project's constraints. Each port's
+# setup and hold slack in the view may read at most CHECK_MAX_OPTIMISM better than on the routed netlist, because
+# the chip times against the views and an optimistic view hides a miss, and at most CHECK_MAX_PESSIMISM worse. The
+# routed session's worst output slacks must equal sign-off's within CHECK_SIGNOFF_AGREEMENT. The views measured at
+# most 3.0 ps better and 2.8 ps worse than the layout, both at the partition's inputs, the routed session at most
+# 0.4 ps from sign-off, and a view of the wrong corner reads 130 ps or more better.
 VIEWS_CHECK_DIR := $(HANDOFF_DIR)/check
-# The hand-off constraints count from the derated mean arrival of the clock, the project's from the arrival at one
-# register near the mean. The views measured at most 16.3 ps from the layout (the top's output setup at SS), and a
-# view of the wrong corner is 100 ps or more off.
-CHECK_VIEWS_MARGIN := 25
-# The partition's routed netlist leaves 35 drivers without parasitics, so more than 100 means a SPEF went unread.
+CHECK_MAX_OPTIMISM := 5
+CHECK_MAX_PESSIMISM := 25
+CHECK_SIGNOFF_AGREEMENT := 2
+# Sign-off's parasitics leave 35 drivers of the partition and 2 of the top unannotated, so more than 100 means
+# a SPEF went unread.
 CHECK_MAX_UNANNOTATED := 100
 # The resets are bounded by set_max_delay alone, which leaves them without an input delay and a check in the view.
 CHECK_UNTIMED_msch := rst_n presetn u_msch/rst_n u_msch/presetn
 CHECK_UNTIMED_msch_channel :=
 # The hand-off constraints name the kit's BUFx2 as every port's driver, so its library is read with the view.
-driver_lib = $(filter %_INVBUF_RVT_$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))_nldm_220122.lib.gz,$(CELL_LIBS_$(1)))
+driver_lib = $(filter %_INVBUF_RVT_$(call upper,$(1))_nldm_220122.lib.gz,$(CELL_LIBS_$(1)))
 
-# $(call check_corner,LEVEL,CORNER,VIEW_LIB,VIEW_LEF,ROUTED_LIBS,NETLIST,SPEF,FOLDER)
+# $(call check_session,LEVEL,MODE,CORNER,VIEW_LIB,FOLDER)
 # The SRAM derate of the partition's constraints finds no SRAM in the view, which holds the SRAMs inside the model.
-define check_corner
-	CHECK_KIND=routed CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_REPORTS=$(strip $(8)) CHECK_LIBS="$(strip $(5))" \
-	CHECK_NETLISTS=$(strip $(6)) CHECK_SPEF=$(strip $(7)) CHECK_SDC=constraints/$(1).func.sdc \
+define check_session
+	CHECK_KIND=routed CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_REPORTS=$(5) \
+	CHECK_LIBS="$(strip $(call handoff_libs_$(1),$(3)))" CHECK_NETLISTS=$(HANDOFF_DIR)/$(1)/$(1).v \
+	CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef CHECK_SDC=constraints/$(1).$(2).sdc \
 	CHECK_MAX_UNANNOTATED=$(CHECK_MAX_UNANNOTATED) \
-	  $(HANDOFF_PNR) scripts/check_views.tcl > $(strip $(8))/routed_$(2).log 2>&1 \
-	  || (grep "^FAIL\|rror" $(strip $(8))/routed_$(2).log; exit 1)
-	CHECK_KIND=view CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_REPORTS=$(strip $(8)) \
-	CHECK_LIBS="$(strip $(3)) $(call driver_lib,$(2))" CHECK_LEFS="$(TECH_LEF) $(strip $(4))" \
-	CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc CHECK_UNTIMED="$(CHECK_UNTIMED_$(1))" \
-	  $(HANDOFF_PNR) scripts/check_views.tcl > $(strip $(8))/view_$(2).log 2>&1 \
-	  || (grep "^FAIL\|rror" $(strip $(8))/view_$(2).log; exit 1)
-	! grep "not found\|does nothing" $(strip $(8))/routed_$(2).log $(strip $(8))/view_$(2).log \
+	  $(HANDOFF_PNR) scripts/check_views.tcl > $(5)/routed_$(2)_$(3).log 2>&1 \
+	  || (grep "^FAIL\|rror" $(5)/routed_$(2)_$(3).log; exit 1)
+	CHECK_KIND=view CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_REPORTS=$(5) \
+	CHECK_LIBS="$(4) $(call driver_lib,$(3))" CHECK_LEFS="$(TECH_LEF) $(HANDOFF_DIR)/$(1)/$(1).lef" \
+	CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc CHECK_UNTIMED="$(CHECK_UNTIMED_$(1))" \
+	  $(HANDOFF_PNR) scripts/check_views.tcl > $(5)/view_$(2)_$(3).log 2>&1 \
+	  || (grep "^FAIL\|rror" $(5)/view_$(2)_$(3).log; exit 1)
+	! grep "not found\|does nothing" $(5)/routed_$(2)_$(3).log $(5)/view_$(2)_$(3).log \
 	  | grep -v "cell '\*/fakeregfile_\*' not found"
 
 endef
 
-check_channel = $(call check_corner,msch_channel,$(1),$(HANDOFF_CHANNEL)/msch_channel_$(2).lib,\
-  $(HANDOFF_CHANNEL)/msch_channel.lef,$(CELL_LIBS_$(1)) $(CHANNEL_MACRO_LIB),$(HANDOFF_CHANNEL)/msch_channel.v,\
-  $(HANDOFF_CHANNEL)/msch_channel.spef,$(3))
-check_top = $(call check_corner,msch,$(1),$(HANDOFF_TOP)/msch_$(1).lib,$(HANDOFF_TOP)/msch.lef,\
-  $(CELL_LIBS_$(1)) $(CHANNEL_VIEWS)/msch_channel_$(1).lib,$(HANDOFF_TOP)/msch.v,$(HANDOFF_TOP)/msch.spef,$(2))
-compare_views = $(PYTHON) scripts/compare_views.py --margin $(CHECK_VIEWS_MARGIN)
+check_level = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call check_session,$(1),$(mode),$(corner),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(VIEWS_CHECK_DIR)/$(1))))
+compare_views = $(PYTHON) scripts/compare_views.py --optimism $(CHECK_MAX_OPTIMISM) \
+  --pessimism $(CHECK_MAX_PESSIMISM) --agreement $(CHECK_SIGNOFF_AGREEMENT)
 
-CHECK_INPUTS := $(addprefix $(HANDOFF_CHANNEL)/msch_channel,.lef .v .spef .func.sdc $(HANDOFF_CORNERS:%=_%.lib)) \
-  $(addprefix $(HANDOFF_TOP)/msch,.lef .v .spef .func.sdc $(HANDOFF_CORNERS:%=_%.lib)) \
-  $(CHANNEL_VIEWS)/msch_channel_ss.lib $(CHANNEL_VIEWS)/msch_channel_tt.lib $(CHANNEL_VIEWS)/msch_channel_ff.lib \
-  $(CHANNEL_REPORT) $(TOP_REPORT) $(CHANNEL_MACRO_LIB)
+CHECK_INPUTS := $(foreach level,msch_channel msch,$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.lef .v .spef \
+    $(HANDOFF_MODES:%=.%.sdc) $(HANDOFF_CORNERS:%=_%.lib))) \
+  $(HANDOFF_CORNERS:%=$(CHANNEL_VIEWS)/msch_channel_%.lib) $(CHANNEL_REPORT) $(TOP_REPORT) $(CHANNEL_MACRO_LIB)
 
-.PHONY: check-views check-views-fails
+.PHONY: check-views check-views-fails check-views-fails-optimistic
 check-views:
 	$(call handoff_require,$(CHECK_INPUTS))
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)/msch_channel $(VIEWS_CHECK_DIR)/msch
-	$(foreach corner,$(HANDOFF_CORNERS),$(call check_channel,$(corner),$(corner),$(VIEWS_CHECK_DIR)/msch_channel))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call check_top,$(corner),$(VIEWS_CHECK_DIR)/msch))
+	$(call check_level,msch_channel)
+	$(call check_level,msch)
 	status=0; \
-	$(compare_views) --level msch_channel --report $(CHANNEL_REPORT) --checks $(VIEWS_CHECK_DIR)/msch_channel || status=1; \
-	$(compare_views) --level msch --report $(TOP_REPORT) --checks $(VIEWS_CHECK_DIR)/msch || status=1; \
-	exit $$status
+	$(compare_views) --level msch_channel --report $(CHANNEL_REPORT) --checks $(VIEWS_CHECK_DIR)/msch_channel \
+	  > $(VIEWS_CHECK_DIR)/msch_channel/compare.txt || status=1; \
+	$(compare_views) --level msch --report $(TOP_REPORT) --checks $(VIEWS_CHECK_DIR)/msch \
+	  --untimed $(CHECK_UNTIMED_msch) > $(VIEWS_CHECK_DIR)/msch/compare.txt || status=1; \
+	cat $(VIEWS_CHECK_DIR)/msch_channel/compare.txt $(VIEWS_CHECK_DIR)/msch/compare.txt; exit $$status
 
 # The check must fail on the partition's FF timing view read as its SS view.
 check-views-fails:
 	$(call handoff_require,$(CHECK_INPUTS))
 	rm -rf $(VIEWS_CHECK_DIR)/wrong_corner && mkdir -p $(VIEWS_CHECK_DIR)/wrong_corner
-	$(call check_channel,ss,ff,$(VIEWS_CHECK_DIR)/wrong_corner)
+	$(call check_session,msch_channel,func,ss,$(HANDOFF_CHANNEL)/msch_channel_ff.lib,$(VIEWS_CHECK_DIR)/wrong_corner)
 	! $(compare_views) --level msch_channel --report $(CHANNEL_REPORT) --checks $(VIEWS_CHECK_DIR)/wrong_corner \
-	  --corners ss > $(VIEWS_CHECK_DIR)/wrong_corner/compare.txt
+	  --modes func --corners ss > $(VIEWS_CHECK_DIR)/wrong_corner/compare.txt
 	cat $(VIEWS_CHECK_DIR)/wrong_corner/compare.txt
-	grep "^FAIL msch_channel ss output_setup: view" $(VIEWS_CHECK_DIR)/wrong_corner/compare.txt
+	grep "^FAIL msch_channel func ss output_setup: " $(VIEWS_CHECK_DIR)/wrong_corner/compare.txt
+
+# The check must fail on a copy of the partition's SS timing view whose clock-to-output delays are 10 ps shorter.
+OPTIMISTIC_DIR := $(VIEWS_CHECK_DIR)/optimistic
+check-views-fails-optimistic:
+	$(call handoff_require,$(CHECK_INPUTS))
+	rm -rf $(OPTIMISTIC_DIR) && mkdir -p $(OPTIMISTIC_DIR)
+	$(PYTHON) scripts/faster_view.py --faster 10 $(HANDOFF_CHANNEL)/msch_channel_ss.lib \
+	  $(OPTIMISTIC_DIR)/msch_channel_ss.lib
+	$(call check_session,msch_channel,func,ss,$(OPTIMISTIC_DIR)/msch_channel_ss.lib,$(OPTIMISTIC_DIR))
+	! $(compare_views) --level msch_channel --report $(CHANNEL_REPORT) --checks $(OPTIMISTIC_DIR) \
+	  --modes func --corners ss > $(OPTIMISTIC_DIR)/compare.txt
+	cat $(OPTIMISTIC_DIR)/compare.txt
+	grep "^FAIL msch_channel func ss output_setup .*ps optimistic$$" $(OPTIMISTIC_DIR)/compare.txt

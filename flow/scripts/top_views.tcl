@@ -1,4 +1,4 @@
-# hand-off views of the routed top: its abstract LEF, or the timing view of one corner
+# hand-off views: the routed top's abstract LEF, or the timing view of either level at one corner
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -164,7 +164,7 @@ if {[info exists ::env(VIEW_LIB)]} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
 
-  # The model carries the block's own clock latency, from its pins on, and no source latency.
+  # The model carries the level's own clock latency, from its pins on, and no source latency.
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 }
