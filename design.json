@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=full",
-      "+test=timeout",
+      "+test=timeout +then=timeout_values",
       "+test=cap1",
       "+test=cap7",
       "+test=config",

@@ -1,4 +1,4 @@
-"""Reference model of marking, load accounting, ranking and pick order."""
+"""Reference model of marking, load accounting, ranking, pick order, register writes and batch starts."""
 
 from dataclasses import dataclass
 
@@ -9,6 +9,11 @@ AGE_MAX = 15
 LOAD_MAX_BITS = 3
 LOAD_TOTAL_BITS = 7
 BLOCK_TOTAL_BITS = 10
+
+TIMEOUT_BITS = 16
+COUNT_MAX = 65535
+# a drained flag that answers a mark reaches the batch controller this many cycles after the mark pulse
+ROUND_TRIP = 7
 
 
 @dataclass
@@ -117,3 +122,35 @@ def advance_ages(entries, prescaler):
         for entry in entries:
             entry.age_count = min(entry.age_count + 1, AGE_MAX)
     return (prescaler + 1) % 4
+
+
+def stored_cap(written):
+    """CAP after a write: bits [2:0], with 0 stored as 1."""
+    return (written & 7) or 1
+
+
+def stored_timeout(written):
+    """TIMEOUT after a write: bits [15:0], with 1 to 6 stored as the round trip."""
+    value = written & ((1 << TIMEOUT_BITS) - 1)
+    return ROUND_TRIP if 0 < value < ROUND_TRIP else value
+
+
+def mark_pulses(timeout, cycles, drained=()):
+    """Cycles of the mark pulses that follow a mark pulse in cycle 0, up to cycle `cycles`.
+
+    The count is 1 in the cycle of a mark pulse and stops at COUNT_MAX. A batch starts in a cycle in which the count
+    is at least a nonzero timeout, or in which the block reports drained (a cycle in `drained`) with the count at
+    least the round trip; its mark pulse follows in the next cycle. The controller applies the rule to any timeout,
+    the registers hold none of 1 to 6.
+    """
+    drained = set(drained)
+    pulses = []
+    count = 1
+    for cycle in range(cycles):
+        start = (timeout != 0 and count >= timeout) or (cycle in drained and count >= ROUND_TRIP)
+        if start:
+            pulses.append(cycle + 1)
+            count = 1
+        else:
+            count = min(count + 1, COUNT_MAX)
+    return [pulse for pulse in pulses if pulse <= cycles]

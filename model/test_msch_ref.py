@@ -144,6 +144,47 @@ def test_age_count_rises_every_fourth_cycle_and_saturates():
     assert entry.age_count == ref.AGE_MAX
 
 
+# registers and batch starts
+
+def test_timeout_write_of_one_to_six_stores_the_round_trip():
+    assert [ref.stored_timeout(value) for value in range(9)] == [0, 7, 7, 7, 7, 7, 7, 7, 8]
+    assert ref.stored_timeout(65535) == 65535
+    assert ref.stored_timeout(0xFFFF0003) == 7
+    assert ref.stored_timeout(0x00010000) == 0
+
+
+def test_cap_write_of_zero_stores_one():
+    assert [ref.stored_cap(value) for value in (0, 1, 7, 8, 0xA5A5A5A5)] == [1, 1, 7, 1, 5]
+
+
+def test_timeout_batches_are_exactly_the_stored_value_apart():
+    for written in (1, 6, 7, 8, 150):
+        timeout = ref.stored_timeout(written)
+        pulses = ref.mark_pulses(timeout, 10 * timeout)
+        assert pulses == [timeout * n for n in range(1, 11)]
+
+
+def test_timeout_off_or_at_its_largest_value_starts_no_batch_early():
+    assert ref.mark_pulses(ref.stored_timeout(0), 70000) == []
+    assert ref.mark_pulses(ref.stored_timeout(65535), 65534) == []
+    assert ref.mark_pulses(ref.stored_timeout(65535), 65535) == [65535]
+
+
+def test_count_stops_at_its_largest_value():
+    # a 16-bit count that wrapped would be 0 here and take no drained report
+    assert ref.mark_pulses(0, 70000, drained=[65535]) == [65536]
+
+
+def test_drained_report_counts_only_from_the_round_trip():
+    assert ref.mark_pulses(0, 30, drained=range(30)) == [7, 14, 21, 28]
+    assert ref.mark_pulses(1024, 30, drained=[3, 10]) == [11]
+    assert ref.mark_pulses(8, 30, drained=[6]) == [7, 15, 23]
+
+
+def test_controller_keeps_the_rule_below_the_round_trip():
+    assert ref.mark_pulses(3, 12, drained=range(12)) == [3, 6, 9, 12]
+
+
 # generated vectors
 
 def test_generated_files_match_the_generator(tmp_path):

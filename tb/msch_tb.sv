@@ -39,7 +39,7 @@ module msch_tb;
   int source_total = 16;
   int field_total = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D530100;
+  localparam logic [31:0] ID_VALUE = 32'h4D530101;
   localparam logic [29:0] TIMING0_RESET = {6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
   localparam logic [29:0] TIMING1_RESET = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3};
 
@@ -177,6 +177,7 @@ module msch_tb;
 
   // run control
   string test_name = "workload";
+  string then_name = "";
   int seed = 1;
   int cyc = 0;
   int errors = 0;
@@ -226,6 +227,14 @@ module msch_tb;
     scenario_state ^= scenario_state >> 17;
     scenario_state ^= scenario_state << 5;
     return scenario_state;
+  endfunction
+
+  // A write of 1 to 6 to TIMEOUT is held as 7, the drained round trip. Fault 18 keeps it as written, so the
+  // bench's register model drifts from the design's.
+  function automatic logic [15:0] timeout_stored(input logic [15:0] value);
+    if (corrupt == 18)
+      return value;
+    return (value != 16'd0 && value < 16'd7) ? 16'd7 : value;
   endfunction
 
   // configuration as written over APB
@@ -1043,11 +1052,6 @@ module msch_tb;
   int winner_undecided = 0;
   int rank_checks = 0;
 
-  // batches and rank epochs that start under a timeout shorter than the drained round trip are not modelled
-  int loose_from = NEVER;
-  int loose_to = NEVER;
-  bit batch_loose [BATCHES];
-  bit epoch_loose [EPOCHS];
   bit epoch_unknown [EPOCHS];
 
   // batch parity at every pick against batches exactly period_value cycles apart (phase and first parity open)
@@ -1057,6 +1061,13 @@ module msch_tb;
   bit period_alive [2][8];
   int period_picks = 0;
   bit period_failed = 0;
+
+  // no batch may start from steady_from to steady_to, so every pick there shows one parity
+  int steady_from = NEVER;
+  int steady_to = NEVER;
+  int steady_parity = -1;
+  int steady_picks = 0;
+  int steady_flip = -1;
 
   // per batch and source and bank: marked issues, oldest unmarked and youngest marked
   int segment_marked [CHANNELS][16][16];
@@ -1277,10 +1288,12 @@ module msch_tb;
     int slot;
     bit drain_possible;
     bit timeout_possible;
+    bit at_once_possible;
     bit within_timeout;
     slot = k % BATCH_SLOTS;
     drain_possible = 0;
     timeout_possible = 0;
+    at_once_possible = 0;
     within_timeout = 0;
     for (int i = 0; i < class_count[slot]; i++) begin
       int last_marked;
@@ -1313,6 +1326,10 @@ module msch_tb;
           within_timeout = 1;
         if (hi - class_lo[slot][i] >= timeout - 1 && lo - class_hi[slot][i] <= timeout + 1)
           timeout_possible = 1;
+
+        // a timeout that takes force below the running count starts a batch at once
+        if (hi - class_lo[slot][i] >= timeout - 1 && hi >= config_from[n] && lo <= config_from[n] + CONFIG_WINDOW + 2)
+          at_once_possible = 1;
       end
     end
     if (batch_unknown[k]) begin
@@ -1322,15 +1339,15 @@ module msch_tb;
       return;
     end
     checks++;
-    if (!drain_possible && !timeout_possible)
+    if (!drain_possible && !timeout_possible && !at_once_possible)
       fail($sformatf("a batch started (mark in %0d..%0d) while marked requests of the batch marked in %0d..%0d were queued, before its timeout",
                      lo, hi, class_lo[slot][0], class_hi[slot][0]));
     checks++;
     if (!within_timeout && !drain_possible)
       fail($sformatf("batch marked in %0d..%0d lasted until %0d, beyond its timeout", class_lo[slot][0], class_hi[slot][0], lo));
-    batch_drained[k] = drain_possible && !timeout_possible;
-    batch_timed_out[k] = timeout_possible && !drain_possible;
-    if (batch_timed_out[k] && class_count[slot] > 0 && lo == hi) begin
+    batch_drained[k] = drain_possible && !timeout_possible && !at_once_possible;
+    batch_timed_out[k] = (timeout_possible || at_once_possible) && !drain_possible;
+    if (batch_timed_out[k] && timeout_possible && class_count[slot] > 0 && lo == hi) begin
       for (int i = 0; i < class_count[slot]; i++)
         if (class_alive[slot][i] && class_lo[slot][i] == class_hi[slot][i]) begin
           if (lo - class_lo[slot][i] < timeout_period_low)
@@ -1364,14 +1381,11 @@ module msch_tb;
     batch_timed_out[k] = 0;
     batch_marked_issues[k] = 0;
     batch_cap_max[k] = cap_max_at(lo, hi);
-    batch_loose[k] = hi >= loose_from && lo <= loose_to;
-    if (batch_loose[k])
-      batch_unknown[k] = 1;
     class_count[slot] = 0;
 
     if (debug)
       $display("batch %0d: first pick %0d, mark in %0d..%0d%s", k, first, lo, hi, gap ? ", gap" : "");
-    if (k > batch_base && !gap && !batch_gap[k - 1] && !batch_loose[k])
+    if (k > batch_base && !gap && !batch_gap[k - 1])
       check_batch_end(k - 1, lo, hi);
     if (k > batch_base && !gap)
       batch_flips++;
@@ -1467,14 +1481,13 @@ module msch_tb;
       $display("epoch %0d: first pick %0d, update in %0d..%0d%s", j, first, lo, hi, gap ? ", gap" : "");
     epoch_first[j] = first;
     epoch_gap[j] = gap;
-    epoch_loose[j] = hi >= loose_from && lo <= loose_to;
     candidate_count[slot] = 0;
     for (int s = 0; s < source_total; s++)
       observed_rank[slot][s] = -1;
     if (j > epoch_base && !gap)
       epoch_flips++;
     // an epoch that carries the orders of one left unchecked is left unchecked too
-    epoch_unknown[j] = epoch_loose[j] || (carry && j > epoch_base && epoch_unknown[j - 1]);
+    epoch_unknown[j] = carry && j > epoch_base && epoch_unknown[j - 1];
     if (epoch_unknown[j]) begin
       epoch_batch_low[j] = -1;
       epoch_batch_high[j] = -1;
@@ -1740,7 +1753,7 @@ module msch_tb;
         tracked_marked[t] = data[47];
       end
 
-    if (kind >= RD && !batch_loose[k] && !epoch_loose[j]) begin
+    if (kind >= RD) begin
       int r;
       int s;
       int b;
@@ -2213,6 +2226,14 @@ module msch_tb;
     end
   endtask
 
+  task automatic steady_observe(input int c, input bit parity);
+    steady_picks++;
+    if (steady_parity < 0)
+      steady_parity = int'(parity);
+    else if (int'(parity) != steady_parity && steady_flip < 0)
+      steady_flip = c;
+  endtask
+
   task automatic model_step(input int c);
     bit any;
     bit parity;
@@ -2241,6 +2262,8 @@ module msch_tb;
 
     if (any && period_value > 0 && c >= period_from && c <= period_to)
       period_observe(c, parity);
+    if (any && c >= steady_from && c <= steady_to)
+      steady_observe(c, parity);
 
     if (any) begin
       if (!timeline_started) begin
@@ -2420,7 +2443,7 @@ module msch_tb;
     end else if (write) begin
       case (seen_paddr)
         12'h004: apb_cap = (seen_pwdata[2:0] == 0) ? 3'd1 : seen_pwdata[2:0];
-        12'h008: apb_timeout = seen_pwdata[15:0];
+        12'h008: apb_timeout = timeout_stored(seen_pwdata[15:0]);
         12'h00c: apb_timing0 = seen_pwdata[29:0];
         default: apb_timing1 = seen_pwdata[29:0];
       endcase
@@ -3206,7 +3229,7 @@ module msch_tb;
   task automatic register_written(input logic [11:0] address, input logic [31:0] data);
     case (address)
       12'h004: reg_cap = (data[2:0] == 0) ? 3'd1 : data[2:0];
-      12'h008: reg_timeout = data[15:0];
+      12'h008: reg_timeout = timeout_stored(data[15:0]);
       12'h00c: reg_timing0 = data[29:0];
       12'h010: reg_timing1 = data[29:0];
       default: return;
@@ -3539,31 +3562,48 @@ module msch_tb;
     block_hold[3] = 16'h0000;
     drain(3000, "timeout");
 
-    // timeouts shorter than the drained round trip
-    loose_from = cyc;
+    // writes below the drained round trip, which store 7
     short_timeout(5);
     short_timeout(2);
     apb_write(12'h008, 32'd1024);
     wait_cycles(CONFIG_WINDOW);
-    loose_to = cyc + 8;
     traffic_all(RANDOM, 100, 16'hffff, 3, 16'hffff, 30);
     wait_cycles(300);
     drain(3000, "timeout restored");
   endtask
 
-  // batches exactly value cycles apart at every pick, with queues busy, idle and busy again
-  task automatic short_timeout(input int value);
-    int alive;
-    apb_write(12'h008, 32'(value));
-    wait_cycles(CONFIG_WINDOW);
-    period_value = value;
+  // batch parity of every pick from here on against batches exactly period cycles apart, phase and first parity open
+  task automatic period_start(input int period);
+    period_value = period;
     period_from = cyc;
     period_to = NEVER;
     period_picks = 0;
     period_failed = 0;
     for (int p = 0; p < 2; p++)
       for (int f = 0; f < 8; f++)
-        period_alive[p][f] = f < value;
+        period_alive[p][f] = f < period;
+  endtask
+
+  task automatic period_end(input string what);
+    int alive;
+    period_to = cyc;
+    wait_cycles(20);
+    alive = 0;
+    for (int p = 0; p < 2; p++)
+      for (int f = 0; f < period_value; f++)
+        alive += period_alive[p][f];
+    expect_true(period_picks >= 100 && (alive == 1 || period_failed),
+                $sformatf("%s: %0d picks left %0d phases of the batch sequence open", what, period_picks, alive));
+    $display("%s: batch parity of %0d picks fits one sequence of batches %0d cycles apart: %0d", what, period_picks,
+             period_value, alive == 1);
+    period_value = 0;
+  endtask
+
+  // batches exactly the stored timeout apart at every pick, with queues busy, idle and busy again
+  task automatic short_timeout(input int value);
+    apb_write(12'h008, 32'(value));
+    wait_cycles(CONFIG_WINDOW);
+    period_start(int'(reg_timeout));
     traffic_all(RANDOM, 100, 16'hffff, 2, 16'hffff, 30);
     wait_cycles(200);
     drain(2000, "short timeout, busy");
@@ -3571,17 +3611,127 @@ module msch_tb;
     traffic_all(RANDOM, 40, 16'hffff, 2, 16'hffff, 30);
     wait_cycles(200);
     drain(2000, "short timeout, busy again");
-    period_to = cyc;
+    period_end($sformatf("timeout written %0d, stored %0d", value, reg_timeout));
+  endtask
+
+  // channel 3 keeps marked requests in bank 5, which its back end holds blocked, so no batch ends by draining
+  task automatic hold_marked();
+    gen_mode[3] = OFF;
+    block_request[3] = 16'h0020;
+    block_hold[3] = 16'h0020;
+    wait_cycles(40);
+    block_request[3] = 16'h0000;
+    script_push(3, 5, 18'h01234, 1, 0);
+    script_push(3, 5, 18'h01235, 2, 1);
+    gen_mode[3] = SCRIPT;
     wait_cycles(20);
-    alive = 0;
-    for (int p = 0; p < 2; p++)
-      for (int f = 0; f < value; f++)
-        alive += period_alive[p][f];
-    expect_true(period_picks >= 100 && (alive == 1 || period_failed),
-                $sformatf("timeout %0d: %0d picks left %0d phases of the batch sequence open", value, period_picks, alive));
-    $display("timeout %0d: batch parity of %0d picks fits one sequence of batches %0d cycles apart: %0d", value, period_picks,
-             value, alive == 1);
-    period_value = 0;
+    traffic_all(RANDOM, 100, 16'hffff, 3, 16'hffff, 30);
+    traffic(3, RANDOM, 100, 16'hffdf, 3, 16'hfff0, 30);
+  endtask
+
+  task automatic timeout_write(input int value, input int stored);
+    apb_write(12'h008, 32'(value));
+    apb_expect(12'h008, 32'(stored));
+  endtask
+
+  // every pick of the next length cycles shows the batch parity of the first
+  task automatic no_batch(input int length, input string what);
+    steady_from = cyc;
+    steady_to = NEVER;
+    steady_parity = -1;
+    steady_picks = 0;
+    steady_flip = -1;
+    wait_cycles(length);
+    steady_to = cyc;
+    wait_cycles(20);
+    expect_true(steady_picks >= 100, $sformatf("%s: %0d picks to show the batch parity", what, steady_picks));
+    expect_true(steady_flip < 0, $sformatf("%s: a batch started, parity changed at the pick in cycle %0d", what, steady_flip));
+    $display("%s: %0d picks in %0d cycles, %s", what, steady_picks, length,
+             (steady_flip < 0) ? "all of one batch" : $sformatf("a new batch at the pick in cycle %0d", steady_flip));
+    steady_from = NEVER;
+  endtask
+
+  task automatic run_timeout_values();
+    logic [31:0] data;
+    logic error;
+    int waits;
+
+    apb_expect(12'h000, ID_VALUE);
+    apb_expect(12'h008, 32'd1024);
+    hold_marked();
+
+    // batches that the timeout alone starts are exactly the stored value apart
+    timeout_write(7, 7);
+    wait_cycles(CONFIG_WINDOW);
+    period_start(7);
+    wait_cycles(200);
+    period_end("timeout written 7");
+    timeout_write(8, 8);
+    wait_cycles(CONFIG_WINDOW);
+    period_start(8);
+    wait_cycles(200);
+    period_end("timeout written 8");
+
+    // For 0 and 65,535 the run checks the stored value and that no batch starts in 400 observed cycles. The batch
+    // that 65,535 starts after 65,535 cycles, and the count stopping at its largest value, are not reached, because
+    // those cycles would about triple the simulation time of the run.
+    timeout_write(0, 0);
+    wait_cycles(CONFIG_WINDOW);
+    no_batch(400, "timeout written 0");
+    timeout_write(65535, 65535);
+    wait_cycles(CONFIG_WINDOW);
+    no_batch(400, "timeout written 65535");
+
+    // APB reset: a write of 6 waits in its access phase and lands in the first pclk cycle after the synchronized reset
+    @(posedge pclk);
+    presetn <= 1'b0;
+    registers_reset();
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, NEVER);
+    @(negedge pclk);
+    fork
+      begin
+        repeat (3) @(posedge pclk);
+        @(negedge pclk);
+        presetn <= 1'b1;
+        config_until[config_count - 2] = cyc + CONFIG_WINDOW;
+      end
+      apb.transfer(1, 12'h008, 32'd6, data, error, waits);
+    join
+    expect_true(waits == 3 && error === 1'b0,
+                $sformatf("write of 6 during the APB reset: %0d wait states, pslverr %b; 3 and 0 with a two-flop synchronizer",
+                          waits, error));
+    register_written(12'h008, 32'd6);
+    apb_expect(12'h008, 32'd7);
+    apb_expect(12'h000, ID_VALUE);
+    wait_cycles(CONFIG_WINDOW);
+    period_start(7);
+    wait_cycles(200);
+    period_end("timeout written 6 as the APB reset ended");
+
+    // core reset: a write of 1 completes while rst_n is low, and the core takes 7 with the transfer after its reset
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(4);
+    timeout_write(1, 7);
+    expect_true(rst_n === 1'b0, "the write of 1 to TIMEOUT ended after the core reset");
+    wait_cycles(6);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    for (int i = 0; i < config_count; i++)
+      if (config_until[i] > reset_fall + 8)
+        config_until[i] = reset_fall + 8;
+    config_push(3'd4, 16'd1024, {TIMING1_RESET, TIMING0_RESET}, reset_fall, NEVER);
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, cyc + 12 * 8 + 40);
+    wait (!in_reset_zone);
+    hold_marked();
+    wait_cycles(CONFIG_WINDOW);
+    period_start(7);
+    wait_cycles(200);
+    period_end("timeout written 1 during the core reset");
+
+    block_hold[3] = 16'h0000;
+    apb_write(12'h008, 32'd1024);
+    drain(3000, "timeout values");
   endtask
 
   task automatic run_cap(input int cap);
@@ -3870,7 +4020,7 @@ module msch_tb;
       expect_true(data[1:0] != 0 && data[31:2] == 0, $sformatf("STATUS %h just after a write", data));
       apb_expect(12'h004, {29'b0, (pattern[p][2:0] == 0) ? 3'd1 : pattern[p][2:0]});
       apb_write(12'h008, pattern[p]);
-      apb_expect(12'h008, {16'b0, pattern[p][15:0]});
+      apb_expect(12'h008, {16'b0, timeout_stored(pattern[p][15:0])});
       apb_write(12'h00c, pattern[p]);
       apb_expect(12'h00c, {2'b0, pattern[p][29:0]});
       apb_write(12'h010, pattern[p]);
@@ -3927,8 +4077,16 @@ module msch_tb;
       random_state = 32'h1;
     backend_seed = 32'(seed) * 32'd7919 + 32'd17;
     start();
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      run_test(then_name);
+      test_name = {test_name, " then ", then_name};
+    end
+    finish();
+  end
 
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "backpressure": run_backpressure();
       "full": run_full();
@@ -3941,11 +4099,10 @@ module msch_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "apb": run_apb();
-      default: fail($sformatf("unknown test %s", test_name));
+      "timeout_values": run_timeout_values();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-
-    finish();
-  end
+  endtask
 
   task automatic finish();
     int backend_total_errors;
