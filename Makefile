@@ -69,14 +69,14 @@ bench-selftest-block:
 	done; echo "all eighteen faults caught"
 
 # Every level from the sources to GDS, the whole sign-off of each, the hand-off views and the project's own checks.
-# The partition's run must end before the top's, whose level check reads it; the hand-off constraints take their
-# clock arrivals from both runs' reports.
+# The top is release 1.0's layout with the functional ECO of release 1.1. The partition's run must end before the
+# top's, whose level check reads it; the hand-off views take their parasitics and clock arrivals from both runs.
 .PHONY: signoff
 signoff:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel
 	$(SIGNOFF) run signoff/msch_channel.toml
-	$(MAKE) final-top checks-top picture-top-routed sim-checks
+	$(MAKE) final-top release-1.0-check final-eco eco-frozen-check checks-top picture-top-routed sim-checks
 	$(SIGNOFF) run signoff/msch.toml
 	$(MAKE) handoff check-views
 	@echo "signoff: ended $$(date -u '+%F %T')"
