@@ -106,6 +106,13 @@ tRAS        34           tRTW        10
 tRRD        4            tFAW        16
 ==========  ===========  ==========  ===========
 
+Release 1.1 changes two registers. ID reads 0x4D530101 (0x4D530100 in release
+1.0), so software can tell the releases apart. A write of 1 to 6 to TIMEOUT
+stores 7, the shortest timeout with which the batch controller still takes
+drained reports; in release 1.0 such a write was stored as written and left
+every batch to the timeout. Writes of 0 and of 7 to 65,535 behave as before.
+Ports, pins, timing and the views' interfaces are unchanged.
+
 Scan
 ----
 
@@ -129,9 +136,8 @@ Views
 The views of the block and of its partition ``msch_channel`` are written under
 ``build/handoff/`` from the finished layouts by ``make handoff``, which runs the
 targets below. The top's views time the partition through its own views, so the
-partition's files are handed over with them. Each Liberty view is written from
-the functional constraints with the scan enable left free, so it also holds the
-shift arcs.
+partition's files are handed over with them. The block's views come from the
+layout of release 1.1, the routed top of release 1.0 with the functional ECO.
 
 ============  ==========  ==========  =======================================  ===============
 Level         Corner      Mode        File under ``build/handoff/``            Target
@@ -140,20 +146,20 @@ msch          all         all         ``msch/msch.lef``                        h
 msch          SS          functional  ``msch/msch_ss.lib``                     handoff-top
 msch          TT          functional  ``msch/msch_tt.lib``                     handoff-top
 msch          FF          functional  ``msch/msch_ff.lib``                     handoff-top
-msch          all         all         ``msch/msch.v``                          handoff-top
-msch          all         all         ``msch/msch_channel.v``                  handoff-top
-msch          all         all         ``msch/msch.spef``                       handoff-top
-msch          all         all         ``msch/msch_channel.spef``               handoff-top
-msch          all         all         ``msch/msch.gds``                        handoff-top
+msch          all         all         ``msch/msch.v``                          handoff-layout
+msch          all         all         ``msch/msch_channel.v``                  handoff-layout
+msch          all         all         ``msch/msch.spef``                       handoff-layout
+msch          all         all         ``msch/msch_channel.spef``               handoff-layout
+msch          all         all         ``msch/msch.gds``                        handoff-layout
 msch          SS, TT, FF  functional  ``msch/msch.func.sdc``                   handoff-sdc
 msch          SS, TT, FF  scan shift  ``msch/msch.shift.sdc``                  handoff-sdc
-msch_channel  all         all         ``msch_channel/msch_channel.lef``        handoff-channel
+msch_channel  all         all         ``msch_channel/msch_channel.lef``        handoff-layout
 msch_channel  SS          functional  ``msch_channel/msch_channel_ss.lib``     handoff-channel
 msch_channel  TT          functional  ``msch_channel/msch_channel_tt.lib``     handoff-channel
 msch_channel  FF          functional  ``msch_channel/msch_channel_ff.lib``     handoff-channel
-msch_channel  all         all         ``msch_channel/msch_channel.v``          handoff-channel
-msch_channel  all         all         ``msch_channel/msch_channel.spef``       handoff-channel
-msch_channel  all         all         ``msch_channel/msch_channel.gds``        handoff-channel
+msch_channel  all         all         ``msch_channel/msch_channel.v``          handoff-layout
+msch_channel  all         all         ``msch_channel/msch_channel.spef``       handoff-layout
+msch_channel  all         all         ``msch_channel/msch_channel.gds``        handoff-layout
 msch_channel  SS, TT, FF  functional  ``msch_channel/msch_channel.func.sdc``   handoff-sdc
 msch_channel  SS, TT, FF  scan shift  ``msch_channel/msch_channel.shift.sdc``  handoff-sdc
 ============  ==========  ==========  =======================================  ===============
@@ -162,19 +168,33 @@ The top's GDS is merged with the eight partitions' GDS. Its abstract leaves the
 kept M7 bands open between strips of obstruction, and offers the M8 and M9
 straps of the mesh as the VDD and VSS pins.
 
+Each Liberty view is written from the level's routed database with sign-off's
+extraction of it, which is also the SPEF handed over, in a session with one
+corner loaded. It is written from the functional constraints without their
+driving cells, with the scan enable left free, so it also holds the shift arcs.
+The top's view times the partitions through the views that the top's layout and
+sign-off used. Those were written from the router's extraction and can read up
+to 10 ps more slack at the partition's ports than the partition's hand-off
+views, so the partition's views in the hand-off are not the ones inside the
+top's view. ``make handoff-layout`` stops unless each level's sign-off report
+was made on the final layout that is handed over.
+
 One constraint file serves every corner. The corner is set in the Tcl variable
 ``msch_corner`` (``ss``, ``tt`` or ``ff``) before the file is read, and is SS
 when the variable is not set. The port budgets count from the clock at the
-port. Each delay includes the clock arrival at the level's registers at that
-corner, added to an input delay and subtracted from an output delay, with the
-mean arrival scaled by the late derate (1.05) for maximum delays and by the
-early derate (0.95) for minimum delays.
+port. Each delay includes the clock arrival at the reference register that the
+project's constraints pick (the register nearest the mean arrival of the level's
+registers), measured on the routed netlist with sign-off's parasitics. A maximum
+delay takes the late arrival and a minimum delay the early one, added to an
+input delay and subtracted from an output delay, as sign-off counts a delay
+against a reference register.
 
-``make check-views`` times each level at every corner on its Liberty view and
-LEF, with the kit's buffer library for the port drivers and the functional
-constraints, and compares the worst port slacks with sign-off's for paths to
-outputs and with the routed netlist's for paths from inputs, within 25 ps. The
-views read at most 16.3 ps more setup slack to the block's outputs at SS and
-10.5 ps more hold slack from its inputs at FF than the layout, so the chip
-should keep that much margin at the block's ports. The shift constraints are
-written but not read back.
+``make check-views`` times each level in both modes at every corner on its
+Liberty view and LEF with the hand-off constraints, and on its routed netlist
+with the hand-off parasitics and the project's constraints. In every port's
+setup and hold slack a view may read at most 5 ps more than the routed netlist
+and at most 25 ps less. The routed netlist's worst output slacks must equal
+sign-off's within 2 ps. ``check-views-fails`` (the partition's FF view read as
+SS) and ``check-views-fails-optimistic`` (its SS view with every clock-to-output
+arc 10 ps shorter) must fail. The views model a port net's capacitance at the
+pin, without the slew that the wire adds, which leaves up to 3 ps at the inputs.

@@ -573,6 +573,18 @@ spacing of *Lomma-MSCH interface*, section Command timing at the port, is
 therefore checked exactly, with the parameters in force, stalls under
 ``cmd_ready`` and blocked banks included.
 
+The timeout_values test runs after the timeout test in the same run. It writes
+7, 8, 0 and 65,535 to TIMEOUT, a 6 that completes in the first ``pclk`` cycle
+after the synchronized APB reset ends, and a 1 that completes while ``rst_n`` is
+low. Each value is read back (7 for the writes of 1 and 6), and ID is read
+twice. The back end of channel 3 holds bank 5 blocked under two marked
+requests, so no batch ends by draining. For each stored value of 7 or 8 the
+batch parity of every pick over 200 cycles must fit one sequence of batches
+exactly that many cycles apart, and for 0 and 65,535 every pick over 400 cycles
+must show one parity. The batch that a timeout of 65,535 starts, and the count
+stopping at its largest value, are not reached in simulation; the reference
+model checks both.
+
 Two kinds of cycles stay open in the block's testbench. A configuration write
 crosses from ``pclk`` to ``clk`` through two-flop synchronizers, so the cycle in
 which the core takes it, and which written registers a transfer carries, are
