@@ -2,19 +2,19 @@ name,figure,value
 msch,bench_accept_interval,1
 msch,bench_hit_column_interval,3
 msch,bench_turnover_cycles,22
-msch,cell_area_um2,2474.14
+msch,cell_area_um2,2476.49
 msch,core_area_um2,83127.9
 msch,die_area_um2,83127.9
 msch,excepted_endpoints,336
 msch,exceptions,14
-msch,hold_slack_ns,0.005202
+msch,hold_slack_ns,0.0058
 msch,max_delays_ns,1.25
 msch,period_ns,1.25
-msch,power_mw,54.9661
+msch,power_mw,54.9662
 msch,setup_slack_ns,0.047595
-msch,synth_cells,9048
+msch,synth_cells,9066
 msch,timed_endpoints,18600
-msch,wire_length_um,239960
+msch,wire_length_um,240278
 msch_channel,bench_accept_interval,1
 msch_channel,bench_hit_column_interval,3
 msch_channel,cell_area_um2,4286.1
