@@ -3,10 +3,12 @@ Lomma-MSCH implementation report
 
 This report gives, for each target of *Lomma-MSCH specification*, how it was
 met: the decision in the design or the floorplan, the script that sets or checks
-it, the measured figure and the run that gave it. Every figure comes from run
-012, one rebuild of both levels from a fresh checkout of commit
-7c04454, unless another run is named. The records of the runs are in
-``runs/``.
+it, the measured figure and the run that gave it. The block is release 1.1: the
+partition and the top's layout of release 1.0 (run 012, one rebuild of both
+levels from a fresh checkout of commit 7c04454), with a functional ECO of the
+top's configuration registers (run 014). The partition's figures come from run
+012 and the top's and the block's from run 014, unless another run is named.
+The records of the runs are in ``runs/``.
 
 Timing
 ------
@@ -26,8 +28,8 @@ session (``make flat-top``, ``scripts/flat_timing.tcl``), read +36.8 ps.
 15 ps in the partition and 10 ps in the top. Each timing view of the partition
 is written in a session with one corner loaded and from constraints without the
 clock port's driving cell, so the top sees the fast clock-to-output at FF.
-Sign-off read +10.9 ps in the partition and +5.2 ps in the top; flat timing
-read +11.1 ps, which also holds the paths inside each partition against the
+Sign-off read +10.9 ps in the partition and +5.8 ps in the top; flat timing
+read +11.3 ps, which also holds the paths inside each partition against the
 top's real clock arrivals.
 
 **Insertion delay at most 600 ps and skew at most 100 ps.** Both levels build
@@ -50,10 +52,16 @@ to the command output's row register.
 **Port budgets.** The block's budgets (550 ps request, 450 ps command, 500 ps
 bank blocked, 5 ns APB) are the delays of ``constraints/msch.func.sdc``.
 Sign-off holds them against the registers' mean arrival at every corner, and the
-hand-off views carry the same budgets with the arrivals as numbers. ``make
-check-views`` times each level's Liberty view with its hand-off constraints and
-finds every port slack within 16.3 ps of the layout's, against a margin of
-25 ps.
+hand-off views carry the same budgets with the arrivals as numbers. The views
+are written from sign-off's extraction, and the arrivals are the reference
+register's early and late arrivals measured on it. ``make check-views`` times
+each level's Liberty view with its hand-off constraints in both modes and
+compares every port's setup and hold slack with the routed netlist's: a view
+may read at most 5 ps better and 25 ps worse. On the layouts of release 1.1 the
+worst view read 3.0 ps better and 2.8 ps worse. Release 1.0's
+views, written from the router's extraction with the mean arrival scaled by
+0.95 and 1.05, read up to 37.6 ps better at the top and 19.0 ps in the
+partition by the same measure.
 
 Floorplan and layout rules
 --------------------------
@@ -126,7 +134,14 @@ judged (specification, section Testbenches). Sign-off read line and branch
 coverage of 100% and 100% in the partition and 100% and 99.5% in the block, and
 every drawn mutant caught at both levels (30 of 30, and 20 of 20 in control
 logic). A pattern is shifted through every scan chain, and the four-state reset
-runs leave no control output unknown (``make sim-checks``).
+runs leave no control output unknown (``make sim-checks``). Both simulate the
+final netlists handed over, each written from its level's final database
+without taps, fillers and decaps and held equal to the hand-off netlist, so the
+clock trees, hold buffers, port buffers and the ECO's cells are in every path:
+four chains and 4,625 flops in the partition, 19 chains and 40,030 flops in the
+block. They run without cell or wire delays, so they show every chain's length,
+order and polarity and the reset values, not shift timing, which rests on
+sign-off's timing of the shift mode.
 
 Estimates and what was not checked
 ----------------------------------
@@ -136,10 +151,29 @@ Power and static drop rest on typical-only SRAM views and on the SRAMs' fixed
 typical view, with only the constraints' 5% derate. The trunks have double
 spacing but not double width, which the kit's width tables cannot draw.
 
-Not checked: the hand-off views in the scan-shift mode (their constraints are
-written but not read back), the power and drop of the SRAMs beyond their fixed
-1.2 mW, glitch power (activity comes from a simulation without cell delays), and
-the block's behaviour in the cycles that a configuration write in flight leaves
-open. The scan chains are flushed on the placed netlists, after stitching and
-before the clock tree, not on the routed ones. Antennas are not judged, because the kit has no antenna
-rules.
+Not checked: the power and drop of the SRAMs beyond their fixed 1.2 mW, glitch
+power (activity comes from a simulation without cell delays), the block's
+behaviour in the cycles that a configuration write in flight leaves open, shift
+timing in simulation, and a TIMEOUT of 65,535 in the block's testbench, which
+does not run long enough to see the batch that it starts (the reference model
+checks it). Antennas are not judged, because the kit has no antenna rules.
+
+Functional ECO
+--------------
+
+Release 1.1 changes TIMEOUT (a write of 1 to 6 stores 7) and ID (0x4D530101)
+on the routed top of release 1.0, as a late change to a finished block is made
+(``make final-eco``). The top's layout flow builds release 1.0 from its own
+RTL, the current sources with ``rtl/release-1.0.patch`` taken back, which
+``make release-1.0-check`` holds to the history. The current RTL is synthesized
+as a reference only. Equivalence of the two syntheses names the changed
+registers (``reg_timeout[2:0]`` and ``apb_prdata[0]``), and
+``flow/scripts/eco_cones.py`` copies their data cones from the new netlist,
+reusing every old gate of the same structure that the layout still has. The
+patch is applied to the old netlist first and proved equal to the new one.
+``flow/msch/eco.tcl`` then adds the cells to the routed database, removes those
+left driving nothing, legalizes only the new cells with every other cell locked
+and routes the touched nets again. Sign-off's ``frozen`` check holds ports,
+pins, pin order, outline, clock tree and placement to release 1.0's layout, and
+``equiv`` and ``rtl`` prove the result against the new RTL: 32 cells added, 2
+removed, none moved or resized, 80 nets rerouted.

@@ -149,3 +149,13 @@ um2 (macros aside).
      - 0
      - 4,286 / 2,474
      - 013_release.rst
+   * - 014
+     - msch
+     - functional ECO on release 1.0's routed top, whole sign-off (PASS)
+     - +0.048
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 2,476
+     - 014_functional_eco.rst
