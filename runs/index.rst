@@ -159,3 +159,13 @@ um2 (macros aside).
      - 0
      - 2,476
      - 014_functional_eco.rst
+   * - 015
+     - msch
+     - release sign-off of release 1.1 (PASS)
+     - +0.048
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 2,476
+     - 015_release_1_1.rst
