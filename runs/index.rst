@@ -169,3 +169,13 @@ um2 (macros aside).
      - 0
      - 2,476
      - 015_release_1_1.rst
+   * - 016
+     - both
+     - clean rebuild of release 1.1, whole sign-off of both levels (PASS)
+     - +0.098 / +0.048
+     - 0
+     - +0.011 / +0.006
+     - 0
+     - 0
+     - 4,286 / 2,476
+     - 016_clean_rebuild_1_1.rst
