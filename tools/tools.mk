@@ -12,6 +12,8 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # The script reads its settings from SYNTH_* variables in the environment.
 SYNTH_CMD = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 SYNTH_THREADS ?= 8
+# one small unit by flags, no constraints: $(call synth_unit,TOP,LIBERTY,OUTPUT,SOURCES,THREADS)
+synth_unit = $(SYNTH_EXE) --top $(1) $(addprefix --lib ,$(2)) --threads $(5) --same-polarity -o $(3) $(4)
 
 # layout
 # The router runs OpenROAD's scripts and the flow's hooks unchanged.
@@ -43,3 +45,9 @@ sim_run = $(SIM_CMD) --top $(1) --seed $(2) -nospecify --threads 1 --build-threa
 netlist_equiv = cd $$(realpath $(1)) && $(EQUIV_EXE) in/golden.v in/candidate.v --top $(2) --paired \
   $(addprefix --lib ,$(abspath $(3))) $(addprefix --clock ,$(4)) --const scan_en=0 --report report.json \
   --log equivalence.log --threads 4 --wall $(EQUIV_WALL_S) > run.log 2>&1
+
+# equivalence of two netlists of one top without registers, laid out as for netlist_equiv
+# $(call logic_equiv,FOLDER,TOP,LIBERTY)
+logic_equiv = cd $$(realpath $(1)) && $(EQUIV_EXE) in/golden.v in/candidate.v --top $(2) --paired \
+  $(addprefix --lib ,$(abspath $(3))) --report report.json --log equivalence.log --threads 4 --wall $(EQUIV_WALL_S) \
+  > run.log 2>&1
