@@ -6,6 +6,7 @@ include flow/flow.mk
 -include model/model.mk
 -include sim/checks.mk
 -include flow/handoff.mk
+-include flow/spares.mk
 
 SIGNOFF ?= signoff
 SEED ?= 1
@@ -69,14 +70,15 @@ bench-selftest-block:
 	done; echo "all eighteen faults caught"
 
 # Every level from the sources to GDS, the whole sign-off of each, the hand-off views and the project's own checks.
-# The top is release 1.0's layout with the functional ECO of release 1.1. The partition's run must end before the
-# top's, whose level check reads it; the hand-off views take their parasitics and clock arrivals from both runs.
+# Each level's views come from its own sign-off run, and the top is laid out and signed off on the partition's:
+# partition, its sign-off and views, then the top, its sign-off and views.
 .PHONY: signoff
 signoff:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
-	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel
+	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel spares-channel
 	$(SIGNOFF) run signoff/msch_channel.toml
-	$(MAKE) final-top release-1.0-check final-eco eco-frozen-check checks-top picture-top-routed sim-checks
+	$(MAKE) handoff-channel
+	$(MAKE) final-top checks-top spares-top picture-top-routed sim-checks
 	$(SIGNOFF) run signoff/msch.toml
-	$(MAKE) handoff check-views
+	$(MAKE) handoff-top check-views
 	@echo "signoff: ended $$(date -u '+%F %T')"

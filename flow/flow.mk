@@ -96,7 +96,7 @@ $(eval $(call channel_stage,2_4_floorplan_pdn,$(CHANNEL_RESULTS)/2_3_floorplan_t
 $(eval $(call channel_stage,3_1_place_gp_skip_io,$(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb,,\
   cp $(CHANNEL_RESULTS)/2_4_floorplan_pdn.odb $(CHANNEL_RESULTS)/2_floorplan.odb && cp $(CHANNEL_RESULTS)/2_1_floorplan.sdc $(CHANNEL_RESULTS)/2_floorplan.sdc))
 $(eval $(call channel_stage,3_2_place_iop,$(CHANNEL_RESULTS)/3_1_place_gp_skip_io.odb,))
-$(eval $(call channel_stage,3_3_place_gp,$(CHANNEL_RESULTS)/3_2_place_iop.odb,$(PLACE_HOOKS) flow/scripts/scan_stitch.tcl))
+$(eval $(call channel_stage,3_3_place_gp,$(CHANNEL_RESULTS)/3_2_place_iop.odb,$(PLACE_HOOKS) $(addprefix flow/scripts/,global_place_done.tcl spares.tcl scan_stitch.tcl)))
 $(eval $(call channel_stage,3_4_place_resized,$(CHANNEL_RESULTS)/3_3_place_gp.odb,$(PLACE_HOOKS)))
 $(eval $(call channel_stage,3_5_place_dp,$(CHANNEL_RESULTS)/3_4_place_resized.odb,$(PLACE_HOOKS)))
 
@@ -231,6 +231,26 @@ layout-channel-fails: $(CHANNEL_DIR)/final.def
 	! $(LAYOUT_CHECK) --def $(CHANNEL_DIR)/bad_padding.def > $(CHANNEL_DIR)/bad_padding.txt
 	grep "^FAIL padding" $(CHANNEL_DIR)/bad_padding.txt
 
+# spare cells on the routed layout: mix, amount, reach, ties, scan chains, supplies and marks
+SPARE_LIMITS := --min-share 1.25 --max-share 2.0 --reach 20
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(addprefix --lef ,$(CHANNEL_LEFS)) --config $(CHANNEL_CONFIG) $(SPARE_LIMITS)
+
+$(CHANNEL_DIR)/spare_marks.txt: $(CHANNEL_DIR)/final.def scripts/spares_dump.tcl
+	DUMP_ODB=$(CHANNEL_RESULTS)/6_final.odb DUMP_OUT=$@ $(PNR_CMD) scripts/spares_dump.tcl > $(CHANNEL_DIR)/spare_marks.log 2>&1 \
+	  || (tail -20 $(CHANNEL_DIR)/spare_marks.log; exit 1)
+
+.PHONY: spares-channel spares-channel-fails
+spares-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/spare_marks.txt
+	$(SPARE_CHECK) --def $< --marks $(CHANNEL_DIR)/spare_marks.txt > $(CHANNEL_DIR)/check_spares.txt; status=$$?; \
+	  cat $(CHANNEL_DIR)/check_spares.txt; exit $$status
+
+# The check must fail on the layout without its south-west cluster.
+spares-channel-fails: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/spare_marks.txt
+	$(PYTHON) scripts/drop_spare_cluster.py $< $(CHANNEL_DIR)/bad_spares.def --cluster 0
+	grep -v " spare_0_" $(CHANNEL_DIR)/spare_marks.txt > $(CHANNEL_DIR)/bad_spare_marks.txt
+	! $(SPARE_CHECK) --def $(CHANNEL_DIR)/bad_spares.def --marks $(CHANNEL_DIR)/bad_spare_marks.txt > $(CHANNEL_DIR)/bad_spares.txt
+	grep "^FAIL reach" $(CHANNEL_DIR)/bad_spares.txt
+
 # SLVT share of the final netlist
 CHANNEL_FINAL_NETLIST := $(CHANNEL_RESULTS)/6_final.v
 slvt-channel: $(CHANNEL_DIR)/final.def
@@ -242,13 +262,10 @@ slvt-channel-fails: $(CHANNEL_DIR)/final.def
 	! $(PYTHON) scripts/check_slvt.py $(CHANNEL_DIR)/bad_slvt.v > $(CHANNEL_DIR)/bad_slvt.txt
 	grep "^FAIL SLVT" $(CHANNEL_DIR)/bad_slvt.txt
 
-# hand-off views: abstract, netlist, parasitics, GDS, constraints, and one timing view a corner
-# Each timing view is written in a session with one corner loaded, from the SDC without its driving cells, which
-# the model would otherwise count into every arc.
+# abstract, netlist and GDS of the routed partition
+# The timing views and the parasitics that go with them are written from the partition's sign-off run
+# (flow/handoff.mk), and the top reads those.
 CHANNEL_VIEWS := $(CHANNEL_DIR)/views
-VIEW_LIBS_ss := $(SLOW_CELL_LIBS)
-VIEW_LIBS_tt := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
-VIEW_LIBS_ff := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 VIEW_SOURCE := $(CHANNEL_RESULTS)/6_final
 
 $(CHANNEL_VIEWS)/msch_channel.lef: $(CHANNEL_DIR)/final.def flow/scripts/views.tcl
@@ -256,28 +273,13 @@ $(CHANNEL_VIEWS)/msch_channel.lef: $(CHANNEL_DIR)/final.def flow/scripts/views.t
 	VIEW_ODB=$(VIEW_SOURCE).odb VIEW_LEF=$@ KEPT_TRACK_LAYER=M6 \
 	  $(PNR_CMD) flow/scripts/views.tcl > $(CHANNEL_VIEWS)/lef.log 2>&1 || (tail -20 $(CHANNEL_VIEWS)/lef.log; exit 1)
 
-$(CHANNEL_VIEWS)/timing_model.sdc: $(CHANNEL_SDC)
-	@mkdir -p $(dir $@)
-	sed '/set_driving_cell/d' $< > $@
-
-$(CHANNEL_VIEWS)/msch_channel_%.lib: $(CHANNEL_DIR)/final.def $(CHANNEL_VIEWS)/timing_model.sdc flow/scripts/views.tcl \
-    $(CHANNEL_MACRO_LIB)
-	SCAN_EN_FREE=1 VIEW_ODB=$(VIEW_SOURCE).odb VIEW_SPEF=$(VIEW_SOURCE).spef VIEW_LIB=$@ \
-	VIEW_SDC=$(CHANNEL_VIEWS)/timing_model.sdc VIEW_LIBS="$(VIEW_LIBS_$*) $(CHANNEL_MACRO_LIB)" \
-	VIEW_LIBRARY=msch_channel_$* \
-	  $(PNR_CMD) flow/scripts/views.tcl > $(CHANNEL_VIEWS)/lib_$*.log 2>&1 || (tail -20 $(CHANNEL_VIEWS)/lib_$*.log; exit 1)
-	grep -q "cell *( *\"*msch_channel" $@
-
 $(CHANNEL_VIEWS)/msch_channel.v: $(CHANNEL_DIR)/final.def
 	@mkdir -p $(dir $@)
 	cp $(VIEW_SOURCE).v $@
-	cp $(VIEW_SOURCE).spef $(CHANNEL_VIEWS)/msch_channel.spef
 	cp $(CHANNEL_DIR)/final.gds $(CHANNEL_VIEWS)/msch_channel.gds
-	cp constraints/msch_channel.func.sdc constraints/msch_channel.shift.sdc $(CHANNEL_VIEWS)/
 
 .PHONY: views-channel
-views-channel: $(CHANNEL_VIEWS)/msch_channel.lef $(CHANNEL_VIEWS)/msch_channel.v \
-  $(foreach corner,ss tt ff,$(CHANNEL_VIEWS)/msch_channel_$(corner).lib)
+views-channel: $(CHANNEL_VIEWS)/msch_channel.lef $(CHANNEL_VIEWS)/msch_channel.v
 
 # routed picture, cells coloured by unit, power hidden, SRAMs labelled
 .PHONY: picture-channel-routed

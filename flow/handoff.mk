@@ -1,6 +1,5 @@
-# Hand-off views of both levels, written under build/handoff from the finished layouts, the partition's views and
-# the sign-off runs of both levels. No target here starts a layout stage or a sign-off run, so every input must
-# already stand.
+# Hand-off views of both levels, written under build/handoff from each level's finished layout and sign-off run.
+# No target here starts a layout stage or a sign-off run, so every input must already stand.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_CHANNEL := $(HANDOFF_DIR)/msch_channel
@@ -25,7 +24,9 @@ TOP_FINAL_FILES := $(TOP_FINAL_ODB) $(TOP_FINAL_DIR)/final.v $(TOP_FINAL_DEF) $(
 # The inputs are read where they stand and are never prerequisites, so make can't send a level back through layout.
 handoff_require = @for file in $(1); do test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 
-.PHONY: handoff handoff-layout handoff-sdc handoff-channel handoff-top
+# Each level's views come from its own sign-off run, the partition's right after its run, so that the top's layout
+# and sign-off read the partition's signed-off views: partition, its sign-off and views, top, its sign-off and views.
+.PHONY: handoff handoff-layout-channel handoff-layout-top handoff-sdc-channel handoff-sdc-top handoff-channel handoff-top
 handoff: handoff-channel handoff-top
 
 # netlists, parasitics and GDS
@@ -33,27 +34,33 @@ handoff: handoff-channel handoff-top
 # extraction moves a port's slack by up to 25 ps at the top and 15 ps in the partition, either way, and a view
 # written from it carries that to the chip. On ASAP7 sign-off extracts every corner with one rule set, so one file
 # a level is handed over, and the three must be equal.
-handoff-layout:
-	$(call handoff_require,$(CHANNEL_REPORT) $(TOP_REPORT) $(CHANNEL_FINAL_DEF) $(TOP_FINAL_FILES) $(CHANNEL_VIEW_FILES) \
-	  $(call signoff_spefs,$(CHANNEL_SIGNOFF)) $(call signoff_spefs,$(TOP_SIGNOFF)))
+signoff_spef_check = @for spef in $(call signoff_spefs,$(1)); do cmp -s $(1)/parasitics/SS.spef $$spef \
+  || { echo "handoff: $$spef differs from $(1)/parasitics/SS.spef"; exit 1; }; done
+
+handoff-layout-channel:
+	$(call handoff_require,$(CHANNEL_REPORT) $(CHANNEL_FINAL_DEF) $(CHANNEL_VIEW_FILES) $(call signoff_spefs,$(CHANNEL_SIGNOFF)))
 	$(PYTHON) flow/scripts/signoff_layout.py --report $(CHANNEL_REPORT) --layout $(CHANNEL_FINAL_DEF)
-	$(PYTHON) flow/scripts/signoff_layout.py --report $(TOP_REPORT) --layout $(TOP_FINAL_DEF)
-	@for folder in $(CHANNEL_SIGNOFF) $(TOP_SIGNOFF); do \
-	  for spef in $(call signoff_spefs,$$folder); do cmp -s $$folder/parasitics/SS.spef $$spef \
-	    || { echo "handoff: $$spef differs from $$folder/parasitics/SS.spef"; exit 1; }; done; done
-	@mkdir -p $(HANDOFF_CHANNEL) $(HANDOFF_TOP) $(HANDOFF_WORK)
+	$(call signoff_spef_check,$(CHANNEL_SIGNOFF))
+	@mkdir -p $(HANDOFF_CHANNEL) $(HANDOFF_WORK)
 	cp $(CHANNEL_VIEW_FILES) $(HANDOFF_CHANNEL)/
 	cp $(CHANNEL_SIGNOFF)/parasitics/SS.spef $(HANDOFF_CHANNEL)/msch_channel.spef
+
+handoff-layout-top:
+	$(call handoff_require,$(TOP_REPORT) $(TOP_FINAL_FILES) $(call signoff_spefs,$(TOP_SIGNOFF)) \
+	  $(HANDOFF_CHANNEL)/msch_channel.v $(HANDOFF_CHANNEL)/msch_channel.spef)
+	$(PYTHON) flow/scripts/signoff_layout.py --report $(TOP_REPORT) --layout $(TOP_FINAL_DEF)
+	$(call signoff_spef_check,$(TOP_SIGNOFF))
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
 	cp $(TOP_FINAL_DIR)/final.v $(HANDOFF_TOP)/msch.v
 	cp $(TOP_FINAL_DIR)/final.gds $(HANDOFF_TOP)/msch.gds
 	cp $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/msch.spef
-	cp $(CHANNEL_VIEWS)/msch_channel.v $(HANDOFF_CHANNEL)/msch_channel.spef $(HANDOFF_TOP)/
+	cp $(HANDOFF_CHANNEL)/msch_channel.v $(HANDOFF_CHANNEL)/msch_channel.spef $(HANDOFF_TOP)/
 
 # constraints of each level and mode, the corner chosen when they are read
 # The arrivals at each clock's reference register are measured on the routed netlist of each level, mode and
-# corner. The top times the partitions through the partition's views, as its layout and sign-off did.
+# corner. The top times the partitions through the partition's signed-off views, as its layout and sign-off did.
 handoff_libs_msch_channel = $(CELL_LIBS_$(1)) $(CHANNEL_MACRO_LIB)
-handoff_libs_msch = $(CELL_LIBS_$(1)) $(CHANNEL_VIEWS)/msch_channel_$(1).lib
+handoff_libs_msch = $(CELL_LIBS_$(1)) $(HANDOFF_CHANNEL)/msch_channel_$(1).lib
 
 # $(call handoff_arrivals,LEVEL,MODE,CORNER)
 define handoff_arrivals
@@ -73,11 +80,14 @@ define handoff_constraints
 
 endef
 
-handoff-sdc: handoff-layout
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_arrivals,msch_channel,$(mode),$(corner))$(call handoff_arrivals,msch,$(mode),$(corner))))
-	$(foreach mode,$(HANDOFF_MODES),\
-	  $(call handoff_constraints,msch_channel,$(mode),$(CHANNEL_REPORT))$(call handoff_constraints,msch,$(mode),$(TOP_REPORT)))
+handoff-sdc-channel: handoff-layout-channel
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arrivals,msch_channel,$(mode),$(corner))))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,msch_channel,$(mode),$(CHANNEL_REPORT)))
+
+handoff-sdc-top: handoff-layout-top
+	$(call handoff_require,$(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/msch_channel_%.lib))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arrivals,msch,$(mode),$(corner))))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,msch,$(mode),$(TOP_REPORT)))
 
 # timing views
 # Each is written in a session with one corner loaded, from the functional constraints without their driving
@@ -95,7 +105,7 @@ define handoff_view
 endef
 
 # partition
-$(HANDOFF_CHANNEL)/msch_channel_%.lib: handoff-sdc
+$(HANDOFF_CHANNEL)/msch_channel_%.lib: handoff-sdc-channel
 	$(call handoff_require,$(CHANNEL_FINAL_ODB) $(CHANNEL_MACRO_LIB))
 	$(call handoff_view,msch_channel,$*,$(CHANNEL_FINAL_ODB),$@)
 
@@ -109,8 +119,8 @@ $(HANDOFF_TOP)/msch.lef: FORCE
 	  $(HANDOFF_PNR) flow/scripts/top_views.tcl > $(HANDOFF_WORK)/msch_lef.log 2>&1; status=$$?; \
 	  grep "^top views\|^FAIL" $(HANDOFF_WORK)/msch_lef.log; exit $$status
 
-$(HANDOFF_TOP)/msch_%.lib: handoff-sdc
-	$(call handoff_require,$(TOP_FINAL_ODB) $(CHANNEL_VIEWS)/msch_channel_$*.lib)
+$(HANDOFF_TOP)/msch_%.lib: handoff-sdc-top
+	$(call handoff_require,$(TOP_FINAL_ODB) $(HANDOFF_CHANNEL)/msch_channel_$*.lib)
 	$(call handoff_view,msch,$*,$(TOP_FINAL_ODB),$@)
 
 handoff-top: $(HANDOFF_TOP)/msch.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/msch_%.lib)
@@ -162,7 +172,7 @@ compare_views = $(PYTHON) scripts/compare_views.py --optimism $(CHECK_MAX_OPTIMI
 
 CHECK_INPUTS := $(foreach level,msch_channel msch,$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.lef .v .spef \
     $(HANDOFF_MODES:%=.%.sdc) $(HANDOFF_CORNERS:%=_%.lib))) \
-  $(HANDOFF_CORNERS:%=$(CHANNEL_VIEWS)/msch_channel_%.lib) $(CHANNEL_REPORT) $(TOP_REPORT) $(CHANNEL_MACRO_LIB)
+  $(CHANNEL_REPORT) $(TOP_REPORT) $(CHANNEL_MACRO_LIB)
 
 .PHONY: check-views check-views-fails check-views-fails-optimistic
 check-views:
@@ -199,3 +209,22 @@ check-views-fails-optimistic:
 	  --modes func --corners ss > $(OPTIMISTIC_DIR)/compare.txt
 	cat $(OPTIMISTIC_DIR)/compare.txt
 	grep "^FAIL msch_channel func ss output_setup .*ps optimistic$$" $(OPTIMISTIC_DIR)/compare.txt
+
+# abstract of each level against another build's, whose LEFs stand in the folder ABSTRACT_BASE
+# Outline, pins, pin order, pin layers and pin shapes must be equal; obstructions may differ.
+.PHONY: abstract-compare abstract-compare-fails
+abstract-compare:
+	@test -n "$(ABSTRACT_BASE)" || { echo "abstract: name the other build's LEF folder in ABSTRACT_BASE"; exit 1; }
+	$(call handoff_require,$(ABSTRACT_BASE)/msch_channel.lef $(ABSTRACT_BASE)/msch.lef $(HANDOFF_CHANNEL)/msch_channel.lef \
+	  $(HANDOFF_TOP)/msch.lef)
+	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_BASE)/msch_channel.lef $(HANDOFF_CHANNEL)/msch_channel.lef
+	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_BASE)/msch.lef $(HANDOFF_TOP)/msch.lef
+
+# The comparison must fail on the partition's LEF with one pin shape moved.
+abstract-compare-fails:
+	$(call handoff_require,$(HANDOFF_CHANNEL)/msch_channel.lef)
+	@mkdir -p $(HANDOFF_WORK)
+	sed '0,/^ *RECT /s/\(^ *RECT\)  *[0-9.]*/\1 0.5/' $(HANDOFF_CHANNEL)/msch_channel.lef > $(HANDOFF_WORK)/moved_pin.lef
+	! $(PYTHON) scripts/compare_abstract.py $(HANDOFF_CHANNEL)/msch_channel.lef $(HANDOFF_WORK)/moved_pin.lef \
+	  > $(HANDOFF_WORK)/moved_pin.txt
+	grep "^FAIL abstract: msch_channel .*: shapes" $(HANDOFF_WORK)/moved_pin.txt

@@ -276,6 +276,10 @@ def main():
             near = all(any(box[0] - ACCESS_REACH <= x <= box[2] + ACCESS_REACH and
                            box[1] - ACCESS_REACH <= y <= box[3] + ACCESS_REACH for box in cells)
                        for x, y, _ in wire["ends"])
+            # a way in from a trunk track up to two reaches off, ending over the cell's own pin
+            near = near or (wire["length"] <= 2 * ACCESS_REACH and
+                            any(box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                                for box in cells for x, y, _ in wire["ends"]))
             if not near:
                 stray.append(f"{net} {wire['layer']} {wire['ends'][0][:2]}-{wire['ends'][1][:2]}")
     total = sum(lengths.values())

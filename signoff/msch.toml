@@ -1,15 +1,15 @@
-include = ["signoff/msch.limits.toml", "signoff/msch.sources.toml", "signoff/msch.frozen.toml"]
+include = ["signoff/msch.limits.toml", "signoff/msch.sources.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
-channel_views = "build/msch_channel/views"
+channel_views = "build/handoff/msch_channel"
 
-# the layout of release 1.1: the routed top of release 1.0 with the functional ECO
+# the partition enters by its signed-off views, written from its own sign-off run
 [files]
-synth = "build/msch_eco/synth/msch.v"
-def = "build/msch_eco/final.def"
-gds = "build/msch_eco/final.gds"
+synth = "build/msch/synth/msch.v"
+def = "build/msch/final.def"
+gds = "build/msch/final.gds"
 
 [[macro]]
 name = "msch_channel"

@@ -61,7 +61,8 @@ export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export SCAN_STITCH_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
@@ -69,6 +70,24 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # keeps a fifth of each limit in hand for the routed wire; two long configuration nets across the spine came out
 # 12% over the limit without it.
 export SLEW_MARGIN = 20
+
+# spare cells
+# One cluster every 16 um along the spine's centre leaves no spine cell farther than 20 um from a spare of each
+# kind. The batch controller gets one more where its registers are densest. The APB slave gets four clusters of
+# gates alone, sized by release 1.1's change of its TIMEOUT and ID registers, which mapped onto the spare kinds
+# needs 8 NAND2, 13 NOR2, 4 INV, 1 AOI22, 4 OAI22 and 6 AND2 within reach of its registers and no flop.
+export SPARE_CLUSTER = tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1 nand2 NAND2x1_ASAP7_75t_R 1 \
+  nor2 NOR2x1_ASAP7_75t_R 1 inv INVx1_ASAP7_75t_R 1 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 \
+  xor2 XOR2x1_ASAP7_75t_R 1 buf BUFx4f_ASAP7_75t_R 1 and2 AND2x2_ASAP7_75t_R 1 flop SDFHx1_ASAP7_75t_R 1
+export SPARE_GATE_CLUSTER = tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1 nand2 NAND2x1_ASAP7_75t_R 2 \
+  nor2 NOR2x1_ASAP7_75t_R 4 inv INVx1_ASAP7_75t_R 1 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 \
+  and2 AND2x2_ASAP7_75t_R 2
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_CLUSTER_WIDTH = 2.6
+export SPARE_AREA = spine
+export SPARE_PITCH_X = 16
+export SPARE_PITCH_Y = 16
+export SPARE_DENSE = u_apb_regs.* 4 SPARE_GATE_CLUSTER u_batch_ctrl.* 1 SPARE_CLUSTER
 
 # clock tree
 # The trunk and the spine taps are the block's own (clock_trunk.tcl); the tree builder grows the trees under the

@@ -13,6 +13,10 @@ set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
 }
+
+# the start layout's dont_touch marks, the spares' among them, which the ECO gives back once its repair is done
+set marked_cells [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
+set marked_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
 set touched [dict create]
 
 proc net_of {kind name {pin ""}} {
@@ -258,8 +262,28 @@ foreach inst [eco_new_cells] {
 destroy_wires [dict keys $touched]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 unset_dont_use $::env(DONT_USE_CELLS)
-set_dont_touch [get_cells $held_cells]
-unset_dont_touch [get_nets $held_nets]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set restored_cells 0
+foreach name $marked_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr restored_cells
+  }
+}
+set restored_nets 0
+foreach name $marked_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    incr restored_nets
+  }
+}
 global_connect
 
 # detailed route of the touched nets
@@ -291,6 +315,7 @@ puts $report "cells removed: [llength $removed]"
 foreach entry $removed {
   puts $report "  $entry"
 }
+puts $report "dont_touch as at the start: $restored_cells of [llength $marked_cells] cells, $restored_nets of [llength $marked_nets] nets"
 puts $report "nets routed again: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
   puts $report "  $name"

@@ -58,7 +58,21 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# spare cells
+# A cluster in every 15 um box of the core leaves no logic cell farther than 20 um from a spare of each kind. The
+# pick loop and the bank timers get a second cluster in the boxes where their registers are densest.
+export SPARE_CLUSTER = tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1 nand2 NAND2x1_ASAP7_75t_R 2 \
+  nor2 NOR2x1_ASAP7_75t_R 2 inv INVx1_ASAP7_75t_R 2 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 \
+  xor2 XOR2x1_ASAP7_75t_R 1 buf BUFx4f_ASAP7_75t_R 1 and2 AND2x2_ASAP7_75t_R 1 flop SDFHx1_ASAP7_75t_R 1
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_CLUSTER_WIDTH = 2.6
+export SPARE_AREA = core
+export SPARE_PITCH_X = 15
+export SPARE_PITCH_Y = 15
+export SPARE_DENSE = u_channel_picker.* 5 SPARE_CLUSTER u_bank_timers.* 3 SPARE_CLUSTER
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 
