@@ -138,7 +138,7 @@ $(eval $(call top_stage,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_
 $(eval $(call top_stage,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb,$(TOP_PLACE_HOOKS)))
 # The spine's long wires to the west ports and between the combine stages are buffered for timing here, ahead of
 # the clock tree, so the placed timing shows what the floorplan costs and not what plain slew repair leaves.
-$(eval $(call top_stage,3_6_place_repair_timing,$(TOP_RESULTS)/3_5_place_dp.odb,$(TOP_PLACE_HOOKS),\
+$(eval $(call top_stage,3_6_place_repair_timing,$(TOP_RESULTS)/3_5_place_dp.odb,$(TOP_PLACE_HOOKS) flow/msch/place_repair_done.tcl,\
   cp $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/3_place.odb && cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_place.sdc))
 
 $(TOP_DIR)/floorplan.def: $(TOP_RESULTS)/2_4_floorplan_pdn.odb

@@ -120,14 +120,15 @@ if {$kind eq "view"} {
   set_propagated_clock [all_clocks]
   puts "routed: $::referenced_outputs output delays set against the clock at their reference pin"
 
-  sta::with_output_to_variable report {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
-    fail "$session: the parasitic annotation report has no count of unannotated drivers"
+  source [file join [file dirname [info script]] annotation.tcl]
+  if {[catch {unannotated_drivers} counts]} {
+    fail "$session: $counts"
   }
+  lassign $counts listed open unannotated
   if {$unannotated > $::env(CHECK_MAX_UNANNOTATED)} {
     fail "$session: $unannotated drivers carry no parasitics"
   }
-  puts "routed: $unannotated drivers without parasitics"
+  puts "routed: $unannotated drivers without parasitics, $open more on no net"
 }
 
 # slack of every port, ps

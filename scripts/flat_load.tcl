@@ -27,12 +27,13 @@ foreach cell $partitions {
 }
 
 # every driven net with wire must carry parasitics, or the figures would rest on zero wire
-sta::with_output_to_variable report {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
-  puts "FAIL the parasitic annotation report has no count of unannotated drivers"
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {unannotated_drivers} counts]} {
+  puts "FAIL $counts"
   exit 1
 }
-puts "unannotated_drivers $unannotated"
+lassign $counts listed open unannotated
+puts "unannotated_drivers $unannotated ($open more on no net)"
 if {$unannotated > $::env(FLAT_MAX_UNANNOTATED)} {
   puts "FAIL $unannotated drivers carry no parasitics"
   exit 1

@@ -60,10 +60,10 @@ what = "unread_input"
 names = ["apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a field above bit 29, and unlisted bits ignore writes"
 
-# Each partition draws its own run's workload power, SRAMs included (6.59 mW), which its timing views do not carry.
+# Each partition draws its own run's workload power, SRAMs included (6.69 mW), which its timing views do not carry.
 [power]
 mode = "func"
-macro_mw.msch_channel = 6.59
+macro_mw.msch_channel = 6.69
 
 # scan ports in the functional mode, where they carry no data: the block keeps most of the period
 [[timing.port]]

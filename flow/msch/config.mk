@@ -66,6 +66,7 @@ export SCAN_STITCH_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/place_repair_done.tcl
 # Slew is repaired only on the placement's estimates (the repair after global routing is timing alone), so it
 # keeps a fifth of each limit in hand for the routed wire; two long configuration nets across the spine came out
 # 12% over the limit without it.
