@@ -85,17 +85,18 @@ foreach sink $eco_sinks {
   $iterm disconnect
   $iterm connect $net
   dict set touched [$net getName] 1
-  lappend orphans $old_net
+  lappend orphans [$old_net getName]
   puts "eco: $name/$pin moved from [$old_net getName] to [$net getName]"
 }
 
 # sweep the cells that now drive nothing
+# Nets go by name, since one can be reached twice and destroyed the first time.
 set removed {}
 while {[llength $orphans]} {
-  set net [lindex $orphans end]
+  set name [lindex $orphans end]
   set orphans [lrange $orphans 0 end-1]
-  set name [$net getName]
-  if {[llength [$net getBTerms]]} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
     continue
   }
   set driver NULL
@@ -133,7 +134,7 @@ while {[llength $orphans]} {
   }
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend orphans [$iterm getNet]
+      lappend orphans [[$iterm getNet] getName]
     }
   }
   lappend removed "[$driver getName] [$master getName]"
