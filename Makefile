@@ -40,7 +40,7 @@ early: early-channel early-top
 # everything that CI runs
 # The block's function sign-off takes about as long as all the rest, so it runs beside the others, each part in
 # order within itself.
-ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top
+ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top spare-mapping-fails
 
 CI_ORDER := function-block function-channel+ci-flow+model-test
 
