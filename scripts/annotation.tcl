@@ -18,7 +18,9 @@ proc unannotated_drivers {} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && ![llength [get_nets -quiet -of_objects $pin]]} {
+    set nets [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : "unknown"}]
+    # the timer gives an empty list or NULL for a pin on no net
+    if {$nets eq "" || $nets eq "NULL"} {
       incr open
     } else {
       incr wired

@@ -52,6 +52,7 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = 4
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_IN_BUFFER = BUFx2_ASAP7_75t_R
 
 # placement
 export PLACE_DENSITY = 0.62

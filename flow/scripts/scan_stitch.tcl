@@ -150,11 +150,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan stitch: no scan ports for chain $chain"
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$chain\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$chain\]"]
+    $scan_in connect $port_net
   }
+
+  # input buffer at the pin
+  # The chain's first flop can lie across the partition from the pin, and a timing view models the port net only
+  # as a load at the pin, which read the hold slack of that wire up to 6 ps better than the routed partition. A
+  # buffer at the pin keeps the wire inside the view.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)] scan_in_buffer_$chain]
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffer_${chain}_out"]
+  [$buffer findITerm Y] connect $net
   foreach cell $cells {
     [$cell findITerm SI] connect $net
     set net [[$cell findITerm QN] getNet]

@@ -16,7 +16,9 @@ UNITS = [
     ("mark unit", ("u_mark_unit.",), 0x59a14f),
     ("intake", ("u_intake.",), 0xb07aa1),
     ("command output", ("u_cmd_output.",), 0xedc948),
+    ("spare cells", ("spare_",), 0xff00ff),
 ]
+SPARE_UNIT = len(UNITS) - 1
 CLOCK_COLOUR = 0x17becf
 OTHER_COLOUR = 0xbab0ac
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
@@ -113,7 +115,7 @@ def main():
         if net in drivers:
             for inst, pin in sinks:
                 inputs[inst].append((pin, drivers[net]))
-    unit = {}
+    unit = {inst: SPARE_UNIT for inst in components if inst.startswith("spare_")}
     frontier = []
     for inst, (master, *_rest) in components.items():
         found = unit_of(inst)
