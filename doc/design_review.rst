@@ -156,6 +156,71 @@ Second review
      - ``apb_pready`` is low while the synchronized APB reset is active.
      - block ``+test=apb_reset``
 
+Spare-cell review
+-----------------
+
+The plan for the spare cells of release 1.2 was read against the flow scripts of
+release 1.1 before any layout was built with it. These faults were found, and
+each is fixed in the specification (sections Spare cells, Clocking and Scan) or
+the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare flops made after the scan stitch, or kept out of it, stand
+       outside every chain. The floorplan check holds every flop to a chain
+       and fails, and the flops can't be tested.
+     - serious
+     - Spare flops are made as scan flops at global placement, ahead of the
+       stitch, with data tied and the enable on ``scan_en``, and the stitch
+       chains them like any other flop.
+     - ``make spares-channel``, ``spares-top`` (every flop on one chain);
+       ``check-channel``; scan flush through every chain (``make
+       sim-checks``); run 017
+   * - E2
+     - The 20 um reach rule at the top also covers the port buffers in the
+       north and south strips. Clusters there would cost more than 2% of the
+       top's cell area and branch the clock tree 87 um up the channels.
+     - minor
+     - The rule covers the spine's logic. The strips, clock-tree cells, taps
+       and fill are outside it.
+     - ``make spares-top`` and ``spares-top-fails`` (a cluster removed); run
+       017
+   * - E3
+     - The top's layout and sign-off read partition views from the router's
+       extraction, while the partition's hand-off views waited on the top's
+       own sign-off report. Built from the signed-off views, the top would wait
+       on its own sign-off.
+     - serious
+     - Each level's views are written from its own sign-off run, the
+       partition's right after its run, and the top is laid out on them.
+     - ``make signoff`` order (partition, its sign-off and views, top);
+       ``check-views``; runs 017 and 019
+   * - E4
+     - Spares marked ``dont_touch`` before ``global_connect`` stay off VDD and
+       VSS, because ``global_connect`` skips a ``dont_touch`` cell.
+     - serious
+     - Supplies are joined first and the marks set after; the flow stops on
+       a spare pin that is not on its supply.
+     - ``make spares-channel``, ``spares-top`` (every spare's VDD and VSS
+       pins on the supply nets); run 017
+   * - E5
+     - A spare flop on ``clk`` where an APB change needs ``pclk``: the change
+       would cross clock domains without a synchronizer or put a ``pclk`` flop
+       into a ``clk`` chain.
+     - serious
+     - Each spare flop takes the clock of the functional flop nearest to it,
+       so those near the APB registers are on ``pclk`` and chained with them.
+     - ``make spares-top`` (each spare flop's clock against its nearest
+       functional flop, no chain mixes clocks); run 017
+
 Model checking
 --------------
 

@@ -130,39 +130,58 @@ Chain      Clock     Path
 18         ``pclk``  the top's APB registers
 =========  ========  =====================================================
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes (specification, section
+Spare cells). They are in the netlists, the SPEF and the GDS of both levels and
+change nothing at the abstract: outline, pins, pin layers and the kept M7 bands
+are those of release 1.1. Each spare is named ``spare_<cluster>_<kind><n>``,
+and each cluster's tie net ``spare_<cluster>_tie_low``.
+
+The spare flops are scan flops on the chains of their clock, so chain lengths
+differ from release 1.1, and ``make scan-flush-top`` prints them. They shift
+like any other flop and hold a constant in the functional mode. The spare gates
+draw leakage alone, which the power figures include.
+
+A metal-only change takes its cells from the nearest cluster, lifts
+``dont_touch`` from those cells alone, and keeps every other mark of the base
+layout, which ``flow/msch/eco.tcl`` restores after its repair.
+
 Views
 -----
 
 The views of the block and of its partition ``msch_channel`` are written under
-``build/handoff/`` from the finished layouts by ``make handoff``, which runs the
-targets below. The top's views time the partition through its own views, so the
-partition's files are handed over with them. The block's views come from the
-layout of release 1.1, the routed top of release 1.0 with the functional ECO.
+``build/handoff/`` by ``make handoff``, which runs the targets below. Each
+level's views come from its own layout and sign-off run, the partition's right
+after its run, and the top is laid out and signed off on the partition's views.
+The top's views time the partition through those same views, so the partition's
+files are handed over with them.
 
-============  ==========  ==========  =======================================  ===============
+============  ==========  ==========  =======================================  ======================
 Level         Corner      Mode        File under ``build/handoff/``            Target
-============  ==========  ==========  =======================================  ===============
+============  ==========  ==========  =======================================  ======================
 msch          all         all         ``msch/msch.lef``                        handoff-top
 msch          SS          functional  ``msch/msch_ss.lib``                     handoff-top
 msch          TT          functional  ``msch/msch_tt.lib``                     handoff-top
 msch          FF          functional  ``msch/msch_ff.lib``                     handoff-top
-msch          all         all         ``msch/msch.v``                          handoff-layout
-msch          all         all         ``msch/msch_channel.v``                  handoff-layout
-msch          all         all         ``msch/msch.spef``                       handoff-layout
-msch          all         all         ``msch/msch_channel.spef``               handoff-layout
-msch          all         all         ``msch/msch.gds``                        handoff-layout
-msch          SS, TT, FF  functional  ``msch/msch.func.sdc``                   handoff-sdc
-msch          SS, TT, FF  scan shift  ``msch/msch.shift.sdc``                  handoff-sdc
-msch_channel  all         all         ``msch_channel/msch_channel.lef``        handoff-layout
+msch          all         all         ``msch/msch.v``                          handoff-layout-top
+msch          all         all         ``msch/msch_channel.v``                  handoff-layout-top
+msch          all         all         ``msch/msch.spef``                       handoff-layout-top
+msch          all         all         ``msch/msch_channel.spef``               handoff-layout-top
+msch          all         all         ``msch/msch.gds``                        handoff-layout-top
+msch          SS, TT, FF  functional  ``msch/msch.func.sdc``                   handoff-sdc-top
+msch          SS, TT, FF  scan shift  ``msch/msch.shift.sdc``                  handoff-sdc-top
+msch_channel  all         all         ``msch_channel/msch_channel.lef``        handoff-layout-channel
 msch_channel  SS          functional  ``msch_channel/msch_channel_ss.lib``     handoff-channel
 msch_channel  TT          functional  ``msch_channel/msch_channel_tt.lib``     handoff-channel
 msch_channel  FF          functional  ``msch_channel/msch_channel_ff.lib``     handoff-channel
-msch_channel  all         all         ``msch_channel/msch_channel.v``          handoff-layout
-msch_channel  all         all         ``msch_channel/msch_channel.spef``       handoff-layout
-msch_channel  all         all         ``msch_channel/msch_channel.gds``        handoff-layout
-msch_channel  SS, TT, FF  functional  ``msch_channel/msch_channel.func.sdc``   handoff-sdc
-msch_channel  SS, TT, FF  scan shift  ``msch_channel/msch_channel.shift.sdc``  handoff-sdc
-============  ==========  ==========  =======================================  ===============
+msch_channel  all         all         ``msch_channel/msch_channel.v``          handoff-layout-channel
+msch_channel  all         all         ``msch_channel/msch_channel.spef``       handoff-layout-channel
+msch_channel  all         all         ``msch_channel/msch_channel.gds``        handoff-layout-channel
+msch_channel  SS, TT, FF  functional  ``msch_channel/msch_channel.func.sdc``   handoff-sdc-channel
+msch_channel  SS, TT, FF  scan shift  ``msch_channel/msch_channel.shift.sdc``  handoff-sdc-channel
+============  ==========  ==========  =======================================  ======================
 
 The top's GDS is merged with the eight partitions' GDS. Its abstract leaves the
 kept M7 bands open between strips of obstruction, and offers the M8 and M9
@@ -172,12 +191,10 @@ Each Liberty view is written from the level's routed database with sign-off's
 extraction of it, which is also the SPEF handed over, in a session with one
 corner loaded. It is written from the functional constraints without their
 driving cells, with the scan enable left free, so it also holds the shift arcs.
-The top's view times the partitions through the views that the top's layout and
-sign-off used. Those were written from the router's extraction and can read up
-to 10 ps more slack at the partition's ports than the partition's hand-off
-views, so the partition's views in the hand-off are not the ones inside the
-top's view. ``make handoff-layout`` stops unless each level's sign-off report
-was made on the final layout that is handed over.
+The top's view times the partitions through the partition's hand-off views,
+which the top's layout, its sign-off and the flat timing of the block read too.
+``make handoff-layout-channel`` and ``handoff-layout-top`` stop unless the
+level's sign-off report was made on the final layout that is handed over.
 
 One constraint file serves every corner. The corner is set in the Tcl variable
 ``msch_corner`` (``ss``, ``tt`` or ``ff``) before the file is read, and is SS

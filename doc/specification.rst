@@ -772,6 +772,64 @@ the M7 tracks over the block (1,616 of 6,422) is kept for the chip's routing, in
 evenly spaced bands free of every top shape, power included. Flops, clock gates
 and cells with four or more inputs get one site of padding on each side.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late change can be made in the metal
+and via layers alone. The spares stand in clusters, and every cluster holds its
+own tie cells. The inputs of every spare gate and the data input of every spare
+flop are tied to the cluster's TIELO, gate outputs are left open, and the TIEHI
+output is left open for a change that needs a high input. All spares are RVT.
+
+=============  ===========  =========  =========  ===========
+Kind           Cell         Partition  Top        Top, APB
+=============  ===========  =========  =========  ===========
+tie high       TIEHIx1      1          1          1
+tie low        TIELOx1      1          1          1
+NAND2          NAND2x1      2          1          2
+NOR2           NOR2x1       2          1          4
+inverter       INVx1        2          1          1
+AOI22          AOI22x1      1          1          1
+OAI22          OAI22x1      1          1          1
+XOR2           XOR2x1       1          1          0
+buffer         BUFx4f       1          1          0
+AND2           AND2x2       1          1          2
+scan flop      SDFHx1       1          1          0
+cluster area   (um2)        1.56       1.34       1.12
+=============  ===========  =========  =========  ===========
+
+The mix follows the changes that each level is likely to need. The partition's
+pick loop and bank timers are comparators, counters and select logic, which
+take XOR2 for the compares and NAND2, NOR2, AOI22 and OAI22 for enables and
+selects. ASAP7 has no MUX2, and an AOI22 with an inverter stands in for one. No
+ASAP7 scan flop has a reset pin, so every cluster with a flop also holds an AND2
+as its synchronous reset gate. The BUFx4f drives a 50 um wire, for a change that
+reaches across a unit. The top's clusters hold one of each kind. The APB slave's
+register and decode logic gets clusters of gates alone, sized by the change of
+release 1.1 (the TIMEOUT and ID registers). That change, mapped onto the spare
+kinds alone, takes 8 NAND2, 13 NOR2, 4 inverters, 1 AOI22, 4 OAI22 and 6 AND2
+and no flop, and the spares within 20 um of the APB registers must hold at
+least that many of each.
+
+The spares take about 1.5% of each level's standard-cell area, and at most 2%.
+They are placed after global placement, so the starting utilization of 52%
+counts the synthesized netlist alone. In the partition a cluster stands in every
+15 um box of the core that holds logic cells, with five more where the pick
+loop's registers are densest and three where the bank timers' are. In the top a
+cluster stands in every 16 um of the spine's length, with one more at the batch
+controller and four APB clusters at the APB slave. No logic cell lies farther
+than 20 um (Manhattan, centre to centre) from a spare of each kind. At the top
+the rule covers the spine's logic. The port buffers in the north and south
+strips, clock-tree cells, taps and fill are outside it, because clusters in the
+strips would cost more than 2% and branch the clock tree 87 um up the channels.
+
+Gates and tie cells are ``dont_touch``, so that repair and the tree builder
+leave them alone. Their supply pins are joined first, because global_connect
+skips a ``dont_touch`` cell. Flops are left free, since a ``dont_touch`` flop
+stops the tree builder. A change lifts ``dont_touch`` only from the spares that
+it uses and keeps every other mark. Padding holds for the spares as for any
+other cell, and no spare or tie net uses a kept track.
+
 Power grid
 ----------
 
@@ -823,6 +881,11 @@ from ``clk`` to every register of the block at the slow corner, split as at most
 Clock gates are ASAP7 ICG cells behind ``msch_clock_gate``, with the test enable
 on ``scan_en``.
 
+Every spare flop hangs on the root net of the clock of the functional flop
+nearest to it, so the spare flops near the APB registers are on ``pclk`` and the
+others on ``clk``, and a change never crosses clock domains without a
+synchronizer.
+
 
 Scan
 ----
@@ -832,4 +895,7 @@ k (0 to 15) runs through chain k mod 4 of the upper partition of column k div 4
 and then the same chain of the lower partition. The top adds chains 16 and 17 on
 ``clk`` and chain 18 on ``pclk``. No chain mixes clocks, and none ends on a
 synchronizer's first stage. The scan ports stand in the RTL with outputs tied
-low until the chains are stitched.
+low until the chains are stitched. In the partition every scan input and
+output has a buffer at its pin. Spare flops are scan flops like the rest.
+They are created before the chains are stitched, with the enable on
+``scan_en``, and each joins a chain of its own clock.
