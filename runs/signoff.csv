@@ -2,30 +2,30 @@ name,figure,value
 msch,bench_accept_interval,1
 msch,bench_hit_column_interval,3
 msch,bench_turnover_cycles,22
-msch,cell_area_um2,2476.49
+msch,cell_area_um2,2465.39
 msch,core_area_um2,83127.9
 msch,die_area_um2,83127.9
 msch,excepted_endpoints,336
 msch,exceptions,14
-msch,hold_slack_ns,0.0058
+msch,hold_slack_ns,0.010123
 msch,max_delays_ns,1.25
 msch,period_ns,1.25
-msch,power_mw,54.9662
-msch,setup_slack_ns,0.047595
-msch,synth_cells,9066
-msch,timed_endpoints,18600
-msch,wire_length_um,240278
+msch,power_mw,55.5494
+msch,setup_slack_ns,0.083373
+msch,synth_cells,9053
+msch,timed_endpoints,18652
+msch,wire_length_um,241040
 msch_channel,bench_accept_interval,1
 msch_channel,bench_hit_column_interval,3
-msch_channel,cell_area_um2,4286.1
+msch_channel,cell_area_um2,4331.06
 msch_channel,core_area_um2,7688.18
 msch_channel,die_area_um2,8071.81
 msch_channel,excepted_endpoints,0
 msch_channel,exceptions,2
-msch_channel,hold_slack_ns,0.010868
+msch_channel,hold_slack_ns,0.012041
 msch_channel,period_ns,1.25
-msch_channel,power_mw,6.59322
-msch_channel,setup_slack_ns,0.097851
+msch_channel,power_mw,6.68125
+msch_channel,setup_slack_ns,0.07194
 msch_channel,synth_cells,26031
-msch_channel,timed_endpoints,18966
-msch_channel,wire_length_um,172061
+msch_channel,timed_endpoints,19056
+msch_channel,wire_length_um,172725
