@@ -3,12 +3,10 @@ Lomma-MSCH implementation report
 
 This report gives, for each target of *Lomma-MSCH specification*, how it was
 met: the decision in the design or the floorplan, the script that sets or checks
-it, the measured figure and the run that gave it. The block is release 1.1: the
-partition and the top's layout of release 1.0 (run 012, one rebuild of both
-levels from a fresh checkout of commit 7c04454), with a functional ECO of the
-top's configuration registers (run 014). The partition's figures come from run
-012 and the top's and the block's from run 014, unless another run is named.
-The records of the runs are in ``runs/``.
+it, the measured figure and the run that gave it. The block is release 1.2: a
+new layout of both levels from release 1.1's RTL, with spare cells designed in
+(section Spare cells). The figures come from run 017 unless another run is
+named. The records of the runs are in ``runs/``.
 
 Timing
 ------
@@ -19,17 +17,24 @@ between a partition and the spine (specification, section Partition budgets).
 Both levels synthesize with LVT, RVT and SLVT cells mixed, repair timing after
 placement and again after the clock tree with the port delays measured from the
 mean register arrival, and repair at two corners. The derates of 0.95 and 1.05
-stand in every mode's constraints. Sign-off read +97.9 ps of setup slack in
-the partition and +47.6 ps in the top, each the worst of both modes and three
-corners. The block timed flat, with both netlists and their parasitics in one
-session (``make flat-top``, ``scripts/flat_timing.tcl``), read +36.8 ps.
+stand in every mode's constraints. Sign-off read +71.9 ps of setup slack in
+the partition and +83.4 ps in the top, each the worst of both modes and three
+corners. The block timed flat, with both netlists and sign-off's parasitics of
+both levels in one session (``make flat-top``, ``scripts/flat_timing.tcl``),
+read +56.8 ps. The partition gave up 26 ps against release 1.1 (+97.9 ps). Its
+worst path runs in the pick loop, from the channel picker's issue register to
+the bank timers' CCD flag, launched from the east-north clock tap and captured
+at the east-south tap 32 ps earlier. The spare flops load the leaf nets, and
+the scan input buffers moved chain 0's hold buffers, so the tree and the
+placement came out otherwise than in release 1.1. The top gained 36 ps on
+release 1.1 (+47.6 ps).
 
 **Hold at SS and FF.** The flow repairs hold at both corners with a margin of
 15 ps in the partition and 10 ps in the top. Each timing view of the partition
 is written in a session with one corner loaded and from constraints without the
 clock port's driving cell, so the top sees the fast clock-to-output at FF.
-Sign-off read +10.9 ps in the partition and +5.8 ps in the top; flat timing
-read +11.3 ps, which also holds the paths inside each partition against the
+Sign-off read +12.0 ps in the partition and +10.1 ps in the top; flat timing
+read +10.1 ps, which also holds the paths inside each partition against the
 top's real clock arrivals.
 
 **Insertion delay at most 600 ps and skew at most 100 ps.** Both levels build
@@ -38,16 +43,16 @@ their own clock trunk (``flow/scripts/clock_trunk.tcl`` in the partition,
 under each partition clock pin, and the spine's registers are balanced to the
 partitions' mean register arrival from the partition's timing view. The figure
 that the target names, from ``clk`` to every register of the block at SS, is
-measured flat by ``make clock-top`` (``scripts/flat_clock.tcl``): 404.6 ps
-of insertion delay and 83.8 ps of skew. Sign-off's own clock skew of the top
-reads 107 ps, because it counts the ``pclk`` registers with the
+measured flat by ``make clock-top`` (``scripts/flat_clock.tcl``): 402.0 ps
+of insertion delay and 61.7 ps of skew. Sign-off's own clock skew of the top
+reads 97.9 ps, because it counts the ``pclk`` registers with the
 ``clk`` ones; it is not the target's figure and no limit of sign-off is missed.
 
 **Channel pick and bank-state update in one cycle.** The pick loop (sixteen bank
 winners, their timers and the channel picker) is one register-to-register
 stage in the RTL, and it meets setup at SS with the rest of the partition. The
 worst path of the partition at SS runs from the channel picker's issue register
-to the command output's row register.
+to the bank timers' CCD flag.
 
 **Port budgets.** The block's budgets (550 ps request, 450 ps command, 500 ps
 bank blocked, 5 ns APB) are the delays of ``constraints/msch.func.sdc``.
@@ -57,8 +62,14 @@ are written from sign-off's extraction, and the arrivals are the reference
 register's early and late arrivals measured on it. ``make check-views`` times
 each level's Liberty view with its hand-off constraints in both modes and
 compares every port's setup and hold slack with the routed netlist's: a view
-may read at most 5 ps better and 25 ps worse. On the layouts of release 1.1 the
-worst view read 3.0 ps better and 2.8 ps worse. Release 1.0's
+may read at most 5 ps better and 25 ps worse. On the layouts of release 1.2 the
+worst view read 3.4 ps better and 3.3 ps worse. The top's layout, its sign-off
+and the flat timing read the partition's views and parasitics from the
+partition's own sign-off run, which are the ones handed over, so the block is
+timed on one partition model. The first read-back of the spare base found the
+partition's view 6.4 ps optimistic on input hold at ``scan_in[0]``, whose chain
+starts 78 um from its pin; a buffer at each scan input pin keeps that wire
+inside the view. Release 1.0's
 views, written from the router's extraction with the mean arrival scaled by
 0.95 and 1.05, read up to 37.6 ps better at the top and 19.0 ps in the
 partition by the same measure.
@@ -89,13 +100,14 @@ kept bands. Padding is set before every legalisation
 (``flow/scripts/padding.tcl``). ``make layout-channel`` and ``make layout-top``
 (``scripts/check_layout.py``, ``scripts/top_layout.py``) read the routed DEF:
 99.3% of the partition's trunk length is on M5 and M6 (the rest is pin
-access at the clock pin and the taps) and all of the top's on M6 and M7; no wire
+access at the clock pin and the taps, where a way in from a trunk track may
+run up to 1 um and end over its buffer) and all of the top's on M6 and M7; no wire
 lies on a kept track and no padding is violated, at either level.
 
 **SLVT at most 28% of cells.** Synthesis maps to RVT, LVT and SLVT cells, and
 timing repair adds faster cells only on paths that miss, so few SLVT cells are
 needed at 800 MHz. ``make slvt-channel`` and ``make slvt-top`` count them in the
-routed netlists: 1.4% of the block's cells.
+routed netlists: 1.7% of the block's cells.
 
 Power
 -----
@@ -106,10 +118,10 @@ straps and its supply pins on M6; the top adds M7 straps outside the kept bands
 and an M8 and M9 mesh (``flow/scripts/pdn.tcl``, ``flow/msch/pdn.tcl``).
 Sign-off takes its power sources as points over each bump's 16 um pad on the M9
 straps (``scripts/top_power_sources.py``, which writes
-``signoff/msch.sources.toml``). Sign-off read 0.187% in the partition and
-0.561% in the top. The SRAMs draw exactly 1.2 mW each, from a run-time copy of
+``signoff/msch.sources.toml``). Sign-off read 0.177% in the partition and
+0.569% in the top, with the spares' leakage in. The SRAMs draw exactly 1.2 mW each, from a run-time copy of
 the kit's Liberty without internal power and 1.2 mW added per instance in the
-configuration. The SRAMs have typical views only, so the power (55.0 mW for
+configuration. The SRAMs have typical views only, so the power (55.5 mW for
 the block at TT on the workload) and both drops are estimates.
 
 Function and throughput
@@ -137,8 +149,8 @@ logic). A pattern is shifted through every scan chain, and the four-state reset
 runs leave no control output unknown (``make sim-checks``). Both simulate the
 final netlists handed over, each written from its level's final database
 without taps, fillers and decaps and held equal to the hand-off netlist, so the
-clock trees, hold buffers, port buffers and the ECO's cells are in every path:
-four chains and 4,625 flops in the partition, 19 chains and 40,030 flops in the
+clock trees, hold buffers, port buffers and the spare flops are in every path:
+four chains and 4,670 flops in the partition, 19 chains and 40,416 flops in the
 block. They run without cell or wire delays, so they show every chain's length,
 order and polarity and the reset values, not shift timing, which rests on
 sign-off's timing of the shift mode.
@@ -158,22 +170,81 @@ timing in simulation, and a TIMEOUT of 65,535 in the block's testbench, which
 does not run long enough to see the batch that it starts (the reference model
 checks it). Antennas are not judged, because the kit has no antenna rules.
 
-Functional ECO
---------------
+Spare cells
+-----------
 
-Release 1.1 changes TIMEOUT (a write of 1 to 6 stores 7) and ID (0x4D530101)
-on the routed top of release 1.0, as a late change to a finished block is made
-(``make final-eco``). The top's layout flow builds release 1.0 from its own
-RTL, the current sources with ``rtl/release-1.0.patch`` taken back, which
-``make release-1.0-check`` holds to the history. The current RTL is synthesized
-as a reference only. Equivalence of the two syntheses names the changed
-registers (``reg_timeout[2:0]`` and ``apb_prdata[0]``), and
-``flow/scripts/eco_cones.py`` copies their data cones from the new netlist,
-reusing every old gate of the same structure that the layout still has. The
-patch is applied to the old netlist first and proved equal to the new one.
-``flow/msch/eco.tcl`` then adds the cells to the routed database, removes those
-left driving nothing, legalizes only the new cells with every other cell locked
-and routes the touched nets again. Sign-off's ``frozen`` check holds ports,
-pins, pin order, outline, clock tree and placement to release 1.0's layout, and
-``equiv`` and ``rtl`` prove the result against the new RTL: 32 cells added, 2
-removed, none moved or resized, 80 nets rerouted.
+**Mix, amount and places.** ``flow/scripts/spares.tcl`` places the clusters
+after global placement and ahead of the scan stitch, from the settings of each
+level's ``config.mk`` (specification, section Spare cells). It finds the logic
+cells, the blocks, the spine and the units' registers by query. The legalizer
+had pushed the clusters out of the spine's middle, where a placement region
+keeps other cells out of the batch controller's box, so a cluster that falls in
+a region joins its group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - clusters
+     - 45: 37 on the grid, 5 at the pick loop, 3 at the bank timers
+     - 30: 25 on the grid, 1 at the batch controller, 4 APB clusters
+   * - spare cells
+     - 630
+     - 338
+   * - spare flops
+     - 45, on ``clk``
+     - 26, 25 on ``clk`` and 1 on ``pclk``
+   * - spare area
+     - 70.20 um2
+     - 39.37 um2
+   * - cell area without spares
+     - 4,260.86 um2
+     - 2,426.02 um2
+   * - share of the cell area
+     - 1.65%
+     - 1.62%
+   * - cells without and with spares
+     - 30,540 and 31,170
+     - 16,817 and 17,155
+   * - worst reach, any kind
+     - 15.42 um
+     - 17.98 um
+
+The starting utilization of the partition stays 52.0%, since it counts the
+synthesized netlist. Sign-off's utilization of the routed partition is 62.8%
+with the spares, of which they take 0.9 points of the core.
+
+**Sized by release 1.1's change.** ``make spare-mapping`` maps the 32 cells of
+release 1.1's patch (kept as generated data in ``tests/spares``) onto the spare
+kinds alone by synthesis with a library of those kinds, and proves the result
+equal to the patch: 8 NAND2, 13 NOR2, 4 inverters, 1 AOI22, 4 OAI22 and 6 AND2,
+36 cells and no flop. The spares within 20 um of the APB registers hold 10
+NAND2, 18 NOR2, 6 inverters, 6 AOI22, 6 OAI22 and 10 AND2 (``make
+spares-top``).
+
+**The check.** ``make spares-channel`` and ``make spares-top``
+(``scripts/check_spares.py``, with ``scripts/spares_dump.tcl`` for what the DEF
+does not carry) read the routed layout and hold it to the plan: the mix of
+every cluster, the share, the 20 um reach of each kind from every logic cell,
+ties and open outputs, every flop on exactly one chain with one clock, each
+spare flop on its nearest functional flop's clock and on ``scan_en``, every
+spare's supply pins on VDD and VSS, and ``dont_touch`` on gates, ties and tie
+nets but not on flops. ``spares-channel-fails`` and ``spares-top-fails`` remove
+one cluster and must fail on reach (26.7 um and 24.8 um). Timing repair may
+resize a spare flop, which the check accepts within the SDFH family and
+reports; none was resized in the final layouts. Padding and kept tracks are
+held for the spares by the layout checks, as for any cell, and the scan flush
+shifts through every spare flop.
+
+**The ECO stage on the new base.** ``flow/msch/eco.tcl`` now gives back the
+start layout's ``dont_touch`` marks after its repair, where it set them on every
+held cell before. A trial ECO on the new base (ID changed in a scratch copy,
+not kept) first stopped on a net that two moved register pins had left, which
+the sweep now takes by name. On the final top it then added 23 cells, removed
+8, routed 60 nets again and gave back all 312 marked spare gates and ties and
+all 30 tie nets; the spare check passed on its layout. The trial held the top's
+synthesized netlist with ``make -o``, since the top's layout flow synthesizes
+the current RTL.

@@ -179,3 +179,13 @@ um2 (macros aside).
      - 0
      - 4,286 / 2,476
      - 016_clean_rebuild_1_1.rst
+   * - 017
+     - both
+     - release 1.2 with spare cells, whole sign-off of both levels (PASS)
+     - +0.072 / +0.083
+     - 0
+     - +0.012 / +0.010
+     - 0
+     - 0
+     - 4,331 / 2,465
+     - 017_spare_base.rst
