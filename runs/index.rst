@@ -189,3 +189,13 @@ um2 (macros aside).
      - 0
      - 4,331 / 2,465
      - 017_spare_base.rst
+   * - 018
+     - both
+     - release sign-off of release 1.2 (PASS)
+     - +0.072 / +0.083
+     - 0
+     - +0.012 / +0.010
+     - 0
+     - 0
+     - 4,331 / 2,465
+     - 018_release_1_2.rst
