@@ -842,15 +842,15 @@ fed from a VDD and a VSS bump on a 50 um grid each, and sign-off takes as power
 sources points spread over each bump's 16 um pad on the M9 straps beneath it.
 
 The static drop is limited to 2% per rail, shared as 0.5% inside a partition and
-1.5% in the top. The block holds about 40,000 flops (4,625 in each partition and
-3,030 in the top), which at about 1.1 uW each on the clock pin draw 44 mW, and 16
-SRAMs at 1.2 mW each, 19 mW. That alone would be about 0.75 W/mm2 over the
+1.5% in the top. The block holds about 40,000 flops (4,670 in each partition
+and 3,056 in the top, spares included), which at about 1.1 uW each on the clock
+pin draw 44 mW, and 16 SRAMs at 1.2 mW each, 19 mW. That alone would be about 0.75 W/mm2 over the
 block's 0.083 mm2 if every flop were clocked in every cycle; the design review
 took 1.2 to 1.5 W/mm2 as the upper range. With its clock gates the partition
-draws 6.59 mW on the sign-off workload at TT (clock network 1.45 mW, SRAMs
+draws 6.68 mW on the sign-off workload at TT (clock network 1.49 mW, SRAMs
 2.41 mW), so the block draws about 55 mW with the top's own 2 mW, about
 0.66 W/mm2. At that density the top's drop with sources spread over the bump
-pads is about 0.56%, within its 1.5% share, and the partition's 0.19% within
+pads is about 0.57%, within its 1.5% share, and the partition's 0.18% within
 its 0.5%. The SRAMs are
 counted at exactly 1.2 mW each: the flow and sign-off read a run-time copy of
 the macro's Liberty without internal power, and the configuration adds 1.2 mW
