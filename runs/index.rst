@@ -199,3 +199,13 @@ um2 (macros aside).
      - 0
      - 4,331 / 2,465
      - 018_release_1_2.rst
+   * - 019
+     - both
+     - clean rebuild of release 1.2, whole sign-off of both levels (PASS)
+     - +0.072 / +0.083
+     - 0
+     - +0.012 / +0.010
+     - 0
+     - 0
+     - 4,331 / 2,465
+     - 019_clean_rebuild_1_2.rst
