@@ -55,19 +55,20 @@ ci-part-%:
 	done; exit $$status
 
 # The block bench must fail on each of its injected faults: +corrupt=1 to 8 change what the bench sees, 9 to 14 shorten
-# one timing parameter of the block model, 15 flips one expected req_ready, 16 and 17 alter the model's spine, and 18
-# lets the bench's register model keep a TIMEOUT write of 1 to 6 as written. Fault 18 runs in the timeout_values test,
-# which writes such values; the others run in the config test.
+# one timing parameter of the block model, 15 flips one expected req_ready, 16 and 17 alter the model's spine, 18
+# lets the bench's register model keep a TIMEOUT write of 1 to 6 as written, and 19 a tCCD write of 0 to 2. Fault 18
+# runs in the timeout_values test and fault 19 in the tccd test, which write such values; the others run in the config
+# test.
 .PHONY: bench-selftest-block
 bench-selftest-block:
 	@mkdir -p build/sim
-	@for fault in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18; do \
-	  test=config; if [ $$fault = 18 ]; then test=timeout_values; fi; \
+	@for fault in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19; do \
+	  test=config; if [ $$fault = 18 ]; then test=timeout_values; fi; if [ $$fault = 19 ]; then test=tccd; fi; \
 	  $(MAKE) --no-print-directory sim-block TEST="$$test +corrupt=$$fault" > build/sim/corrupt_$$fault.log 2>&1; \
 	  if tail -n 1 build/sim/corrupt_$$fault.log | grep -q "BENCH PASS"; then \
 	    echo "fault $$fault: the bench passed"; exit 1; fi; \
 	  grep -m 1 "BENCH FAIL" build/sim/corrupt_$$fault.log || { echo "fault $$fault: no failure line"; exit 1; }; \
-	done; echo "all eighteen faults caught"
+	done; echo "all nineteen faults caught"
 
 # Every level from the sources to GDS, the whole sign-off of each, the hand-off views and the project's own checks.
 # Each level's views come from its own sign-off run, and the top is laid out and signed off on the partition's:

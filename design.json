@@ -71,7 +71,8 @@
       "+test=load",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=tccd"
     ]
   },
   "spec": "doc/specification.rst",

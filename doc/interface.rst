@@ -110,14 +110,15 @@ writes.
 =======  ========  ======  ==============================================================
 Offset   Name      Access  Fields (reset value)
 =======  ========  ======  ==============================================================
-0x000    ID        RO      [31:0] identification, 0x4D530101 (revision 1.1)
+0x000    ID        RO      [31:0] identification, 0x4D530103 (revision 1.3)
 0x004    CAP       RW      [2:0] marking cap (4); a write of 0 stores 1
 0x008    TIMEOUT   RW      [15:0] batch timeout in core cycles (1024); 0 turns it off,
                            a write of 1 to 6 stores 7
 0x00C    TIMING0   RW      [5:0] tRCD (15), [11:6] tRP (15), [17:12] tRAS (34),
                            [23:18] tRRD (4), [29:24] tFAW (16)
 0x010    TIMING1   RW      [5:0] tCCD (3), [11:6] tWR (28), [17:12] tRTP (6),
-                           [23:18] tWTR (10), [29:24] tRTW (10)
+                           [23:18] tWTR (10), [29:24] tRTW (10); a write of 0 to 2
+                           to tCCD stores 3
 0x014    STATUS    RO      [0] dirty, [1] transfer request high
 =======  ========  ======  ==============================================================
 

@@ -507,6 +507,13 @@ only while both request and synchronized acknowledge are low, so it is stable
 whenever the core can load it. The synchronizers of both directions have no
 reset.
 
+A write of 0, 1 or 2 to tCCD (TIMING1[5:0]) stores 3, and every other field of
+the write is stored as written. A burst occupies the x16 data bus for three
+core cycles at LPDDR5X-8533, so a shorter column spacing would put two bursts
+on the bus at once. The registers therefore never hold a tCCD below 3, and the
+command port never shows two column commands of one channel closer than three
+cycles.
+
 The core shadows reach the partitions through the column nodes' configuration
 registers and the partitions' input registers, two cycles later. A new timing
 parameter applies to every counter loaded from then on; counters already running
@@ -584,6 +591,16 @@ exactly that many cycles apart, and for 0 and 65,535 every pick over 400 cycles
 must show one parity. The batch that a timeout of 65,535 starts, and the count
 stopping at its largest value, are not reached in simulation; the reference
 model checks both.
+
+The tccd test writes 63, 4, 0, 2, 3, 4 and 1 to tCCD and reads each back (3
+for the writes of 0 to 2), with the other TIMING1 fields changed once, and reads
+ID before and after. Every channel's port is watched for two column commands
+closer than three cycles throughout. After each write a stream of 40 row-hit
+reads to one bank of every channel, with ``cmd_ready`` held high, must show
+them exactly tCCD apart (4 or 3), and after the writes of 0 and 1 mixed traffic
+runs with and without stalls. A write of 3 would store 3 with either floor
+rule (below 3 or at most 3), so that change of the rule cannot be seen at the
+ports.
 
 Two kinds of cycles stay open in the block's testbench. A configuration write
 crosses from ``pclk`` to ``clk`` through two-flop synchronizers, so the cycle in

@@ -9,7 +9,7 @@ TOP_REPORTS := $(TOP_DIR)/orfs/reports/asap7/msch/base
 check_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 
 # ID register value of the revision under check, in hexadecimal, for the RTL and the netlist run
-CHECK_BLOCK_ID ?= 4d530101
+CHECK_BLOCK_ID ?= 4d530103
 
 # cell models
 # The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so their models are copies
