@@ -72,14 +72,15 @@ bench-selftest-block:
 
 # Every level from the sources to GDS, the whole sign-off of each, the hand-off views and the project's own checks.
 # Each level's views come from its own sign-off run, and the top is laid out and signed off on the partition's:
-# partition, its sign-off and views, then the top, its sign-off and views.
+# partition, its sign-off and views, then the top, its sign-off and views. The top is release 1.2's routed top, built
+# from that release's RTL, with the metal-only ECO of release 1.3.
 .PHONY: signoff
 signoff:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel spares-channel
 	$(SIGNOFF) run signoff/msch_channel.toml
 	$(MAKE) handoff-channel
-	$(MAKE) final-top checks-top spares-top picture-top-routed sim-checks
+	$(MAKE) release-1.2-check final-top final-metal checks-top spares-top picture-top-routed sim-checks
 	$(SIGNOFF) run signoff/msch.toml
 	$(MAKE) handoff-top check-views
 	@echo "signoff: ended $$(date -u '+%F %T')"

@@ -221,6 +221,70 @@ the flow.
      - ``make spares-top`` (each spare flop's clock against its nearest
        functional flop, no chain mixes clocks); run 017
 
+Metal-only ECO review
+---------------------
+
+The plan for release 1.3, a metal-only change of release 1.2's routed top, was
+read against the flow scripts of release 1.2 before the change was made. These
+faults were found, and each is fixed in the specification (sections
+Configuration and Spare cells) or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The database refuses to take a pin off a ``dont_touch`` net. With only
+       the used spares' marks lifted, their inputs can't leave the clusters'
+       tie nets.
+     - serious
+     - The edit lifts the marks of the used spares and of their clusters'
+       tie nets, and restores every mark but the used spares' own by name from
+       the start layout, after the edit and again after the trip through DEF.
+     - ``make final-metal`` (mark counts before and after in the ECO's
+       record); ``spares-top`` and its failing case (a used spare left
+       marked); run 020
+   * - F2
+     - Cutting a replaced gate's output leaves the inputs of the next gate in
+       its chain undriven, a floating gate that sign-off's ``structure`` check
+       fails; tying them would take the tie nets.
+     - serious
+     - Old nets are cut only at the register pins that the patch takes over,
+       and every left-behind gate stays on its own input and output nets.
+     - sign-off ``structure`` and ``frozen`` (no cell removed); run 020
+   * - F3
+     - Tie-net metal held in place on a used spare's input shorts that input
+       to its new driver.
+     - serious
+     - The tie net of each cluster with a used spare is routed again whole,
+       so it reaches only the pins that stay on it.
+     - sign-off ``lvs`` and ``drc``; ``spares-top`` and its failing case (a
+       used spare's input on its tie net); run 020
+   * - F4
+     - Two GDS streams of one layout differ in the time stamps of their
+       headers, so a byte comparison can't show that the base is release
+       1.2's layout.
+     - minor
+     - DEF and LEF are compared byte for byte, the GDS by what it draws
+       (KLayout's LayoutDiff).
+     - ``make base-compare`` and ``base-compare-fails`` (one shape removed);
+       run 020
+   * - F5
+     - The floor's mutant ``< 3`` made ``<= 3`` stores 3 for a write of 3
+       either way, so no test can catch it, while other floor mutants must be
+       caught.
+     - minor
+     - It is listed as an equivalent mutant. The tccd test reads back writes
+       of 0 to 4 and 63 and measures the column spacing after writes of 0, 1
+       and 2.
+     - block ``+test=tccd`` (mutants ``< 2`` and ``< 1`` fail it); bench
+       fault 19 (``make bench-selftest-block``); run 020
+
 Model checking
 --------------
 

@@ -113,6 +113,12 @@ drained reports; in release 1.0 such a write was stored as written and left
 every batch to the timeout. Writes of 0 and of 7 to 65,535 behave as before.
 Ports, pins, timing and the views' interfaces are unchanged.
 
+Release 1.3 changes two registers again. ID reads 0x4D530103. A write of 0, 1 or
+2 to tCCD (TIMING1[5:0]) stores 3, so the command port never shows two column
+commands of one channel closer than one burst (three core cycles at
+LPDDR5X-8533); the other TIMING1 fields are stored as written. Release 1.3 is a
+metal-only change of release 1.2's routed top (section Spare cells below).
+
 Scan
 ----
 
@@ -146,7 +152,19 @@ draw leakage alone, which the power figures include.
 
 A metal-only change takes its cells from the nearest cluster, lifts
 ``dont_touch`` from those cells alone, and keeps every other mark of the base
-layout, which ``flow/msch/eco.tcl`` restores after its repair.
+layout. The tie nets of the clusters that it uses lose their marks for the edit
+and get them back with the rest, by name from the start layout
+(``flow/msch/metal_eco.tcl`` after the edit, ``flow/msch/metal_final.tcl`` after
+the trip through DEF). Release 1.3 uses 24 spares of five APB clusters: the
+start layout has 312 marked cells and 30 marked nets, the result 288 and 30.
+
+Release 1.3 hands over a new top netlist, SPEF and GDS. Its GDS differs from
+release 1.2's on M1 to M4 and V1 to V3 alone, the layers whose masks change;
+every cell, the fill, the clock tree and every wire from V4 up are release
+1.2's. The partition is release 1.2's in every file, and both abstracts (LEF)
+are byte for byte those of release 1.2. The used spares are listed, with the
+patch gate that each one carries, in the ECO's record
+(``build/msch_metal/assignment.txt``).
 
 Views
 -----

@@ -825,8 +825,9 @@ reaches across a unit. The top's clusters hold one of each kind. The APB slave's
 register and decode logic gets clusters of gates alone, sized by the change of
 release 1.1 (the TIMEOUT and ID registers). That change, mapped onto the spare
 kinds alone, takes 8 NAND2, 13 NOR2, 4 inverters, 1 AOI22, 4 OAI22 and 6 AND2
-and no flop, and the spares within 20 um of the APB registers must hold at
-least that many of each.
+and no flop. The change of release 1.3 (the tCCD floor and ID) takes 4 NAND2,
+7 NOR2, 5 inverters, 2 AOI22, 2 OAI22 and 4 AND2, and the spares within 20 um
+of the APB registers must hold at least that many of each.
 
 The spares take about 1.5% of each level's standard-cell area, and at most 2%.
 They are placed after global placement, so the starting utilization of 52%
@@ -846,6 +847,41 @@ skips a ``dont_touch`` cell. Flops are left free, since a ``dont_touch`` flop
 stops the tree builder. A change lifts ``dont_touch`` only from the spares that
 it uses and keeps every other mark. Padding holds for the spares as for any
 other cell, and no spare or tie net uses a kept track.
+
+Release 1.3 is a metal-only change of release 1.2's routed top. The changed
+registers' cones of the new synthesis are mapped onto the spare kinds, and each
+mapped gate takes the free spare of its master nearest to the pins that it
+connects. In the netlist a used spare keeps its instance name (such as
+``spare_3_nand20``) and its cell. Its inputs leave the cluster's tie net for
+functional nets, and its output drives a new net (``eco_net_*`` or
+``eco_spare_net_*``). A register that the patch takes over moves its data pin
+onto the patch's output. The gates that drove its old data net stay in place on
+their own input and output nets, so a left-behind gate may drive a net that
+keeps only its driver. Nothing is removed, because every cell is in the base
+layers. The database refuses to take a pin off a ``dont_touch`` net, so the
+edit lifts the marks of the used spares and of their clusters' tie nets, and
+then restores by name from the start layout every mark but the used spares'
+own, tie nets included. The same restore follows the trip through DEF. Release
+1.3 starts with 312 marked cells and 30 marked nets and ends with 288 and 30,
+for 24 used spares.
+
+Only wiring on M1 to M4 and V1 to V3 changes. The nets whose pin lists change
+are routed on M2 to M4 in a session in which every other net is a special net
+whose wires are held as they are. These are the patch's new nets, the tie net
+of each cluster with a used spare and each old net cut at a register pin, which
+are routed again whole (a tie net then reaches only the pins that stay on it),
+and the existing nets that gain a patch input. Such a net keeps its wiring when
+it already runs above M4, and gets a branch from the new pins to its nearest
+segment on M2 to M4. A net that gains a pin and stays within M1 to M4 is routed
+again whole.
+
+The reach rule above holds for the spares as designed, used ones included.
+After release 1.3 the free spares within 20 um of the APB registers are 6
+NAND2, 11 NOR2, 1 inverter, 4 AOI22, 4 OAI22, 6 AND2, 2 XOR2, 2 BUFx4f and 2
+scan flops, with 6 tie cells of each kind. That is the budget of the next
+change there. The change took five of the six inverters near the APB slave, so
+the nearest free inverter now lies up to 32.7 um from a logic cell at the west
+end of the spine, and every other kind stays within 19.3 um.
 
 Power grid
 ----------

@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um")
     parser.add_argument("--need", help="lines of kind and count, spares wanted near --near")
     parser.add_argument("--near", help="glob of the instances that --need counts spares near")
+    parser.add_argument("--used", help="record of a metal-only ECO, whose used: line names the spares it took")
     args = parser.parse_args()
     if (args.need is None) != (args.near is None):
         stop("--need and --near go together")
@@ -293,6 +294,29 @@ def main():
     if not clusters:
         stop(f"{args.def_path}: no spare cells")
 
+    # spares taken as logic by a metal-only ECO
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                records = [line.split()[1:] for line in handle if line.split()[:1] == ["used:"]]
+        except OSError as error:
+            stop(f"used: {error}")
+        if len(records) != 1:
+            stop(f"used: {args.used} holds {len(records)} lines 'used:', not one")
+        used = set(records[0])
+        if not used:
+            stop(f"used: the line 'used:' of {args.used} names no spare")
+        if len(used) != len(records[0]):
+            stop(f"used: the line 'used:' of {args.used} names a spare twice")
+        unknown = sorted(used - set(spares))
+        if unknown:
+            stop(f"used: {args.used} names {len(unknown)} spares that are not in {args.def_path}, "
+                 f"such as {unknown[:3]}")
+        taken = collections.Counter(kind for name, (_, kind) in spares.items() if name in used)
+        print(f"used: {len(used)} spares taken as logic in {args.used}, "
+              + ", ".join(f"{kind} {taken[kind]}" for kind in kind_masters if taken[kind]))
+
     # mix
     # Spare flops are free of dont_touch, so timing repair may resize one; it stays a scan flop of the same family.
     def flop_family(master):
@@ -320,6 +344,8 @@ def main():
         if failures.check(not count, f"mix: cluster {cluster} differs from {variable} in "
                                      f"{'; '.join(differences(kinds, mixes[variable]))}"):
             mix_of[variable] += 1
+    if used:
+        print(f"mix: the {len(used)} used spares count as placed in mix and amount, being the designed cells")
     print(f"mix: {len(clusters)} clusters, " + ", ".join(
         f"{mix_of[variable]} of {variable} ({' '.join(f'{kind} {count}' for kind, (_, count) in mix.items())})"
         for variable, mix in mixes.items()))
@@ -436,24 +462,43 @@ def main():
     if not logic:
         stop("reach: no logic cells in the spare area")
     limit = args.reach * units
-    by_kind = {kind: sorted_points([(*centre[name], name) for name, (_, spare_kind) in spares.items()
-                                    if spare_kind == kind]) for kind in kind_masters}
+    # The plan's rule holds for the spares as designed, used ones included. With a change made, the free spares'
+    # reach is the budget of the next change, and is reported without a bar.
+    def reach(leave_out):
+        by_kind = {kind: sorted_points([(*centre[name], name) for name, (_, spare_kind) in spares.items()
+                                        if spare_kind == kind and name not in leave_out]) for kind in kind_masters}
+        found = {}
+        for kind in kind_masters:
+            if not by_kind[kind][0]:
+                found[kind] = None
+                continue
+            worst = (-1, None)
+            beyond = 0
+            for name in logic:
+                distance, _ = nearest(by_kind[kind], *centre[name])
+                beyond += distance > limit
+                if distance > worst[0]:
+                    worst = (distance, name)
+            found[kind] = (worst[0], worst[1], beyond)
+        return found
+
     print(f"reach: {len(logic)} logic cells checked in the {area_kind} ({len(clock_cells)} clock cells left out), "
-          f"limit {args.reach} um")
-    for kind in kind_masters:
-        if not by_kind[kind][0]:
+          f"limit {args.reach} um, on the spares as designed" + (f" ({len(used)} now used among them)" if used else ""))
+    for kind, found in reach(set()).items():
+        if found is None:
             failures.check(False, f"reach: no {kind} spare at all")
             continue
-        worst = (-1, None)
-        beyond = 0
-        for name in logic:
-            distance, _ = nearest(by_kind[kind], *centre[name])
-            beyond += distance > limit
-            if distance > worst[0]:
-                worst = (distance, name)
-        print(f"reach: {kind} worst {worst[0] / units:.2f} um, at {worst[1]}")
-        failures.check(not beyond, f"reach: {kind} is {worst[0] / units:.2f} um from {worst[1]}, over "
+        distance, name, beyond = found
+        print(f"reach: {kind} worst {distance / units:.2f} um, at {name}")
+        failures.check(not beyond, f"reach: {kind} is {distance / units:.2f} um from {name}, over "
                                    f"{args.reach} um, and {beyond} logic cells lie farther than {args.reach} um")
+    worst_reach = {}
+    if used:
+        for kind, found in reach(used).items():
+            if found is not None:
+                worst_reach[kind] = found[0]
+                print(f"reach: free {kind} worst {found[0] / units:.2f} um, at {found[1]}, {found[2]} logic cells "
+                      f"farther than {args.reach} um")
 
     # ties and outputs
     def open_pin(inst, pin):
@@ -468,11 +513,13 @@ def main():
         tie_nets.discard(net)
         expected = set()
         for kind in tie_low_kinds:
-            expected |= {(name, pin) for name in kinds.get(kind, {}).values()
+            expected |= {(name, pin) for name in kinds.get(kind, {}).values() if name not in used
                          for pin, info in masters[components[name][0]]["pins"].items()
                          if info["direction"] == "OUTPUT" and info["use"] == "SIGNAL"}
         for kind in gate_kinds:
             for name in kinds.get(kind, {}).values():
+                if name in used:
+                    continue
                 for pin, info in masters[components[name][0]]["pins"].items():
                     if info["use"] != "SIGNAL":
                         continue
@@ -481,9 +528,11 @@ def main():
                     elif failures.check(open_pin(name, pin), f"ties: output {name} {pin} is not open"):
                         opened += 1
         for kind in flop_kinds:
-            expected |= {(name, "D") for name in kinds.get(kind, {}).values()}
+            expected |= {(name, "D") for name in kinds.get(kind, {}).values() if name not in used}
         for kind in tie_high_kinds:
             for name in kinds.get(kind, {}).values():
+                if name in used:
+                    continue
                 if failures.check(open_pin(name, "H"), f"ties: tie-high {name} is not open"):
                     opened += 1
         if not failures.check(net in nets, f"ties: cluster {cluster} has no net {net}"):
@@ -496,6 +545,37 @@ def main():
         tied += len(expected & held)
     failures.check(not tie_nets, f"ties: tie nets of no cluster: {sorted(tie_nets)[:5]}")
     print(f"ties: {len(clusters)} tie nets hold {tied} pins, {opened} gate outputs and tie-high pins open")
+
+    # used spares as logic
+    if used:
+        spare_ties = {net for net in nets if re.fullmatch(r"spare_\d+_tie_low", net)}
+        spare_ties |= {pin_net[(name, pin)] for name, (_, kind) in spares.items()
+                       if kind in tie_low_kinds + tie_high_kinds and name not in used
+                       for pin, info in masters[components[name][0]]["pins"].items()
+                       if info["direction"] == "OUTPUT" and (name, pin) in pin_net}
+
+        def load(inst, pin):
+            if inst == "PIN":
+                return design["ports"].get(pin) in ("OUTPUT", "INOUT")
+            return direction(inst, pin) in ("INPUT", "INOUT")
+
+        inputs = 0
+        loads = 0
+        for name in sorted(used):
+            for pin, info in masters[components[name][0]]["pins"].items():
+                if info["use"] != "SIGNAL":
+                    continue
+                net = pin_net.get((name, pin))
+                if info["direction"] == "INPUT":
+                    if not failures.check(net is not None, f"used: input {name} {pin} is on no net"):
+                        continue
+                    inputs += failures.check(net not in spare_ties, f"used: input {name} {pin} is on tie net {net}")
+                elif info["direction"] == "OUTPUT":
+                    found = [item for item in nets.get(net, []) if item != (name, pin) and load(*item)]
+                    failures.check(found, f"used: output {name} {pin} drives {net or 'no net'}, which has no load")
+                    loads += len(found)
+        print(f"used: {len(used)} spares hold {inputs} inputs on nets other than the spare tie nets, their outputs "
+              f"drive {loads} loads")
 
     # scan chains
     in_pattern = re.compile(re.escape(scan_in) + r"(\[\d+\])?")
@@ -578,7 +658,7 @@ def main():
         stop("scan: no functional flops")
     same_clock = 0
     enabled = 0
-    for flop in sorted(name for name in spares if FLOP.match(components[name][0])):
+    for flop in sorted(name for name in spares if FLOP.match(components[name][0]) and name not in used):
         _, neighbour = nearest(functional, *centre[flop])
         same_clock += failures.check(
             flop in clock_of and clock_of[flop] == clock_of.get(neighbour),
@@ -640,7 +720,9 @@ def main():
         master, dont_touch = marks[name]
         failures.check(master == components[name][0], f"marks: {name} is {master} in the database and "
                                                       f"{components[name][0]} in the DEF")
-        if dont_touch != (kind not in flop_kinds):
+        if name in used:
+            failures.check(not dont_touch, f"used: {name} is still dont_touch in the database")
+        elif dont_touch != (kind not in flop_kinds):
             wrong.append(f"{name} {'dont_touch' if dont_touch else 'free'}")
         failures.check(marks_supply[name] == ("VDD", "VSS"),
                        f"supplies: {name} is on {' and '.join(marks_supply[name])} in the database")
@@ -649,13 +731,14 @@ def main():
     loose = sorted(f"spare_{cluster}_tie_low" for cluster in clusters
                    if not tie_marks.get(f"spare_{cluster}_tie_low", False))
     failures.check(not loose, f"marks: {len(loose)} tie nets not dont_touch or missing, such as {loose[:3]}")
-    flop_count = sum(1 for _, kind in spares.values() if kind in flop_kinds)
-    print(f"marks: {len(spares) - flop_count} gates and ties dont_touch, {flop_count} flops free, "
-          f"{len(clusters) - len(loose)} tie nets dont_touch, supplies VDD and VSS in the database")
+    flop_count = sum(1 for name, (_, kind) in spares.items() if kind in flop_kinds and name not in used)
+    print(f"marks: {len(spares) - len(used) - flop_count} gates and ties dont_touch, {flop_count} flops free, "
+          + (f"{len(used)} used spares free, " if used else "")
+          + f"{len(clusters) - len(loose)} tie nets dont_touch, supplies VDD and VSS in the database")
 
     # spares near the named units
     if args.need:
-        need = {}
+        need = collections.Counter()
         try:
             with open(args.need) as handle:
                 lines = handle.read().splitlines()
@@ -667,19 +750,39 @@ def main():
                 continue
             if len(words) != 2 or words[0] not in kind_masters or not words[1].isdigit():
                 stop(f"near: unparsed line '{line}' in {args.need}")
-            need[words[0]] = int(words[1])
+            need[words[0]] += int(words[1])
         if not need:
             stop(f"near: {args.need} asks for nothing")
         targets = sorted_points([(*centre[name], name) for name in components
                                  if name not in spares and fnmatch.fnmatchcase(name, args.near)])
         if not targets[0]:
             stop(f"near: no instance matches {args.near}")
-        have = collections.Counter(kind for name, (_, kind) in spares.items()
-                                   if nearest(targets, *centre[name])[0] <= limit)
+        distance_to = {name: nearest(targets, *centre[name])[0] for name in spares}
+        near = {name for name, distance in distance_to.items() if distance <= limit}
+        have = collections.Counter(spares[name][1] for name in near)
+        taken = collections.Counter(spares[name][1] for name in near & used)
         for kind, count in need.items():
-            print(f"near: {kind} {have[kind]} of {count} needed within {args.reach} um of {args.near}")
+            if used:
+                print(f"near: {kind} {have[kind]} of {count} needed within {args.reach} um of {args.near} in the "
+                      f"start layout, {taken[kind]} used and {have[kind] - taken[kind]} free")
+            else:
+                print(f"near: {kind} {have[kind]} of {count} needed within {args.reach} um of {args.near}")
             failures.check(have[kind] >= count, f"near: {have[kind]} {kind} spares within {args.reach} um of "
                                                 f"{args.near}, {count} needed")
+
+        if used:
+            farthest, name = max((distance_to[name], name) for name in used)
+            print(f"near: {len(used & near)} of {len(used)} used spares within {args.reach} um of {args.near}, "
+                  f"the farthest {name} at {farthest / units:.2f} um")
+            for name in sorted(used - near):
+                failures.check(False, f"near: used spare {name} is {distance_to[name] / units:.2f} um from "
+                                      f"{args.near}, over {args.reach} um")
+
+        # what the next change can take
+        for kind in kind_masters:
+            free = sum(1 for name in near - used if spares[name][1] == kind)
+            reach = f"{worst_reach[kind] / units:.2f} um" if kind in worst_reach else "none left"
+            print(f"budget: {kind} {free} free within {args.reach} um of {args.near}, reach of the free ones {reach}")
 
     for item in failures.items[:40]:
         print(f"FAIL {item}")
