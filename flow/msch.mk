@@ -486,7 +486,7 @@ spares-top-fails: $(TOP_FINAL_DIR)/final.def $(TOP_DIR)/spare_marks.txt $(TOP_DI
 .PHONY: checks-top checks-top-fails
 checks-top: floorplan-check-top layout-top slvt-top clock-top flat-top power-sources-check-top
 checks-top-fails: floorplan-check-top-fails layout-top-fails slvt-top-fails clock-top-fails flat-top-fails \
-  power-sources-check-top-fails spares-top-fails
+  power-sources-check-top-fails spares-top-fails splice-metal-fails base-compare-fails
 
 # functional ECO of the routed top
 # The current RTL is synthesized as the reference only. The cones of its changed sinks are copied into the top's
@@ -658,7 +658,7 @@ $(METAL_DIR)/routed_scratch.def: $(METAL_DIR)/patched.def flow/msch/metal_route.
 
 $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed_scratch.def flow/scripts/def_splice.py
 	$(PYTHON) flow/scripts/def_splice.py --patched $(METAL_DIR)/patched.def --routed $< --nets $(METAL_DIR)/record.txt \
-	  --output $@.new
+	  --drc $(METAL_DIR)/route_drc.rpt --output $@.new
 	mv $@.new $@
 
 $(METAL_RESULTS)/6_1_fill.odb: $(METAL_DIR)/spliced.def flow/msch/metal_final.tcl
@@ -697,3 +697,14 @@ final-metal: $(METAL_DIR)/final.def
 .PHONY: wire-change-metal
 wire-change-metal: $(METAL_DIR)/final.def
 	$(PYTHON) flow/scripts/wire_change.py $(TOP_DIR)/final.def $< | tee $(METAL_DIR)/wire_change.txt
+
+# The splice must stop on a router violation against another net.
+.PHONY: splice-metal-fails
+splice-metal-fails: $(METAL_DIR)/spliced.def
+	sed '0,/srcs: net:\(\S*\) net:metal_branch_\S*/s//srcs: net:\1 net:another_net/' $(METAL_DIR)/route_drc.rpt \
+	  > $(METAL_DIR)/bad_route_drc.rpt
+	! cmp -s $(METAL_DIR)/route_drc.rpt $(METAL_DIR)/bad_route_drc.rpt
+	! $(PYTHON) flow/scripts/def_splice.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed_scratch.def \
+	  --nets $(METAL_DIR)/record.txt --drc $(METAL_DIR)/bad_route_drc.rpt --output $(METAL_DIR)/bad_spliced.def \
+	  > $(METAL_DIR)/bad_splice.txt 2>&1
+	grep "^def splice: the router left .* net:another_net" $(METAL_DIR)/bad_splice.txt

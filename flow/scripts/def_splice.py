@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True, help="DEF of the scratch routing session")
     parser.add_argument("--nets", required=True, help="net list written by the connection stage")
+    parser.add_argument("--drc", required=True, help="the scratch session's violation report")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -82,6 +83,23 @@ def main():
             whole.append(words[2])
         elif words and words[0] == "branch":
             branches[words[1]] = words[2:]
+
+    # In the scratch session a branch's pin is one segment of its own net's held wiring, so the router reports the
+    # pin against the rest of that wiring (shorts, end-of-line keep-outs, small leftovers at the segment's ends).
+    # They are one net in the layout. Any other violation stops the splice.
+    report = open(args.drc).read()
+    violations = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", report)
+    if report.count("violation type:") != len(violations):
+        sys.exit(f"def splice: {args.drc} has violations that can't be read")
+    own = 0
+    for kind, sources, box in violations:
+        nets = {source.split(":", 1)[1] for source in sources.split() if source.startswith("net:")}
+        names = {name[len(BRANCH):] if name.startswith(BRANCH) else name for name in nets}
+        if len(names) == 1 and names <= set(branches) and len(nets) == len(sources.split()):
+            own += 1
+            continue
+        sys.exit(f"def splice: the router left {kind.strip()} between {sources.strip()} at {box.strip()}")
+    print(f"def splice: {own} violations of the router lie between a branch and its own net's held wiring")
 
     patched = open(args.patched).read()
     routed = open(args.routed).read()
