@@ -65,14 +65,13 @@
       "+test=full",
       "+test=timeout +then=timeout_values",
       "+test=cap1",
-      "+test=cap7",
+      "+test=cap7 +then=tccd",
       "+test=config",
       "+test=turnaround",
       "+test=load",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb",
-      "+test=tccd"
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -592,15 +592,15 @@ must show one parity. The batch that a timeout of 65,535 starts, and the count
 stopping at its largest value, are not reached in simulation; the reference
 model checks both.
 
-The tccd test writes 63, 4, 0, 2, 3, 4 and 1 to tCCD and reads each back (3
-for the writes of 0 to 2), with the other TIMING1 fields changed once, and reads
-ID before and after. Every channel's port is watched for two column commands
-closer than three cycles throughout. After each write a stream of 40 row-hit
-reads to one bank of every channel, with ``cmd_ready`` held high, must show
-them exactly tCCD apart (4 or 3), and after the writes of 0 and 1 mixed traffic
-runs with and without stalls. A write of 3 would store 3 with either floor
-rule (below 3 or at most 3), so that change of the rule cannot be seen at the
-ports.
+The tccd test runs after the cap7 test in the same run. It writes 63, 4, 0, 2,
+3, 4 and 1 to tCCD and reads each back (3 for the writes of 0 to 2), with the
+other TIMING1 fields changed once, and reads ID before and after. Every
+channel's port is watched for two column commands closer than three cycles
+throughout. After each write a stream of 40 row-hit reads to one bank of every
+channel, with ``cmd_ready`` held high, must show them exactly tCCD apart (4 or
+3), and after the writes of 0 and 1 mixed traffic runs with and without stalls.
+A write of 3 would store 3 with either floor rule (below 3 or at most 3), so
+that change of the rule cannot be seen at the ports.
 
 Two kinds of cycles stay open in the block's testbench. A configuration write
 crosses from ``pclk`` to ``clk`` through two-flop synchronizers, so the cycle in
