@@ -248,3 +248,52 @@ the sweep now takes by name. On the final top it then added 23 cells, removed
 all 30 tie nets; the spare check passed on its layout. The trial held the top's
 synthesized netlist with ``make -o``, since the top's layout flow synthesizes
 the current RTL.
+
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 (tCCD stored as at least 3, ID 0x4D530103) is made on release 1.2's
+routed top in spare cells and wiring alone (specification, section Spare
+cells). The figures come from run 020.
+
+**Base held by the flow.** The top's layout flow synthesizes release 1.2's RTL:
+the current sources with ``rtl/release-1.2.patch`` taken back (``make
+release-1.2-rtl``), held to commit acd32f5 by ``make release-1.2-check``, which
+fails on base sources that carry the new ID. ``make base-compare`` found the
+base's DEF and both LEFs byte for byte those of a build of commit acd32f5, and
+its GDS equal by KLayout's LayoutDiff, since the two streams differ in the time
+stamps of their headers.
+
+**Patch.** Equivalence of the two syntheses names three changed registers
+(``apb_prdata[1]``, ``reg_timing1[1:0]``). Their cones of the new synthesis (22
+cells) are mapped onto the spare kinds alone by synthesis with a library of
+those kinds and proved equal (``make mapping-metal``): 4 NAND2, 7 NOR2, 5
+inverters, 2 AOI22, 2 OAI22 and 4 AND2, 24 gates and no flop. The spares within
+20 um of the APB registers held 10, 18, 6, 6, 6 and 10 of those kinds.
+
+**Assignment and edit.** ``flow/scripts/spare_assign.py`` gives each mapped
+gate the free spare of its master nearest to the pins that it connects, in
+rounds that follow the spares already chosen for its neighbours. All 24 come
+from the five APB clusters, each within 9.0 um of its farthest load
+(``build/msch_metal/assignment.txt``). ``flow/msch/metal_eco.tcl`` connects
+them, cuts the old data nets only at the three register pins and leaves every
+left-behind gate on its own nets. It lifts the marks of the 24 used spares and
+of the five clusters' tie nets and restores every other mark by name: 312 cells
+and 30 nets before, 288 cells and 30 nets after.
+
+**Routing.** ``flow/msch/metal_route.tcl`` routes only the 53 nets whose pin
+lists change, on M2 to M4, in a scratch session from DEF in which the other
+21,234 nets are special nets with their wires held: 24 new nets, five tie nets
+and three cut nets routed again whole, 14 nets that gain a patch input and stay
+within M1 to M4 routed again whole, and seven that gain one and run above M4
+(APB port buffers' outputs) given a branch from the new pins to their nearest
+M2 to M4 segment. ``flow/scripts/def_splice.py`` puts the wiring into the
+patched DEF and stops on any router violation except those that a branch's pin
+shows against its own net's held wiring (63, all on the seven branch nets).
+``make wire-change-metal`` counts the change against release 1.2: M2, M3, M4,
+V1, V2 and V3 change, 283.6 um of wire more.
+
+**Nothing in the base layers changes.** Sign-off's ``frozen`` check holds
+``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and M5 to M9 with V4 to V9 to the base: 0 cells added, removed,
+resized or moved, 53 nets rerouted.
