@@ -646,6 +646,7 @@ $(METAL_STAMPS)/patched.sha: FORCE | $(METAL_DIR)/assign.tcl $(METAL_START)
 $(METAL_DIR)/patched.def: $(METAL_STAMPS)/patched.sha
 	$(METAL_ENV) METAL_START=$(METAL_START) METAL_ASSIGN=$(METAL_DIR)/assign.tcl METAL_ODB=$(METAL_DIR)/patched.odb \
 	METAL_DEF=$@.new METAL_NETS=$(METAL_DIR)/record.txt METAL_MARKS=$(METAL_DIR)/marks.txt \
+	METAL_PIN_ORDER=$(METAL_DIR)/pin_order.txt \
 	  $(PNR_CMD) flow/msch/metal_eco.tcl > $(METAL_DIR)/eco.log 2>&1 || (grep -m 5 "rror" $(METAL_DIR)/eco.log; exit 1)
 	grep "^metal eco:" $(METAL_DIR)/eco.log
 	mv $@.new $@
@@ -658,7 +659,7 @@ $(METAL_DIR)/routed_scratch.def: $(METAL_DIR)/patched.def flow/msch/metal_route.
 
 $(METAL_DIR)/spliced.def: $(METAL_DIR)/routed_scratch.def flow/scripts/def_splice.py
 	$(PYTHON) flow/scripts/def_splice.py --patched $(METAL_DIR)/patched.def --routed $< --nets $(METAL_DIR)/record.txt \
-	  --drc $(METAL_DIR)/route_drc.rpt --output $@.new
+	  --drc $(METAL_DIR)/route_drc.rpt --pin-order $(METAL_DIR)/pin_order.txt --output $@.new
 	mv $@.new $@
 
 $(METAL_RESULTS)/6_1_fill.odb: $(METAL_DIR)/spliced.def flow/msch/metal_final.tcl
@@ -705,6 +706,7 @@ splice-metal-fails: $(METAL_DIR)/spliced.def
 	  > $(METAL_DIR)/bad_route_drc.rpt
 	! cmp -s $(METAL_DIR)/route_drc.rpt $(METAL_DIR)/bad_route_drc.rpt
 	! $(PYTHON) flow/scripts/def_splice.py --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed_scratch.def \
-	  --nets $(METAL_DIR)/record.txt --drc $(METAL_DIR)/bad_route_drc.rpt --output $(METAL_DIR)/bad_spliced.def \
+	  --nets $(METAL_DIR)/record.txt --drc $(METAL_DIR)/bad_route_drc.rpt --pin-order $(METAL_DIR)/pin_order.txt \
+	  --output $(METAL_DIR)/bad_spliced.def \
 	  > $(METAL_DIR)/bad_splice.txt 2>&1
 	grep "^def splice: the router left .* net:another_net" $(METAL_DIR)/bad_splice.txt

@@ -2,7 +2,7 @@
 # The spare cells chosen by spare_assign.py take the patch. No cell is added, removed, moved or resized: used spares
 # leave their tie nets for the patch's nets, and each register that the patch takes over leaves its old net, whose
 # gates stay in place on their own nets. The nets whose pin lists change are written out for routing.
-foreach name {METAL_START METAL_ASSIGN METAL_ODB METAL_DEF METAL_NETS METAL_MARKS METAL_TOP_LAYER} {
+foreach name {METAL_START METAL_ASSIGN METAL_ODB METAL_DEF METAL_NETS METAL_MARKS METAL_PIN_ORDER METAL_TOP_LAYER} {
   if {![info exists ::env($name)]} {
     error "metal eco: $name is not set"
   }
@@ -23,6 +23,14 @@ foreach name $marked_cells {
 }
 foreach name $marked_nets {
   puts $out "net $name"
+}
+close $out
+
+# A design read from DEF takes its ports in the DEF's order, by name, and the abstract lists them so. The start
+# layout's order is kept for the splice.
+set out [open $::env(METAL_PIN_ORDER) w]
+foreach bterm [$block getBTerms] {
+  puts $out [$bterm getName]
 }
 close $out
 

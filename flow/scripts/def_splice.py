@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF of the scratch routing session")
     parser.add_argument("--nets", required=True, help="net list written by the connection stage")
     parser.add_argument("--drc", required=True, help="the scratch session's violation report")
+    parser.add_argument("--pin-order", required=True, help="port names in the start layout's order")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -166,6 +167,16 @@ def main():
             vias_added.append(routed_defs[name])
     nets_text = "".join(patched_nets[name].rstrip() + "\n" for name in order)
     text = patched[:start.end()] + "\n" + nets_text + patched[end.start():]
+
+    # ports in the start layout's order, which the DEF writer sorts by name
+    pin_start, pin_end = section(text, "PINS")
+    ports, _ = statements(text[pin_start.end():pin_end.start()])
+    ports = {name.replace("\\", ""): statement for name, statement in ports.items()}
+    wanted = [line.strip() for line in open(args.pin_order) if line.strip()]
+    if sorted(wanted) != sorted(ports):
+        sys.exit(f"def splice: {args.pin_order} and the patched DEF name other ports")
+    text = (text[:pin_start.end()] + "\n" + "".join(ports[name].rstrip() + "\n" for name in wanted)
+            + text[pin_end.start():])
     if vias_added:
         if not via_start:
             sys.exit("def splice: the patched DEF has no VIAS section for the scratch session's vias")
