@@ -159,9 +159,9 @@ the trip through DEF). Release 1.3 uses 24 spares of five APB clusters: the
 start layout has 312 marked cells and 30 marked nets, the result 288 and 30.
 
 Release 1.3 hands over a new top netlist, SPEF and GDS. Its GDS differs from
-release 1.2's on M1 to M4 and V1 to V3 alone, the layers whose masks change;
-every cell, the fill, the clock tree and every wire from V4 up are release
-1.2's. The partition is release 1.2's in every file, and both abstracts (LEF)
+release 1.2's on M2, M3, M4, V1, V2 and V3 alone, the layers whose masks
+change; every cell, the fill, the clock tree and every wire on M1 and from V4
+up are release 1.2's. The partition is release 1.2's in every file, and both abstracts (LEF)
 are byte for byte those of release 1.2. The used spares are listed, with the
 patch gate that each one carries, in the ECO's record
 (``build/msch_metal/assignment.txt``).

@@ -3,10 +3,12 @@ Lomma-MSCH implementation report
 
 This report gives, for each target of *Lomma-MSCH specification*, how it was
 met: the decision in the design or the floorplan, the script that sets or checks
-it, the measured figure and the run that gave it. The block is release 1.2: a
-new layout of both levels from release 1.1's RTL, with spare cells designed in
-(section Spare cells). The figures come from run 017 unless another run is
-named. The records of the runs are in ``runs/``.
+it, the measured figure and the run that gave it. The block is release 1.3:
+release 1.2's layout of both levels, with spare cells designed in (section
+Spare cells), and a metal-only change of the top (section Metal-only ECO of
+release 1.3). The partition's figures come from run 017 and the top's and the
+block's from run 020 unless another run is named. The records of the runs are
+in ``runs/``.
 
 Timing
 ------
@@ -33,7 +35,7 @@ release 1.1 (+47.6 ps).
 15 ps in the partition and 10 ps in the top. Each timing view of the partition
 is written in a session with one corner loaded and from constraints without the
 clock port's driving cell, so the top sees the fast clock-to-output at FF.
-Sign-off read +12.0 ps in the partition and +10.1 ps in the top; flat timing
+Sign-off read +12.0 ps in the partition and +9.8 ps in the top; flat timing
 read +10.1 ps, which also holds the paths inside each partition against the
 top's real clock arrivals.
 
@@ -45,7 +47,7 @@ partitions' mean register arrival from the partition's timing view. The figure
 that the target names, from ``clk`` to every register of the block at SS, is
 measured flat by ``make clock-top`` (``scripts/flat_clock.tcl``): 402.0 ps
 of insertion delay and 61.7 ps of skew. Sign-off's own clock skew of the top
-reads 97.9 ps, because it counts the ``pclk`` registers with the
+reads 98.7 ps, because it counts the ``pclk`` registers with the
 ``clk`` ones; it is not the target's figure and no limit of sign-off is missed.
 
 **Channel pick and bank-state update in one cycle.** The pick loop (sixteen bank

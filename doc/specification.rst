@@ -865,7 +865,8 @@ own, tie nets included. The same restore follows the trip through DEF. Release
 1.3 starts with 312 marked cells and 30 marked nets and ends with 288 and 30,
 for 24 used spares.
 
-Only wiring on M1 to M4 and V1 to V3 changes. The nets whose pin lists change
+Only wiring on M1 to M4 and V1 to V3 may change, and release 1.3 changes M2 to
+M4 and V1 to V3. The nets whose pin lists change
 are routed on M2 to M4 in a session in which every other net is a special net
 whose wires are held as they are. These are the patch's new nets, the tie net
 of each cluster with a used spare and each old net cut at a register pin, which

@@ -209,3 +209,13 @@ um2 (macros aside).
      - 0
      - 4,331 / 2,465
      - 019_clean_rebuild_1_2.rst
+   * - 020
+     - msch
+     - metal-only ECO of release 1.3 on release 1.2's top, whole sign-off with the record (PASS)
+     - +0.083
+     - 0
+     - +0.010
+     - not run
+     - 0
+     - 2,465
+     - 020_metal_eco.rst

@@ -7,14 +7,14 @@ msch,core_area_um2,83127.9
 msch,die_area_um2,83127.9
 msch,excepted_endpoints,336
 msch,exceptions,14
-msch,hold_slack_ns,0.010123
+msch,hold_slack_ns,0.009829
 msch,max_delays_ns,1.25
 msch,period_ns,1.25
 msch,power_mw,55.5494
-msch,setup_slack_ns,0.083373
-msch,synth_cells,9053
+msch,setup_slack_ns,0.083371
+msch,synth_cells,9054
 msch,timed_endpoints,18652
-msch,wire_length_um,241040
+msch,wire_length_um,241324
 msch_channel,bench_accept_interval,1
 msch_channel,bench_hit_column_interval,3
 msch_channel,cell_area_um2,4331.06
