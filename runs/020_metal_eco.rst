@@ -95,11 +95,11 @@ session (``flow/msch/metal_route.tcl``):
 
    metal route: branch of net15 lands on M3 (4320 105516) (4338 106200)
    metal route: 21234 nets held as special wires, 46 routed whole, 7 branches
-   [WARNING DRT-9910] 63 violations are left after 3 rounds; this layout does not close.
    def splice: 63 violations of the router lie between a branch and its own net's held wiring
    def splice: 46 nets routed whole, 7 branches, 0 vias added
 
-The 63 violations are shorts, end-of-line keep-outs and minimum areas between
+The router stopped after three rounds with 63 violations left. They are
+shorts, end-of-line keep-outs and minimum areas between
 a branch's pin, which is one segment of its own net's wiring, and the rest of
 that net's held wiring, with which it is one net in the layout. The splice
 stops on any other (``splice-metal-fails``), and sign-off's DRC passed on the
