@@ -40,7 +40,8 @@ early: early-channel early-top
 # everything that CI runs
 # The block's function sign-off takes about as long as all the rest, so it runs beside the others, each part in
 # order within itself.
-ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top spare-mapping-fails
+ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top spare-mapping-fails \
+  floor-mutants
 
 CI_ORDER := function-block function-channel+ci-flow+model-test
 
@@ -69,6 +70,30 @@ bench-selftest-block:
 	    echo "fault $$fault: the bench passed"; exit 1; fi; \
 	  grep -m 1 "BENCH FAIL" build/sim/corrupt_$$fault.log || { echo "fault $$fault: no failure line"; exit 1; }; \
 	done; echo "all nineteen faults caught"
+
+# The tccd test must catch the tCCD floor's mutants below 3 (a write of 2, or of 1 and 2, stored as written). The
+# mutant "at most 3" stores 3 for a write of 3 as the design does, so no test can catch it, and it must pass.
+FLOOR_DIR := build/sim/floor
+floor_sources = $(subst rtl/msch_apb_regs.sv,$(FLOOR_DIR)/msch_apb_regs_$(1).sv,$(call json_files,design.json)) $(MACRO_MODELS)
+
+# $(call floor_mutant,NAME,CHANGE,VERDICT)
+define floor_mutant
+	sed "s/apb_pwdata\[5:0\] < 6'd3/apb_pwdata[5:0] $(2)/" rtl/msch_apb_regs.sv > $(FLOOR_DIR)/msch_apb_regs_$(1).sv
+	! cmp -s rtl/msch_apb_regs.sv $(FLOOR_DIR)/msch_apb_regs_$(1).sv
+	$(call sim_run,msch_tb,1,$(call floor_sources,$(1)),$(CELL_MODELS),+test=tccd +period_ns=1.25) \
+	  > $(FLOOR_DIR)/$(1).log 2>&1 || true
+	tail -n 1 $(FLOOR_DIR)/$(1).log | grep -q "^BENCH $(3)" \
+	  || { echo "floor mutant $(1): expected BENCH $(3)"; tail -n 3 $(FLOOR_DIR)/$(1).log; exit 1; }
+	@echo "floor mutant $(1) ($(2)): BENCH $(3), as expected"
+
+endef
+
+.PHONY: floor-mutants
+floor-mutants:
+	@mkdir -p $(FLOOR_DIR)
+	$(call floor_mutant,below_2,< 6'd2,FAIL)
+	$(call floor_mutant,below_1,< 6'd1,FAIL)
+	$(call floor_mutant,at_most_3,<= 6'd3,PASS)
 
 # Every level from the sources to GDS, the whole sign-off of each, the hand-off views and the project's own checks.
 # Each level's views come from its own sign-off run, and the top is laid out and signed off on the partition's:

@@ -282,8 +282,9 @@ Configuration and Spare cells) or the flow.
      - It is listed as an equivalent mutant. The tccd test reads back writes
        of 0 to 4 and 63 and measures the column spacing after writes of 0, 1
        and 2.
-     - block ``+test=tccd`` (mutants ``< 2`` and ``< 1`` fail it); bench
-       fault 19 (``make bench-selftest-block``); run 020
+     - block ``+test=tccd``; ``make floor-mutants`` (``< 2`` and ``< 1``
+       fail it, ``<= 3`` passes); bench fault 19 (``make
+       bench-selftest-block``); run 020
 
 Model checking
 --------------
