@@ -208,6 +208,14 @@ through all 19 chains and the four-state reset runs, whose netlist run reads ID
 back in both modes at every corner within the bounds (from -3.3 to +3.1 ps of
 the layout). The partition's LEF is byte for byte release 1.2's.
 
+The functional ECO stage of release 1.1 (``make final-eco``, new cells placed)
+still runs on the same base and patch: 22 cells added, 4 removed and 51 nets
+routed again, in 77 s. Its layout is not handed over and was not signed off.
+
+``make floor-mutants`` ran the tccd test on the floor's mutants: ``< 2`` and
+``< 1`` fail it (BENCH FAIL), and ``<= 3``, which stores 3 for a write of 3 as
+the design does, passes, as it must.
+
 What failed on the way
 ----------------------
 
