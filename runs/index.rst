@@ -219,3 +219,13 @@ um2 (macros aside).
      - 0
      - 2,465
      - 020_metal_eco.rst
+   * - 021
+     - msch
+     - release sign-off of release 1.3 (PASS)
+     - +0.083
+     - 0
+     - +0.010
+     - not run
+     - 0
+     - 2,465
+     - 021_release_1_3.rst
