@@ -299,3 +299,15 @@ V1, V2 and V3 change, 283.6 um of wire more.
 ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``,
 ``outline`` and M5 to M9 with V4 to V9 to the base: 0 cells added, removed,
 resized or moved, 53 nets rerouted.
+
+**Sign-off and hand-off.** The top's whole run passed with ``frozen``,
+``equiv`` against the new RTL's synthesis and ``rtl`` against the new RTL, and
+renewed the record (run 020); its release run passed with the record compared
+(run 021). Against release 1.2 the top's setup slack stayed +83.4 ps and its
+hold slack went from +10.1 to +9.8 ps, on a ``pclk`` path outside the patch;
+power (55.55 mW) and drop (0.569%) did not move, and the flat timing, clock,
+SLVT, floorplan, trunk, kept-track, padding and power-source checks, the scan
+flush and the four-state runs passed as before. The top's views read back within
+the bounds, and both LEFs are byte for byte release 1.2's. The free spares near
+the APB slave after the change are listed in the specification, section Spare
+cells, as the budget of the next change.
