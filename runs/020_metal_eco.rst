@@ -64,9 +64,31 @@ patch gate to ``build/msch_metal/assignment.txt``:
 
 .. code-block:: text
 
+   patch gate, spare, master, distance to the farthest load (um), loads
+   _5106_ spare_0_inv0 INVx1_ASAP7_75t_R 8.94 spare_4_aoi220
    _5111_ spare_1_and21 AND2x2_ASAP7_75t_R 3.16 u_apb_regs.apb_prdata[1]$_SDFF_PP0_
+   _5097_ spare_1_inv0 INVx1_ASAP7_75t_R 8.83 spare_4_nand20
    _5096_ spare_1_nand21 NAND2x1_ASAP7_75t_R 6.83 u_apb_regs.reg_timing1[0]$_DFF_P_
+   _5094_ spare_1_nor21 NOR2x1_ASAP7_75t_R 4.43 spare_3_nand21
+   _5088_ spare_2_inv0 INVx1_ASAP7_75t_R 8.99 spare_1_nand21
+   _5089_ spare_2_nor20 NOR2x1_ASAP7_75t_R 5.72 spare_3_nand20
+   _5101_ spare_3_and20 AND2x2_ASAP7_75t_R 2.92 spare_1_and21
+   _5104_ spare_3_and21 AND2x2_ASAP7_75t_R 2.86 spare_4_oai220
+   _5103_ spare_3_aoi220 AOI22x1_ASAP7_75t_R 2.81 spare_4_oai220
+   _5102_ spare_3_inv0 INVx1_ASAP7_75t_R 1.05 spare_3_and21
+   _5092_ spare_3_nand20 NAND2x1_ASAP7_75t_R 1.46 spare_3_nor21
+   _5095_ spare_3_nand21 NAND2x1_ASAP7_75t_R 5.18 spare_1_nand21 spare_4_nand20
+   _5093_ spare_3_nor20 NOR2x1_ASAP7_75t_R 0.32 spare_3_nand21
+   _5107_ spare_3_nor21 NOR2x1_ASAP7_75t_R 3.67 spare_4_aoi220
+   _5100_ spare_3_nor22 NOR2x1_ASAP7_75t_R 0.73 spare_3_inv0
+   _5110_ spare_3_nor23 NOR2x1_ASAP7_75t_R 3.78 spare_1_and21
+   _5108_ spare_3_oai220 OAI22x1_ASAP7_75t_R 3.19 spare_4_aoi220
+   _5091_ spare_4_and20 AND2x2_ASAP7_75t_R 4.75 spare_3_nand20
+   _5109_ spare_4_aoi220 AOI22x1_ASAP7_75t_R 4.91 spare_3_nor23
+   _5090_ spare_4_inv0 INVx1_ASAP7_75t_R 3.32 spare_4_and20 spare_4_oai220
    _5098_ spare_4_nand20 NAND2x1_ASAP7_75t_R 3.27 u_apb_regs.reg_timing1[1]$_DFF_P_
+   _5099_ spare_4_nor20 NOR2x1_ASAP7_75t_R 5.45 spare_3_and20
+   _5105_ spare_4_oai220 OAI22x1_ASAP7_75t_R 2.11 spare_4_aoi220
    farthest load of any used spare: 8.99 um
 
 The edit (``flow/msch/metal_eco.tcl``) moved the three data pins onto the
