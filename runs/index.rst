@@ -229,3 +229,13 @@ um2 (macros aside).
      - 0
      - 2,465
      - 021_release_1_3.rst
+   * - 022
+     - both
+     - clean rebuild of release 1.3, whole sign-off of both levels (PASS)
+     - +0.072 / +0.083
+     - 0
+     - +0.012 / +0.010
+     - 0 / not run
+     - 0
+     - 4,331 / 2,465
+     - 022_clean_rebuild_1_3.rst
