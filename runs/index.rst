@@ -239,3 +239,13 @@ um2 (macros aside).
      - 0
      - 4,331 / 2,465
      - 022_clean_rebuild_1_3.rst
+   * - 023
+     - both
+     - release 1.3 rebuilt on a replaced machine, whole sign-off of both levels (PASS)
+     - +0.072 / +0.083
+     - 0
+     - +0.012 / +0.010
+     - 0 / not run
+     - 0
+     - 4,331 / 2,465
+     - 023_new_machine_1_3.rst
