@@ -7,10 +7,12 @@ include flow/flow.mk
 -include sim/checks.mk
 -include flow/handoff.mk
 -include flow/spares.mk
+-include eco/eco.mk
 
 SIGNOFF ?= signoff
 SEED ?= 1
 TEST ?= workload
+DESIGN ?= design.json
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeregfile_128x64.v
 json_files = $(shell $(PYTHON) -c "import json,sys; d=json.load(open('$(1)')); print(' '.join(d['files']+d['bench']['files']))")
@@ -26,7 +28,7 @@ sim-channel:
 
 sim-block:
 	@mkdir -p build/sim
-	$(call sim_run,msch_tb,$(SEED),$(call json_files,design.json) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=1.25)
+	$(call sim_run,msch_tb,$(SEED),$(call json_files,$(DESIGN)) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=1.25)
 
 # sign-off of the function: lock, design, bench and mutants, at each level
 function-channel:
@@ -40,13 +42,13 @@ early: early-channel early-top
 # everything that CI runs
 # The block's function sign-off takes about as long as all the rest, so it runs beside the others, each part in
 # order within itself.
-ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top spare-mapping-fails \
-  floor-mutants
+ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top spare-mapping-fails
 
-CI_ORDER := function-block function-channel+ci-flow+model-test
+# The release's own function sign-off, model tests and floor mutants run as a third part.
+CI_ORDER := function-block function-eco+model-test-eco+floor-mutants function-channel+ci-flow+model-test
 
 ci:
-	$(MAKE) -j2 --output-sync=recurse $(addprefix ci-part-,$(CI_ORDER))
+	$(MAKE) -j3 --output-sync=recurse $(addprefix ci-part-,$(CI_ORDER))
 
 ci-part-%:
 	@start=$$(date +%s); status=0; \
@@ -56,56 +58,37 @@ ci-part-%:
 	done; exit $$status
 
 # The block bench must fail on each of its injected faults: +corrupt=1 to 8 change what the bench sees, 9 to 14 shorten
-# one timing parameter of the block model, 15 flips one expected req_ready, 16 and 17 alter the model's spine, 18
-# lets the bench's register model keep a TIMEOUT write of 1 to 6 as written, and 19 a tCCD write of 0 to 2. Fault 18
-# runs in the timeout_values test and fault 19 in the tccd test, which write such values; the others run in the config
-# test.
+# one timing parameter of the block model, 15 flips one expected req_ready, 16 and 17 alter the model's spine, and 18
+# lets the bench's register model keep a TIMEOUT write of 1 to 6 as written. Fault 18 runs in the timeout_values test,
+# which writes such values, fault 19 of a release's bench in the tccd test, and the others in the config test.
+SELFTEST_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
+SELFTEST_LOG = build/sim/$(basename $(notdir $(DESIGN)))_$(words $(SELFTEST_FAULTS))_corrupt
+
 .PHONY: bench-selftest-block
 bench-selftest-block:
 	@mkdir -p build/sim
-	@for fault in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19; do \
+	@for fault in $(SELFTEST_FAULTS); do \
 	  test=config; if [ $$fault = 18 ]; then test=timeout_values; fi; if [ $$fault = 19 ]; then test=tccd; fi; \
-	  $(MAKE) --no-print-directory sim-block TEST="$$test +corrupt=$$fault" > build/sim/corrupt_$$fault.log 2>&1; \
-	  if tail -n 1 build/sim/corrupt_$$fault.log | grep -q "BENCH PASS"; then \
-	    echo "fault $$fault: the bench passed"; exit 1; fi; \
-	  grep -m 1 "BENCH FAIL" build/sim/corrupt_$$fault.log || { echo "fault $$fault: no failure line"; exit 1; }; \
-	done; echo "all nineteen faults caught"
-
-# The tccd test must catch the tCCD floor's mutants below 3 (a write of 2, or of 1 and 2, stored as written). The
-# mutant "at most 3" stores 3 for a write of 3 as the design does, so no test can catch it, and it must pass.
-FLOOR_DIR := build/sim/floor
-floor_sources = $(subst rtl/msch_apb_regs.sv,$(FLOOR_DIR)/msch_apb_regs_$(1).sv,$(call json_files,design.json)) $(MACRO_MODELS)
-
-# $(call floor_mutant,NAME,CHANGE,VERDICT)
-define floor_mutant
-	sed "s/apb_pwdata\[5:0\] < 6'd3/apb_pwdata[5:0] $(2)/" rtl/msch_apb_regs.sv > $(FLOOR_DIR)/msch_apb_regs_$(1).sv
-	! cmp -s rtl/msch_apb_regs.sv $(FLOOR_DIR)/msch_apb_regs_$(1).sv
-	$(call sim_run,msch_tb,1,$(call floor_sources,$(1)),$(CELL_MODELS),+test=tccd +period_ns=1.25) \
-	  > $(FLOOR_DIR)/$(1).log 2>&1 || true
-	tail -n 1 $(FLOOR_DIR)/$(1).log | grep -q "^BENCH $(3)" \
-	  || { echo "floor mutant $(1): expected BENCH $(3)"; tail -n 3 $(FLOOR_DIR)/$(1).log; exit 1; }
-	@echo "floor mutant $(1) ($(2)): BENCH $(3), as expected"
-
-endef
-
-.PHONY: floor-mutants
-floor-mutants:
-	@mkdir -p $(FLOOR_DIR)
-	$(call floor_mutant,below_2,< 6'd2,FAIL)
-	$(call floor_mutant,below_1,< 6'd1,FAIL)
-	$(call floor_mutant,at_most_3,<= 6'd3,PASS)
+	  log=$(SELFTEST_LOG)_$$fault.log; \
+	  $(MAKE) --no-print-directory sim-block DESIGN=$(DESIGN) TEST="$$test +corrupt=$$fault" > $$log 2>&1; \
+	  if tail -n 1 $$log | grep -q "BENCH PASS"; then echo "fault $$fault: the bench passed"; exit 1; fi; \
+	  grep -m 1 "BENCH FAIL" $$log || { echo "fault $$fault: no failure line"; exit 1; }; \
+	done; echo "all $(words $(SELFTEST_FAULTS)) faults caught"
 
 # Every level from the sources to GDS, the whole sign-off of each, the hand-off views and the project's own checks.
 # Each level's views come from its own sign-off run, and the top is laid out and signed off on the partition's:
-# partition, its sign-off and views, then the top, its sign-off and views. The top is release 1.2's routed top, built
-# from that release's RTL, with the metal-only ECO of release 1.3.
+# partition, its sign-off and views, then the top of release 1.2 and its sign-off, then release 1.3's metal-only
+# ECO of that top, the project's checks, its sign-off and views.
 .PHONY: signoff
 signoff:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel spares-channel
 	$(SIGNOFF) run signoff/msch_channel.toml
 	$(MAKE) handoff-channel
-	$(MAKE) release-1.2-check final-top final-metal checks-top spares-top picture-top-routed sim-checks
+	$(MAKE) release-1.2-check final-top
 	$(SIGNOFF) run signoff/msch.toml
+	$(MAKE) release-tree
+	$(MAKE) final-metal checks-top spares-top picture-top-routed sim-checks
+	$(SIGNOFF) run signoff/msch_eco.toml
 	$(MAKE) handoff-top check-views
 	@echo "signoff: ended $$(date -u '+%F %T')"

@@ -7,14 +7,14 @@ msch,core_area_um2,83127.9
 msch,die_area_um2,83127.9
 msch,excepted_endpoints,336
 msch,exceptions,14
-msch,hold_slack_ns,0.009829
+msch,hold_slack_ns,0.010123
 msch,max_delays_ns,1.25
 msch,period_ns,1.25
 msch,power_mw,55.5494
-msch,setup_slack_ns,0.083371
-msch,synth_cells,9054
+msch,setup_slack_ns,0.083373
+msch,synth_cells,9053
 msch,timed_endpoints,18652
-msch,wire_length_um,241324
+msch,wire_length_um,241040
 msch_channel,bench_accept_interval,1
 msch_channel,bench_hit_column_interval,3
 msch_channel,cell_area_um2,4331.06
@@ -29,3 +29,19 @@ msch_channel,setup_slack_ns,0.07194
 msch_channel,synth_cells,26031
 msch_channel,timed_endpoints,19056
 msch_channel,wire_length_um,172725
+msch_eco,bench_accept_interval,1
+msch_eco,bench_hit_column_interval,3
+msch_eco,bench_turnover_cycles,22
+msch_eco,cell_area_um2,2465.39
+msch_eco,core_area_um2,83127.9
+msch_eco,die_area_um2,83127.9
+msch_eco,excepted_endpoints,336
+msch_eco,exceptions,14
+msch_eco,hold_slack_ns,0.009829
+msch_eco,max_delays_ns,1.25
+msch_eco,period_ns,1.25
+msch_eco,power_mw,55.5494
+msch_eco,setup_slack_ns,0.083371
+msch_eco,synth_cells,9054
+msch_eco,timed_endpoints,18652
+msch_eco,wire_length_um,241324

@@ -6,20 +6,10 @@ patience = 3
 channel_views = "build/handoff/msch_channel"
 
 # the partition enters by its signed-off views, written from its own sign-off run
-# The top is release 1.2's routed top with the metal-only ECO of release 1.3, so the reference netlist is the
-# synthesis of the current RTL.
 [files]
-synth = "build/msch_eco/synth/msch.v"
-def = "build/msch_metal/final.def"
-gds = "build/msch_metal/final.gds"
-
-# Release 1.3 changes wiring on M1 to M4 and V1 to V3 alone, so every cell, the clock tree, the ports and every
-# wire from V4 up stay as release 1.2 has them.
-[frozen]
-start = "build/msch/final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "metal-only ECO of release 1.3 on the routed top of release 1.2, in spare cells and the masks of M1 to M4 and V1 to V3"
+synth = "build/msch/synth/msch.v"
+def = "build/msch/final.def"
+gds = "build/msch/final.gds"
 
 [[macro]]
 name = "msch_channel"

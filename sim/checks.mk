@@ -8,8 +8,10 @@ CHECK_RTL_SRAM_MODELS := $(sort $(wildcard rtl/macros/fakeregfile_*.v))
 TOP_REPORTS := $(TOP_DIR)/orfs/reports/asap7/msch/base
 check_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 
-# ID register value of the revision under check, in hexadecimal, for the RTL and the netlist run
-CHECK_BLOCK_ID ?= 4d530103
+# the block's RTL and the ID register value of the revision under check, in hexadecimal, for the RTL and the netlist
+# run: release 1.2's by default, the ECO's where eco/eco.mk names its own
+CHECK_TOP_DESIGN ?= design.json
+CHECK_BLOCK_ID ?= 4d530101
 
 # cell models
 # The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so their models are copies
@@ -107,7 +109,7 @@ xcheck-channel: $(CHANNEL_GATES) check-cell-models
 
 xcheck-top: $(BLOCK_GATES) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_rtl.log,XCHECK,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,design.json) $(CHECK_RTL_SRAM_MODELS),+id=$(CHECK_BLOCK_ID))
+	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),+id=$(CHECK_BLOCK_ID))
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_netlist.log,XCHECK,msch_xcheck_tb,\
 	  $(BLOCK_XCHECK_BENCH) $(BLOCK_GATES),+id=$(CHECK_BLOCK_ID))
 
@@ -151,7 +153,8 @@ xcheck-top-fails: $(BLOCK_GATES) check-cell-models
 	sed 's/^\( *reset_n *<= *\)reset_stage;/\1reset_n;/' rtl/msch_channel.sv > $(BAD_DIR)/rtl/msch_channel.sv
 	! cmp -s rtl/msch_channel.sv $(BAD_DIR)/rtl/msch_channel.sv
 	$(call sim_fails,$(BAD_DIR)/xcheck_top_rtl.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(patsubst rtl/msch_channel.sv,$(BAD_DIR)/rtl/msch_channel.sv,$(call check_rtl,design.json)) \
+	  $(BLOCK_XCHECK_BENCH) \
+	  $(patsubst rtl/msch_channel.sv,$(BAD_DIR)/rtl/msch_channel.sv,$(call check_rtl,$(CHECK_TOP_DESIGN))) \
 	  $(CHECK_RTL_SRAM_MODELS),+id=$(CHECK_BLOCK_ID))
 	awk '/^ SDFH/ { inside = ($$2 == "\\reset_n$$_DFF_P_") } inside && !cut && sub(/\.D\(/, ".D(cut_") { cut = 1 } 1' \
 	  $(CHANNEL_CHECK_NETLIST) > $(BAD_DIR)/msch_channel_reset_cut.v
