@@ -258,13 +258,18 @@ Release 1.3 (tCCD stored as at least 3, ID 0x4D530103) is made on release 1.2's
 routed top in spare cells and wiring alone (specification, section Spare
 cells). The figures come from run 020.
 
-**Base held by the flow.** The top's layout flow synthesizes release 1.2's RTL:
-the current sources with ``rtl/release-1.2.patch`` taken back (``make
-release-1.2-rtl``), held to commit acd32f5 by ``make release-1.2-check``, which
-fails on base sources that carry the new ID. ``make base-compare`` found the
-base's DEF and both LEFs byte for byte those of a build of commit acd32f5, and
-its GDS equal by KLayout's LayoutDiff, since the two streams differ in the time
-stamps of their headers.
+**Base held by the flow.** The frozen sources of release 1.2 stay in the tree
+as that release has them, so the top's layout flow rebuilds release 1.2's
+routed top, and ``signoff/msch.toml`` signs it off as before. ``make
+release-1.2-check`` holds the top's RTL to commit acd32f5 and fails on sources
+that carry release 1.3's APB slave. The RTL, bench and model changes of the
+release are ``eco/release-1.3.patch``, which ``make release-tree`` applies to a
+copy under ``build/eco``, with a design file that points at the changed files
+there. The ECO's reference synthesis, the release's bench, model tests and
+floor mutants, and ``signoff/msch_eco.toml`` read that copy (run 024). ``make
+base-compare`` found the base's DEF and both LEFs byte for byte those of a
+build of commit acd32f5, and its GDS equal by KLayout's LayoutDiff, since the
+two streams differ in the time stamps of their headers (run 022).
 
 **Patch.** Equivalence of the two syntheses names three changed registers
 (``apb_prdata[1]``, ``reg_timing1[1:0]``). Their cones of the new synthesis (22

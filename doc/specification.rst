@@ -29,7 +29,9 @@ controller's reset (commit f8cb4f7, on which the RTL now stands). The partition'
 RTL's lines and branches and catches every drawn mutant; the block's covers all
 lines and 99.5% of branches and catches every drawn mutant. A
 later change to ``rtl/`` needs a reason from a report, a review or a failing
-test, named in its commit.
+test, named in its commit. Since release 1.2, ``rtl/``, ``tb/`` and ``model/``
+stay as that release has them, and a later release's changes (release 1.3's
+tCCD floor and ID) are a patch in ``eco/``, which make applies to a copy.
 
 
 Levels, clocks and resets

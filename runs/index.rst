@@ -249,3 +249,13 @@ um2 (macros aside).
      - 0
      - 4,331 / 2,465
      - 023_new_machine_1_3.rst
+   * - 024
+     - both
+     - release 1.3 as a patch on the frozen release 1.2 sources: release 1.2's top and the ECO each signed off whole (PASS)
+     - +0.072 / +0.083 / +0.083
+     - 0
+     - +0.012 / +0.010 / +0.010
+     - 0 / not run / not run
+     - 0
+     - 4,331 / 2,465 / 2,465
+     - 024_eco_sources.rst
