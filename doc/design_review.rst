@@ -284,7 +284,7 @@ Configuration and Spare cells) or the flow.
        and 2.
      - block ``+test=tccd``; ``make floor-mutants`` (``< 2`` and ``< 1``
        fail it, ``<= 3`` passes); bench fault 19 (``make
-       bench-selftest-block``); run 020
+       bench-selftest-eco``); runs 020 and 024
 
 Model checking
 --------------
