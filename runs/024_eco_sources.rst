@@ -64,7 +64,8 @@ started empty.
 
 The release's function runs read the copy: ``make function-eco`` (lock,
 design, bench, coverage and mutants of ``signoff/msch_eco.toml``) gave SIGNOFF
-PARTIAL with all five passed, ``make bench-selftest-eco`` caught all 19 faults,
+PARTIAL with all five passed, ``make bench-selftest-eco`` caught all 19 faults
+(``make bench-selftest-block`` all 18 of release 1.2's bench),
 ``make floor-mutants`` failed the bench on both mutants below 3 and passed it on
 the equivalent one, and ``make model-test-eco`` passed 25 tests (release 1.2's
 model passes its 23). ``make release-1.2-check-fails`` fails on sources that
