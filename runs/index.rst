@@ -259,3 +259,13 @@ um2 (macros aside).
      - 0
      - 4,331 / 2,465 / 2,465
      - 024_eco_sources.rst
+   * - 025
+     - both
+     - clean rebuild of release 1.3 from the rearranged sources, three whole sign-off runs (PASS)
+     - +0.072 / +0.083 / +0.083
+     - 0
+     - +0.012 / +0.010 / +0.010
+     - 0 / not run / not run
+     - 0
+     - 4,331 / 2,465 / 2,465
+     - 025_clean_rebuild_eco_sources.rst
