@@ -77,6 +77,6 @@ ECO'd top, is byte for byte the one written from the base
 (``build/msch/base_view/msch.lef``), and the views read back within their
 bounds.
 
-Not run here: the release runs (``--release``) of either top configuration,
-and the comparison of the base with a build of commit acd32f5, since the base
+Not run here: the release runs (``--release``), which run 025 records, and the
+comparison of the base with a build of commit acd32f5, since the base
 was that build.

@@ -35,4 +35,13 @@ layout, SLVT, spare, scan-flush and four-state checks passed. The read-back of
 both levels' hand-off views gave 72 comparisons within their bounds and none
 outside.
 
-Not run here: the release runs (``--release``).
+The release run of the ECO's configuration (``signoff run
+signoff/msch_eco.toml --release``) then ran on the layouts of run 024, the same
+files, and gave SIGNOFF PASS with nothing pending.
+
+.. code-block:: text
+
+   SIGNOFF PASS msch_eco: 32 passed; not applicable: antenna, rebuilt
+
+Not run here: the release run of ``signoff/msch.toml``, which run 018 made on
+release 1.2's top with that configuration.
