@@ -65,7 +65,7 @@
       "+test=full",
       "+test=timeout +then=timeout_values",
       "+test=cap1",
-      "+test=cap7",
+      "+test=cap7 +then=tccd",
       "+test=config",
       "+test=turnaround",
       "+test=load",

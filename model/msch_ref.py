@@ -15,6 +15,11 @@ COUNT_MAX = 65535
 # a drained flag that answers a mark reaches the batch controller this many cycles after the mark pulse
 ROUND_TRIP = 7
 
+TIMING_BITS = 30
+PARAMETER_BITS = 6
+# one burst on the x16 data bus, in core cycles
+BURST_CYCLES = 3
+
 
 @dataclass
 class Entry:
@@ -133,6 +138,19 @@ def stored_timeout(written):
     """TIMEOUT after a write: bits [15:0], with 1 to 6 stored as the round trip."""
     value = written & ((1 << TIMEOUT_BITS) - 1)
     return ROUND_TRIP if 0 < value < ROUND_TRIP else value
+
+
+def stored_timing1(written):
+    """TIMING1 after a write: bits [29:0], with a tCCD of 0 to 2 stored as one burst."""
+    value = written & ((1 << TIMING_BITS) - 1)
+    tccd = value & ((1 << PARAMETER_BITS) - 1)
+    return value - tccd + BURST_CYCLES if tccd < BURST_CYCLES else value
+
+
+def column_cycles(timing1, count):
+    """Cycles of a row-hit stream's column commands, the first in cycle 0, when each issues at its earliest."""
+    tccd = timing1 & ((1 << PARAMETER_BITS) - 1)
+    return [tccd * index for index in range(count)]
 
 
 def mark_pulses(timeout, cycles, drained=()):

@@ -153,6 +153,22 @@ def test_timeout_write_of_one_to_six_stores_the_round_trip():
     assert ref.stored_timeout(0x00010000) == 0
 
 
+def test_tccd_write_below_one_burst_stores_one_burst():
+    fields = [ref.stored_timing1(value) & 0x3F for value in (0, 1, 2, 3, 4, 63)]
+    assert fields == [3, 3, 3, 3, 4, 63]
+    assert ref.stored_timing1(0x3FFFFFC0) == 0x3FFFFFC3
+    assert ref.stored_timing1(0xC0000041) == 0x00000043
+    assert ref.stored_timing1(0x2A5A5A05) == 0x2A5A5A05
+
+
+def test_column_commands_of_a_row_hit_stream_are_never_closer_than_one_burst():
+    for written in (0, 1, 2, 3):
+        cycles = ref.column_cycles(ref.stored_timing1(written), 6)
+        assert [later - earlier for earlier, later in zip(cycles, cycles[1:])] == [3] * 5
+    cycles = ref.column_cycles(ref.stored_timing1(4), 3)
+    assert cycles == [0, 4, 8]
+
+
 def test_cap_write_of_zero_stores_one():
     assert [ref.stored_cap(value) for value in (0, 1, 7, 8, 0xA5A5A5A5)] == [1, 1, 7, 1, 5]
 

@@ -32,7 +32,7 @@ module msch_apb_regs (
   localparam logic [11:0] TIMING1_OFFSET = 12'h010;
   localparam logic [11:0] STATUS_OFFSET  = 12'h014;
 
-  localparam logic [31:0] ID_VALUE = 32'h4d53_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4d53_0103;
 
   // reset values, LPDDR5X-8533 at 800 MHz
   localparam logic [2:0]  CAP_RESET     = 3'd4;
@@ -138,9 +138,12 @@ module msch_apb_regs (
     end
   end
 
+  // a tCCD of 0 to 2 is stored as 3, one burst on the x16 data bus
   always_ff @(posedge timing1_clk) begin
     if (!rst_n) begin
       reg_timing1 <= TIMING1_RESET;
+    end else if (apb_pwdata[5:0] < 6'd3) begin
+      reg_timing1 <= {apb_pwdata[29:6], 6'd3};
     end else begin
       reg_timing1 <= apb_pwdata[29:0];
     end

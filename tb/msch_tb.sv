@@ -39,7 +39,7 @@ module msch_tb;
   int source_total = 16;
   int field_total = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D530101;
+  localparam logic [31:0] ID_VALUE = 32'h4D530103;
   localparam logic [29:0] TIMING0_RESET = {6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
   localparam logic [29:0] TIMING1_RESET = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3};
 
@@ -235,6 +235,13 @@ module msch_tb;
     if (corrupt == 18)
       return value;
     return (value != 16'd0 && value < 16'd7) ? 16'd7 : value;
+  endfunction
+
+  // A write of 0 to 2 to tCCD is held as 3, one burst on the data bus. Fault 19 keeps it as written.
+  function automatic logic [29:0] timing1_stored(input logic [29:0] value);
+    if (corrupt == 19 || value[5:0] >= 6'd3)
+      return value;
+    return {value[29:6], 6'd3};
   endfunction
 
   // configuration as written over APB
@@ -2445,7 +2452,7 @@ module msch_tb;
         12'h004: apb_cap = (seen_pwdata[2:0] == 0) ? 3'd1 : seen_pwdata[2:0];
         12'h008: apb_timeout = timeout_stored(seen_pwdata[15:0]);
         12'h00c: apb_timing0 = seen_pwdata[29:0];
-        default: apb_timing1 = seen_pwdata[29:0];
+        default: apb_timing1 = timing1_stored(seen_pwdata[29:0]);
       endcase
       file_written();
     end
@@ -3231,7 +3238,7 @@ module msch_tb;
       12'h004: reg_cap = (data[2:0] == 0) ? 3'd1 : data[2:0];
       12'h008: reg_timeout = timeout_stored(data[15:0]);
       12'h00c: reg_timing0 = data[29:0];
-      12'h010: reg_timing1 = data[29:0];
+      12'h010: reg_timing1 = timing1_stored(data[29:0]);
       default: return;
     endcase
     config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, cyc + CONFIG_WINDOW);
@@ -4024,7 +4031,7 @@ module msch_tb;
       apb_write(12'h00c, pattern[p]);
       apb_expect(12'h00c, {2'b0, pattern[p][29:0]});
       apb_write(12'h010, pattern[p]);
-      apb_expect(12'h010, {2'b0, pattern[p][29:0]});
+      apb_expect(12'h010, {2'b0, timing1_stored(pattern[p][29:0])});
       repeat (16) @(posedge pclk);
       apb_expect(12'h014, 32'd0);
     end
@@ -4066,6 +4073,130 @@ module msch_tb;
     drain(3000, "APB");
   endtask
 
+  // column commands at the port, and the spacing of a row-hit stream
+  localparam int STREAM_READS = 40;
+  bit column_watch = 0;
+  int stream_spacing = 0;
+  int port_cycle = 0;
+  int last_column [CHANNELS];
+  int column_pairs = 0;
+  int column_tight = 0;
+  int column_close = 0;
+  int stream_columns [CHANNELS];
+  int stream_fits [CHANNELS];
+
+  always @(posedge clk) begin
+    for (int ch = 0; ch < channel_total; ch++) begin
+      int gap;
+      if (!column_watch || seen_cmd_valid[ch] !== 1'b1)
+        continue;
+      if (stream_spacing > 0)
+        expect_true(cmd_ready[ch] === 1'b1, $sformatf("channel %0d: port stalled during a row-hit stream", ch));
+      if (cmd_ready[ch] !== 1'b1 || int'(seen_cmd_data[48*ch +: 2]) < RD)
+        continue;
+      if (last_column[ch] >= 0) begin
+        gap = port_cycle - last_column[ch];
+        column_pairs++;
+        column_tight += int'(gap == 3);
+        column_close += int'(gap < 3);
+        expect_true(gap >= 3, $sformatf("channel %0d: two column commands %0d cycles apart at the port", ch, gap));
+        if (stream_spacing > 0) begin
+          stream_fits[ch] += int'(gap == stream_spacing);
+          expect_true(gap == stream_spacing, $sformatf("channel %0d: row-hit reads %0d cycles apart at the port, expected %0d",
+                                                       ch, gap, stream_spacing));
+        end
+      end
+      stream_columns[ch]++;
+      last_column[ch] = port_cycle;
+    end
+    port_cycle++;
+  end
+
+  task automatic tccd_write(input logic [29:0] fields, input int value, input int stored);
+    apb_write(12'h010, {2'b0, fields[29:6], 6'(value)});
+    apb_expect(12'h010, {2'b0, fields[29:6], 6'(stored)});
+  endtask
+
+  // reads to one bank of every channel with cmd_ready high, each read exactly spacing cycles after the one before
+  task automatic hit_stream(input int spacing, input string what);
+    wait_empty(0, channel_total - 1, 3000);
+    all_ready(100);
+    wait_cycles(2);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      last_column[ch] = -1;
+      stream_columns[ch] = 0;
+      stream_fits[ch] = 0;
+    end
+    stream_spacing = spacing;
+    for (int ch = 0; ch < channel_total; ch++)
+      traffic(ch, HIT, 100, 16'h0001 << ((5 * ch + 2) % 16), 1, 16'hffff, 0, STREAM_READS);
+    wait_generators(2000);
+    wait_empty(0, channel_total - 1, 1000);
+    stream_spacing = 0;
+    for (int ch = 0; ch < channel_total; ch++)
+      expect_true(stream_columns[ch] == STREAM_READS && stream_fits[ch] == STREAM_READS - 1,
+                  $sformatf("%s: channel %0d showed %0d reads, %0d of them %0d cycles after the one before", what, ch,
+                            stream_columns[ch], stream_fits[ch], spacing));
+    $display("%s: %0d row-hit reads in each channel, %0d pairs %0d cycles apart", what, STREAM_READS,
+             stream_fits[0] + stream_fits[1] + stream_fits[2] + stream_fits[3] + stream_fits[4] + stream_fits[5] +
+             stream_fits[6] + stream_fits[7], spacing);
+  endtask
+
+  // reads, then writes, then both, mostly row hits across all banks
+  task automatic column_traffic(input int ready, input string what);
+    int tight_before;
+    tight_before = column_tight;
+    all_ready(ready);
+    traffic_all(RANDOM, 100, 16'hffff, 1, 16'hffff, 0);
+    wait_cycles(300);
+    traffic_all(RANDOM, 100, 16'hffff, 1, 16'hffff, 100);
+    wait_cycles(300);
+    traffic_all(RANDOM, 100, 16'hffff, 2, 16'hffff, 30);
+    wait_cycles(300);
+    drain(3000, what);
+    expect_true(column_tight > tight_before, $sformatf("%s: no two column commands three cycles apart", what));
+    $display("%s: %0d pairs of column commands three cycles apart", what, column_tight - tight_before);
+  endtask
+
+  task automatic run_tccd();
+    apb_expect(12'h000, ID_VALUE);
+    apb_expect(12'h010, {2'b0, TIMING1_RESET});
+    for (int ch = 0; ch < channel_total; ch++)
+      last_column[ch] = -1;
+    column_watch = 1;
+
+    // a longer spacing in force first, so that the short writes below change what the core runs with
+    tccd_write(TIMING1_RESET, 63, 63);
+    tccd_write(TIMING1_RESET, 4, 4);
+    wait_cycles(CONFIG_WINDOW);
+    hit_stream(4, "tCCD written 4");
+
+    // a write of 0 stores 3, and the other fields as written
+    tccd_write({6'd12, 6'd11, 6'd7, 6'd30, 6'd0}, 0, 3);
+    wait_cycles(CONFIG_WINDOW);
+    column_traffic(100, "tCCD written 0");
+    hit_stream(3, "tCCD written 0");
+
+    tccd_write(TIMING1_RESET, 2, 3);
+    wait_cycles(CONFIG_WINDOW);
+    hit_stream(3, "tCCD written 2");
+    tccd_write(TIMING1_RESET, 3, 3);
+    tccd_write(TIMING1_RESET, 4, 4);
+    wait_cycles(CONFIG_WINDOW);
+    hit_stream(4, "tCCD written 4 again");
+
+    // a write of 1 stores 3, with the port stalled at times
+    tccd_write(TIMING1_RESET, 1, 3);
+    wait_cycles(CONFIG_WINDOW);
+    column_traffic(70, "tCCD written 1");
+    hit_stream(3, "tCCD written 1");
+
+    apb_expect(12'h000, ID_VALUE);
+    column_watch = 0;
+    expect_true(column_pairs > 0, "no column commands at the port");
+    $display("column commands at the port: %0d pairs, %0d of them closer than three cycles", column_pairs, column_close);
+  endtask
+
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -4100,6 +4231,7 @@ module msch_tb;
       "apb_reset": run_apb_reset();
       "apb": run_apb();
       "timeout_values": run_timeout_values();
+      "tccd": run_tccd();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
