@@ -16,6 +16,8 @@ DESIGN ?= design.json
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeregfile_128x64.v
 json_files = $(shell $(PYTHON) -c "import json,sys; d=json.load(open('$(1)')); print(' '.join(d['files']+d['bench']['files']))")
+# the core clock's period, as sign-off gives it to the bench
+json_period = $(shell $(PYTHON) -c "import json; print(json.load(open('$(1)'))['clocks'][0]['period_ns'])")
 
 .PHONY: all ci sim-channel sim-block function-channel function-block early ci-flow
 
@@ -24,11 +26,11 @@ all: place-channel
 # one bench run in the project's simulator, four-state
 sim-channel:
 	@mkdir -p build/sim
-	$(call sim_run,msch_channel_tb,$(SEED),$(call json_files,designs/msch_channel.json) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=1.25)
+	$(call sim_run,msch_channel_tb,$(SEED),$(call json_files,designs/msch_channel.json) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=$(or $(PERIOD_NS),$(call json_period,designs/msch_channel.json)))
 
 sim-block:
 	@mkdir -p build/sim
-	$(call sim_run,msch_tb,$(SEED),$(call json_files,$(DESIGN)) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=1.25)
+	$(call sim_run,msch_tb,$(SEED),$(call json_files,$(DESIGN)) $(MACRO_MODELS),$(CELL_MODELS),+test=$(TEST) +period_ns=$(or $(PERIOD_NS),$(call json_period,$(DESIGN))))
 
 # sign-off of the function: lock, design, bench and mutants, at each level
 function-channel:
