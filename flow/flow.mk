@@ -176,7 +176,7 @@ picture-channel: $(CHANNEL_DIR)/placed.def
 	test -s $(CHANNEL_DIR)/placed.png
 
 early-channel: $(CHANNEL_DIR)/placed.def
-	signoff run signoff/msch_channel.toml --early $< --out build/signoff/early-channel
+	signoff run signoff/msch_channel_900.toml --early $< --out build/signoff/early-channel
 
 # equivalence of the placed netlist with the RTL, scan held off
 CHANNEL_EQUIV := $(CHANNEL_DIR)/equivalence

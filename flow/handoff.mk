@@ -9,8 +9,8 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_PNR = $(PNR_CMD) -threads 4
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CHANNEL_SIGNOFF := build/signoff/msch_channel
-TOP_SIGNOFF := build/signoff/msch_eco
+CHANNEL_SIGNOFF := build/signoff/msch_channel_900
+TOP_SIGNOFF := build/signoff/msch_900
 CHANNEL_REPORT := $(CHANNEL_SIGNOFF)/report.json
 TOP_REPORT := $(TOP_SIGNOFF)/report.json
 CHANNEL_FINAL_ODB := $(VIEW_SOURCE).odb
@@ -228,39 +228,3 @@ abstract-compare-fails:
 	! $(PYTHON) scripts/compare_abstract.py $(HANDOFF_CHANNEL)/msch_channel.lef $(HANDOFF_WORK)/moved_pin.lef \
 	  > $(HANDOFF_WORK)/moved_pin.txt
 	grep "^FAIL abstract: msch_channel .*: shapes" $(HANDOFF_WORK)/moved_pin.txt
-
-# release 1.2's top as built here against a build of release 1.2's own commit
-# BASE_REFERENCE names the build/ folder of a clone of that commit, built to its routed top, partition views and top
-# abstract. The DEF and both LEFs must match byte for byte. The GDS records when it was written, so it is compared
-# by what it draws.
-BASE_REFERENCE ?=
-BASE_VIEW_DIR := $(TOP_DIR)/base_view
-
-.PHONY: base-compare base-compare-fails
-$(BASE_VIEW_DIR)/msch.lef: $(TOP_RESULTS)/6_final.odb flow/scripts/top_views.tcl
-	@mkdir -p $(dir $@)
-	VIEW_ODB=$< VIEW_LEF=$@ KEPT_TRACK_LAYER=M7 VIEW_SUPPLY_LAYERS="M8 M9" \
-	  $(HANDOFF_PNR) flow/scripts/top_views.tcl > $(BASE_VIEW_DIR)/msch_lef.log 2>&1 || (tail -20 $(BASE_VIEW_DIR)/msch_lef.log; exit 1)
-
-base-compare: $(BASE_VIEW_DIR)/msch.lef
-	@test -n "$(BASE_REFERENCE)" || { echo "FAIL base compare: BASE_REFERENCE is not set"; exit 1; }
-	$(call handoff_require,$(BASE_REFERENCE)/msch/final.def $(BASE_REFERENCE)/msch/final.gds \
-	  $(BASE_REFERENCE)/handoff/msch/msch.lef $(BASE_REFERENCE)/handoff/msch_channel/msch_channel.lef \
-	  $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(HANDOFF_CHANNEL)/msch_channel.lef)
-	cmp $(TOP_DIR)/final.def $(BASE_REFERENCE)/msch/final.def && echo "base compare: top DEF equal byte for byte"
-	cmp $(BASE_VIEW_DIR)/msch.lef $(BASE_REFERENCE)/handoff/msch/msch.lef && echo "base compare: top LEF equal byte for byte"
-	cmp $(HANDOFF_CHANNEL)/msch_channel.lef $(BASE_REFERENCE)/handoff/msch_channel/msch_channel.lef \
-	  && echo "base compare: partition LEF equal byte for byte"
-	$(PYTHON_EXE) scripts/compare_gds.py $(TOP_DIR)/final.gds $(BASE_REFERENCE)/msch/final.gds --top msch
-
-# The GDS comparison must fail on a stream with one shape of the top cell removed.
-base-compare-fails:
-	$(call handoff_require,$(TOP_DIR)/final.gds)
-	@mkdir -p $(BASE_VIEW_DIR)
-	$(PYTHON_EXE) -c "import sys, klayout.db as kdb; layout = kdb.Layout(); layout.read(sys.argv[1]); \
-	  top = layout.cell('msch'); index = next(i for i in layout.layer_indexes() if not top.shapes(i).is_empty()); \
-	  shapes = top.shapes(index); shapes.erase(next(iter(shapes.each()))); layout.write(sys.argv[2])" \
-	  $(TOP_DIR)/final.gds $(BASE_VIEW_DIR)/bad.gds
-	! $(PYTHON_EXE) scripts/compare_gds.py $(TOP_DIR)/final.gds $(BASE_VIEW_DIR)/bad.gds --top msch \
-	  > $(BASE_VIEW_DIR)/bad.txt
-	grep "^FAIL gds compare" $(BASE_VIEW_DIR)/bad.txt

@@ -13,14 +13,14 @@ TOP_SOURCES := $(filter-out rtl/msch_channel.sv,$(RTL_SOURCES))
 TOP_THREADS := 6
 TOP_SETTINGS := DONT_USE=$(DONT_USE) TOP_THREADS=$(TOP_THREADS)
 
-# The top as it is signed off and handed over is the routed top of release 1.2 with the metal-only ECO of release
-# 1.3 (section below), which uses spare cells alone.
+# The top as it is signed off and handed over is the routed top. A functional or metal-only ECO of it (sections
+# below) builds under its own folders and is judged by its own targets.
 ECO_DIR := build/msch_eco
 ECO_RESULTS := $(TOP_DIR)/orfs/results/asap7/msch/eco
 METAL_DIR := build/msch_metal
 METAL_RESULTS := $(TOP_DIR)/orfs/results/asap7/msch/metal
-TOP_FINAL_DIR := $(METAL_DIR)
-TOP_FINAL_ODB := $(METAL_RESULTS)/6_final.odb
+TOP_FINAL_DIR := $(TOP_DIR)
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
 
 CELL_LIBS_ss := $(SLOW_CELL_LIBS)
 CELL_LIBS_ff := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
@@ -75,32 +75,6 @@ VIEW_FAST_LIB := $(TOP_VIEWS)/msch_channel_ff.lib
 VIEW_PREREQUISITES := $(if $(filter $(ABSTRACT_DIR),$(TOP_VIEWS)),$(VIEW_LEF) $(VIEW_SLOW_LIB) $(VIEW_FAST_LIB))
 # Sign-off also times the typical corner, so the early run needs that view as well.
 EARLY_VIEW_PREREQUISITES := $(if $(filter $(ABSTRACT_DIR),$(TOP_VIEWS)),$(ABSTRACT_TYPICAL_LIB))
-
-# release 1.2 sources
-# The routed top of release 1.2 is the start of the metal-only ECO of release 1.3, so the top's RTL stays as that
-# release has it, and later changes come as patches from eco/ (eco/eco.mk). release-1.2-check holds the top's RTL to
-# the history, where the clone has it.
-TOP_BASE_COMMIT := acd32f5
-
-# $(call release_base_compare,FOLDER)
-release_base_compare = git cat-file -e $(TOP_BASE_COMMIT)^{commit} 2>/dev/null \
-  || { echo "FAIL release 1.2 sources: commit $(TOP_BASE_COMMIT) is not in this clone's history"; exit 1; }; \
-  for file in $(notdir $(TOP_SOURCES)); do \
-    git show $(TOP_BASE_COMMIT):rtl/$$file | cmp -s - $(1)/$$file \
-      || { echo "FAIL release 1.2 sources: $$file differs from commit $(TOP_BASE_COMMIT)"; exit 1; }; \
-  done; echo "release 1.2 sources: all $(words $(TOP_SOURCES)) equal commit $(TOP_BASE_COMMIT)"
-
-.PHONY: release-1.2-check release-1.2-check-fails
-release-1.2-check:
-	@$(call release_base_compare,rtl)
-
-# The check must fail on sources that carry release 1.3's APB slave.
-release-1.2-check-fails: release-tree
-	rm -rf build/release-1.2/bad && mkdir -p build/release-1.2/bad
-	cp $(TOP_SOURCES) build/release-1.2/bad/
-	cp $(RELEASE_TREE)/rtl/msch_apb_regs.sv build/release-1.2/bad/
-	! ( $(call release_base_compare,build/release-1.2/bad) ) > build/release-1.2/bad.txt
-	grep "^FAIL release 1.2 sources: msch_apb_regs.sv differs" build/release-1.2/bad.txt
 
 # synthesis
 # The partition's source is left out, so its instances stay black boxes bound to the slow timing view.
@@ -268,7 +242,7 @@ picture-top-routed: $(TOP_FINAL_DIR)/final.def
 	test -s $(TOP_FINAL_DIR)/routed.png
 
 early-top: $(TOP_DIR)/placed.def $(EARLY_VIEW_PREREQUISITES)
-	signoff run signoff/msch.toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-top
+	signoff run signoff/msch_900.toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-top
 
 # own checks of the block, on the routed top and the partition's final views
 TOP_FINAL_NETLIST := $(TOP_FINAL_DIR)/final.v
@@ -404,20 +378,14 @@ power-sources-check-top-fails: $(TOP_FINAL_DIR)/final.def
 	@echo "power sources: the moved straps give other sources, as they must"
 
 # spare cells on the final top
-# Release 1.3's metal-only ECO took some spares as logic: its record names them, and they are checked as logic, the
-# rest as spares. The spares that its mapping needs must have stood within reach of the APB registers in the start
-# layout, and the free ones left there are the budget of the next change.
-SPARE_USED_TOP := $(METAL_DIR)/record.txt
+# The spares that release 1.1's change of the APB slave takes (spare-mapping) must stand within reach of the APB
+# registers, as the budget of the next change.
 SPARE_CHECK_TOP = $(PYTHON) scripts/check_spares.py $(addprefix --lef ,$(TOP_LEFS)) --config $(TOP_CONFIG) $(SPARE_LIMITS) \
-  --need $(TOP_DIR)/spare_need.txt --near 'u_apb_regs.*' --used $(SPARE_USED_TOP)
+  --need $(TOP_DIR)/spare_need.txt --near 'u_apb_regs.*'
 
-# The metal-only ECO's variables are set further down, so the mapping is reached through its target. A flop of the
-# patch takes a spare flop and a reset gate beside it.
-$(TOP_DIR)/spare_need.txt: mapping-metal
-	{ echo "# written by make from $(METAL_MAPPING)/mapping.txt: the spares that release 1.3's metal-only ECO takes"; \
-	  awk '$$1 ~ /x[0-9]/ && $$2 > 0 { sub(/x[0-9].*/, "", $$1); print tolower($$1), $$2 }; \
-	    $$1 == "flops" && $$2 > 0 { sub(/x[0-9].*/, "", $$7); print "flop", $$2; print tolower($$7), $$2 }' \
-	  $(METAL_MAPPING)/mapping.txt; } > $@
+$(TOP_DIR)/spare_need.txt: spare-mapping
+	{ echo "# written by make from $(SPARE_MAP_DIR)/mapping.txt: the spares that release 1.1's change of the APB slave takes"; \
+	  awk '$$1 ~ /x[0-9]/ && $$2 > 0 { sub(/x[0-9].*/, "", $$1); print tolower($$1), $$2 }' $(SPARE_MAP_DIR)/mapping.txt; } > $@
 
 $(TOP_DIR)/spare_marks.txt: $(TOP_FINAL_DIR)/final.def scripts/spares_dump.tcl
 	DUMP_ODB=$(TOP_FINAL_ODB) DUMP_OUT=$@ $(PNR_CMD) scripts/spares_dump.tcl > $(TOP_DIR)/spare_marks.log 2>&1 \
@@ -428,48 +396,21 @@ spares-top: $(TOP_FINAL_DIR)/final.def $(TOP_DIR)/spare_marks.txt $(TOP_DIR)/spa
 	$(SPARE_CHECK_TOP) --def $< --marks $(TOP_DIR)/spare_marks.txt > $(TOP_DIR)/check_spares.txt; status=$$?; \
 	  cat $(TOP_DIR)/check_spares.txt; exit $$status
 
-# The check must fail on the final layout without one cluster of the spine, with the first used spare still marked
-# dont_touch, and with one input of that spare moved back onto its cluster's tie net. The dropped cluster shows in
-# the reach of xor2.
+# The check must fail on the final layout without one cluster of the spine.
 SPARE_DROPPED_TOP := 13
 spares-top-fails: $(TOP_FINAL_DIR)/final.def $(TOP_DIR)/spare_marks.txt $(TOP_DIR)/spare_need.txt
 	$(PYTHON) scripts/drop_spare_cluster.py $< $(TOP_DIR)/bad_spares.def --cluster $(SPARE_DROPPED_TOP)
 	grep -v " spare_$(SPARE_DROPPED_TOP)_" $(TOP_DIR)/spare_marks.txt > $(TOP_DIR)/bad_spare_marks.txt
 	! $(SPARE_CHECK_TOP) --def $(TOP_DIR)/bad_spares.def --marks $(TOP_DIR)/bad_spare_marks.txt > $(TOP_DIR)/bad_spares.txt
-	grep "^FAIL reach: xor2 " $(TOP_DIR)/bad_spares.txt
-
-# used spare still marked
-	spare=$$(sed -n 's/^used: *\([^ ]*\).*/\1/p' $(SPARE_USED_TOP)) && test -n "$$spare" && \
-	  awk -v spare=$$spare '$$1 == "inst" && $$2 == spare { $$4 = 1; found = 1 } 1; END { exit !found }' \
-	  $(TOP_DIR)/spare_marks.txt > $(TOP_DIR)/bad_spare_used_mark.txt
-	! $(SPARE_CHECK_TOP) --def $< --marks $(TOP_DIR)/bad_spare_used_mark.txt > $(TOP_DIR)/bad_spares_used_mark.txt
-	grep "^FAIL used: spare_[0-9]*_[a-z0-9]* is still dont_touch" $(TOP_DIR)/bad_spares_used_mark.txt
-
-# used spare input on the tie net
-# The DEF is read twice: the first pass finds an input of the spare in NETS, the second moves it.
-	spare=$$(sed -n 's/^used: *\([^ ]*\).*/\1/p' $(SPARE_USED_TOP)) && test -n "$$spare" && \
-	  awk -v spare=$$spare -v tie=$${spare%_*}_tie_low ' \
-	    FNR == 1 { pass++; nets = 0 }; \
-	    /^NETS / { nets = 1 }; \
-	    /^END NETS/ { nets = 0 }; \
-	    pass == 1 && nets && pin == "" { for (i = 2; i < NF; i++) \
-	      if ($$i == spare && $$(i - 1) == "(" && $$(i + 1) !~ /^(Y|QN)$$/) { pin = $$(i + 1); break } }; \
-	    pass == 1 { next }; \
-	    nets && !cut && index($$0, "( " spare " " pin " )") { sub("[(] " spare " " pin " [)] ?", ""); cut = 1 }; \
-	    nets && $$1 == "-" && $$2 == tie { sub(tie " ", tie " ( " spare " " pin " ) "); added = 1 }; 1; \
-	    END { exit !(cut && added) }' $< $< > $(TOP_DIR)/bad_spare_used_tie.def
-	! $(SPARE_CHECK_TOP) --def $(TOP_DIR)/bad_spare_used_tie.def --marks $(TOP_DIR)/spare_marks.txt \
-	  > $(TOP_DIR)/bad_spares_used_tie.txt
-	grep "^FAIL used: input spare_[0-9]*_[a-z0-9]* [A-Z0-9]* is on tie net spare_[0-9]*_tie_low" \
-	  $(TOP_DIR)/bad_spares_used_tie.txt
+	grep "^FAIL reach" $(TOP_DIR)/bad_spares.txt
 
 .PHONY: checks-top checks-top-fails
 checks-top: floorplan-check-top layout-top slvt-top clock-top flat-top power-sources-check-top
 checks-top-fails: floorplan-check-top-fails layout-top-fails slvt-top-fails clock-top-fails flat-top-fails \
-  power-sources-check-top-fails spares-top-fails splice-metal-fails base-compare-fails release-1.2-check-fails
+  power-sources-check-top-fails spares-top-fails
 
 # functional ECO of the routed top
-# The ECO's RTL (ECO_SOURCES, the current RTL unless a patch from eco/ names its own) is synthesized as the
+# The ECO's RTL (ECO_SOURCES, the current RTL unless set on make's command line) is synthesized as the
 # reference only. The cones of its changed sinks are copied into the top's
 # routed database, and only the new cells are placed and only the touched nets routed again. With RTL that equals
 # the layout's, the first equivalence passes and there is nothing to patch.
@@ -592,7 +533,7 @@ final-eco: $(ECO_DIR)/final.def
 METAL_STAMPS := $(METAL_DIR)/stamps
 METAL_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=metal,$(TOP_FLOW))
 METAL_START := $(TOP_RESULTS)/6_final.odb
-METAL_MODULE := release_1_3_patch
+METAL_MODULE := metal_patch
 METAL_MAPPING := $(METAL_DIR)/mapping
 METAL_BOTTOM_LAYER := M2
 METAL_TOP_LAYER := M4
@@ -693,3 +634,51 @@ splice-metal-fails: $(METAL_DIR)/spliced.def
 	  --output $(METAL_DIR)/bad_spliced.def \
 	  > $(METAL_DIR)/bad_splice.txt 2>&1
 	grep "^def splice: the router left .* net:another_net" $(METAL_DIR)/bad_splice.txt
+
+# spare cells on the top after a metal-only ECO
+# The ECO's record names the spares it took, which are checked as logic and the rest as spares. The spares that its
+# mapping needs must have stood within reach of the APB registers in the start layout. A flop of the patch takes a
+# spare flop and a reset gate beside it.
+SPARE_CHECK_METAL = $(PYTHON) scripts/check_spares.py $(addprefix --lef ,$(TOP_LEFS)) --config $(TOP_CONFIG) \
+  $(SPARE_LIMITS) --need $(METAL_DIR)/spare_need.txt --near 'u_apb_regs.*' --used $(METAL_DIR)/record.txt
+
+$(METAL_DIR)/spare_need.txt: $(METAL_MAPPING)/mapping.txt
+	{ echo "# written by make from $(METAL_MAPPING)/mapping.txt: the spares that the metal-only ECO takes"; \
+	  awk '$$1 ~ /x[0-9]/ && $$2 > 0 { sub(/x[0-9].*/, "", $$1); print tolower($$1), $$2 }; \
+	    $$1 == "flops" && $$2 > 0 { sub(/x[0-9].*/, "", $$7); print "flop", $$2; print tolower($$7), $$2 }' \
+	  $(METAL_MAPPING)/mapping.txt; } > $@
+
+$(METAL_DIR)/spare_marks.txt: $(METAL_DIR)/final.def scripts/spares_dump.tcl
+	DUMP_ODB=$(METAL_RESULTS)/6_final.odb DUMP_OUT=$@ $(PNR_CMD) scripts/spares_dump.tcl > $(METAL_DIR)/spare_marks.log 2>&1 \
+	  || (tail -20 $(METAL_DIR)/spare_marks.log; exit 1)
+
+.PHONY: spares-metal spares-metal-fails
+spares-metal: $(METAL_DIR)/final.def $(METAL_DIR)/spare_marks.txt $(METAL_DIR)/spare_need.txt
+	$(SPARE_CHECK_METAL) --def $< --marks $(METAL_DIR)/spare_marks.txt > $(METAL_DIR)/check_spares.txt; status=$$?; \
+	  cat $(METAL_DIR)/check_spares.txt; exit $$status
+
+# The check must fail with the first used spare still marked dont_touch, and with one input of that spare moved
+# back onto its cluster's tie net.
+spares-metal-fails: $(METAL_DIR)/final.def $(METAL_DIR)/spare_marks.txt $(METAL_DIR)/spare_need.txt
+	spare=$$(sed -n 's/^used: *\([^ ]*\).*/\1/p' $(METAL_DIR)/record.txt) && test -n "$$spare" && \
+	  awk -v spare=$$spare '$$1 == "inst" && $$2 == spare { $$4 = 1; found = 1 } 1; END { exit !found }' \
+	  $(METAL_DIR)/spare_marks.txt > $(METAL_DIR)/bad_spare_used_mark.txt
+	! $(SPARE_CHECK_METAL) --def $< --marks $(METAL_DIR)/bad_spare_used_mark.txt > $(METAL_DIR)/bad_spares_used_mark.txt
+	grep "^FAIL used: spare_[0-9]*_[a-z0-9]* is still dont_touch" $(METAL_DIR)/bad_spares_used_mark.txt
+
+# The DEF is read twice: the first pass finds an input of the spare in NETS, the second moves it.
+	spare=$$(sed -n 's/^used: *\([^ ]*\).*/\1/p' $(METAL_DIR)/record.txt) && test -n "$$spare" && \
+	  awk -v spare=$$spare -v tie=$${spare%_*}_tie_low ' \
+	    FNR == 1 { pass++; nets = 0 }; \
+	    /^NETS / { nets = 1 }; \
+	    /^END NETS/ { nets = 0 }; \
+	    pass == 1 && nets && pin == "" { for (i = 2; i < NF; i++) \
+	      if ($$i == spare && $$(i - 1) == "(" && $$(i + 1) !~ /^(Y|QN)$$/) { pin = $$(i + 1); break } }; \
+	    pass == 1 { next }; \
+	    nets && !cut && index($$0, "( " spare " " pin " )") { sub("[(] " spare " " pin " [)] ?", ""); cut = 1 }; \
+	    nets && $$1 == "-" && $$2 == tie { sub(tie " ", tie " ( " spare " " pin " ) "); added = 1 }; 1; \
+	    END { exit !(cut && added) }' $< $< > $(METAL_DIR)/bad_spare_used_tie.def
+	! $(SPARE_CHECK_METAL) --def $(METAL_DIR)/bad_spare_used_tie.def --marks $(METAL_DIR)/spare_marks.txt \
+	  > $(METAL_DIR)/bad_spares_used_tie.txt
+	grep "^FAIL used: input spare_[0-9]*_[a-z0-9]* [A-Z0-9]* is on tie net spare_[0-9]*_tie_low" \
+	  $(METAL_DIR)/bad_spares_used_tie.txt

@@ -1,42 +1,15 @@
-include = ["signoff/msch.limits.toml", "signoff/msch.sources.toml"]
-design = "build/eco/release-1.3/design.json"
+include = ["signoff/msch_900.limits.toml", "signoff/msch.sources.toml"]
+design = "design.json"
 patience = 3
 
 [vars]
 channel_views = "build/handoff/msch_channel"
 
-# Release 1.3 is a metal-only ECO of release 1.2's routed top. Its RTL and bench are the frozen sources with
-# eco/release-1.3.patch applied to a copy (make release-tree), and the reference netlist is that RTL's synthesis.
-# The partition enters by its signed-off views, written from its own sign-off run.
+# the partition enters by its signed-off views, written from its own sign-off run
 [files]
-synth = "build/msch_eco/synth/msch.v"
-def = "build/msch_metal/final.def"
-gds = "build/msch_metal/final.gds"
-
-# Release 1.3 changes wiring on M1 to M4 and V1 to V3 alone, so every cell, the clock tree, the ports and every
-# wire from V4 up stay as release 1.2 has them.
-[frozen]
-start = "build/msch/final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "metal-only ECO of release 1.3 on the routed top of release 1.2, in spare cells and the masks of M1 to M4 and V1 to V3"
-
-# A metal-only change adds, removes, resizes and moves no cell.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+synth = "build/msch/synth/msch.v"
+def = "build/msch/final.def"
+gds = "build/msch/final.gds"
 
 [[macro]]
 name = "msch_channel"
@@ -87,10 +60,11 @@ what = "unread_input"
 names = ["apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a field above bit 29, and unlisted bits ignore writes"
 
-# Each partition draws its own run's workload power, SRAMs included (6.69 mW), which its timing views do not carry.
+# Each partition draws its own run's workload power, SRAMs included, which its timing views do not carry. Until the
+# grade's partition has its own figure, release 1.3's 6.69 mW at 800 MHz stands scaled to 900 MHz.
 [power]
 mode = "func"
-macro_mw.msch_channel = 6.69
+macro_mw.msch_channel = 7.53
 
 # scan ports in the functional mode, where they carry no data: the block keeps most of the period
 [[timing.port]]

@@ -1,4 +1,4 @@
-include = "signoff/msch_channel.limits.toml"
+include = "signoff/msch_channel_900.limits.toml"
 design = "designs/msch_channel.json"
 
 [files]
@@ -58,8 +58,8 @@ input_ns = [0.0, 0.54]
 [[timing.port]]
 name = ["rst_n", "batch_*", "cfg_*", "scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
 
 [[timing.port]]
 name = ["*"]
