@@ -90,21 +90,28 @@ Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 Configuration
 -------------
 
-The configuration resets to values that are safe for LPDDR5X-8533, so traffic
-can start as soon as ``rst_n`` is released. Software may change them over APB;
-the registers are in *Lomma-MSCH interface*, section Registers. Timing
-parameters are in core cycles.
+The configuration resets to values that are safe for LPDDR5X-8533 with ``clk``
+at 800 MHz and for LPDDR5X-9600 with ``clk`` at 900 MHz, so traffic can start
+as soon as ``rst_n`` is released. Software may change them over APB; the
+registers are in *Lomma-MSCH interface*, section Registers. Timing parameters
+are in core cycles.
 
-==========  ===========  ==========  ===========
-Parameter   Reset value  Parameter   Reset value
-==========  ===========  ==========  ===========
-cap         4            tCCD        3
-timeout     1024         tWR         28
-tRCD        15           tRTP        6
-tRP         15           tWTR        10
-tRAS        34           tRTW        10
-tRRD        4            tFAW        16
-==========  ===========  ==========  ===========
+==========  ===========  ===========
+Parameter   Reset value  Release 1.3
+==========  ===========  ===========
+cap         4            4
+timeout     1024         1024
+tRCD        17           15
+tRP         17           15
+tRAS        39           34
+tRRD        5            4
+tFAW        19           16
+tCCD        4            3
+tWR         32           28
+tRTP        7            6
+tWTR        12           10
+tRTW        12           10
+==========  ===========  ===========
 
 Release 1.1 changes two registers. ID reads 0x4D530101 (0x4D530100 in release
 1.0), so software can tell the releases apart. A write of 1 to 6 to TIMEOUT
@@ -118,6 +125,17 @@ Release 1.3 changes two registers again. ID reads 0x4D530103. A write of 0, 1 or
 commands of one channel closer than one burst (three core cycles at
 LPDDR5X-8533); the other TIMING1 fields are stored as written. Release 1.3 is a
 metal-only change of release 1.2's routed top (section Spare cells below).
+
+Release 2.0 changes the reset values of TIMING0 and TIMING1 for a 900 MHz
+speed grade (``clk`` at 1.111 ns, for LPDDR5X-9600), and ID reads 0x4D530200.
+The earlier values counted LPDDR5X-8533 timings in 1.25 ns cycles and are too
+short at 1.111 ns, where a tRCD of 15 lasts 16.7 ns instead of 18.75 ns. Each
+timing value is now the least number of 1.111 ns cycles that lasts at least as
+long as its release 1.3 value did at 1.25 ns, so the reset values are safe at
+both speed grades. The table above lists both sets. Software that writes
+TIMING0 and TIMING1 before traffic starts is not affected. The tCCD floor stays
+at 3, since three cycles at 900 MHz (3.33 ns) still hold one BL32 burst on x16
+at LPDDR5X-9600. CAP, TIMEOUT and the other registers are unchanged.
 
 Scan
 ----

@@ -110,14 +110,14 @@ writes.
 =======  ========  ======  ==============================================================
 Offset   Name      Access  Fields (reset value)
 =======  ========  ======  ==============================================================
-0x000    ID        RO      [31:0] identification, 0x4D530103 (revision 1.3)
+0x000    ID        RO      [31:0] identification, 0x4D530200 (revision 2.0)
 0x004    CAP       RW      [2:0] marking cap (4); a write of 0 stores 1
 0x008    TIMEOUT   RW      [15:0] batch timeout in core cycles (1024); 0 turns it off,
                            a write of 1 to 6 stores 7
-0x00C    TIMING0   RW      [5:0] tRCD (15), [11:6] tRP (15), [17:12] tRAS (34),
-                           [23:18] tRRD (4), [29:24] tFAW (16)
-0x010    TIMING1   RW      [5:0] tCCD (3), [11:6] tWR (28), [17:12] tRTP (6),
-                           [23:18] tWTR (10), [29:24] tRTW (10); a write of 0 to 2
+0x00C    TIMING0   RW      [5:0] tRCD (17), [11:6] tRP (17), [17:12] tRAS (39),
+                           [23:18] tRRD (5), [29:24] tFAW (19)
+0x010    TIMING1   RW      [5:0] tCCD (4), [11:6] tWR (32), [17:12] tRTP (7),
+                           [23:18] tWTR (12), [29:24] tRTW (12); a write of 0 to 2
                            to tCCD stores 3
 0x014    STATUS    RO      [0] dirty, [1] transfer request high
 =======  ========  ======  ==============================================================
@@ -127,7 +127,10 @@ of ``apb_paddr``, including one whose bits [1:0] are not zero, or a write to ID
 or STATUS, completes with ``apb_pslverr`` high and changes nothing. Read data and
 ``apb_pslverr`` are registered in the cycle before the access phase, so STATUS
 shows the state of the ``pclk`` cycle before the access phase in which
-``apb_pready`` is high. Timing parameters are in core cycles.
+``apb_pready`` is high. Timing parameters are in core cycles. After reset
+TIMING0 reads 0x13167451 and TIMING1 0x0C307804, values that are safe for
+LPDDR5X-8533 with ``clk`` at 800 MHz and for LPDDR5X-9600 with ``clk`` at
+900 MHz.
 tWR is counted from the WR command to the earliest PRE of its bank, and tWTR from
 the WR command to the earliest RD of the channel.
 

@@ -510,11 +510,12 @@ whenever the core can load it. The synchronizers of both directions have no
 reset.
 
 A write of 0, 1 or 2 to tCCD (TIMING1[5:0]) stores 3, and every other field of
-the write is stored as written. A burst occupies the x16 data bus for three
-core cycles at LPDDR5X-8533, so a shorter column spacing would put two bursts
-on the bus at once. The registers therefore never hold a tCCD below 3, and the
-command port never shows two column commands of one channel closer than three
-cycles.
+the write is stored as written. A BL32 burst occupies the x16 data bus for three
+core cycles at both speed grades, LPDDR5X-8533 at 800 MHz (3.75 ns) and
+LPDDR5X-9600 at 900 MHz (3.33 ns), so a shorter column spacing would put two
+bursts on the bus at once. The registers therefore never hold a tCCD below 3,
+and the command port never shows two column commands of one channel closer than
+three cycles.
 
 The core shadows reach the partitions through the column nodes' configuration
 registers and the partitions' input registers, two cycles later. A new timing
@@ -530,7 +531,7 @@ Outcome of each reset alone:
   its shadows, so exactly one load follows a core reset when no write is
   pending. The
   channels accept requests as soon as their reset ends, with the reset values,
-  which are safe LPDDR5X-8533 timings; the programmed values take force with the
+  which are safe at both speed grades; the programmed values take force with the
   next transfer, at most 12 ``pclk`` cycles after the reset ends. An APB access
   during the core reset completes normally. A transfer already in progress is
   completed by the core after its reset.
@@ -541,16 +542,20 @@ Outcome of each reset alone:
   synchronized reset ends, so a transfer started during the reset completes in
   the first cycle in which the registers can take it.
 
-Reset values (LPDDR5X-8533 at 800 MHz, rounded up):
+The reset values below are safe timings for LPDDR5X-8533 with ``clk`` at
+1.25 ns and for LPDDR5X-9600 with ``clk`` at 1.111 ns. Each timing value is the
+least number of 1.111 ns cycles that lasts at least as long as release 1.3's
+value did in 1.25 ns cycles, which was LPDDR5X-8533 rounded up. tFAW, for
+example, was 16 cycles (20 ns) and is 19, because 18 cycles last only 19.998 ns.
 
 ==========  =====  ==========  =====
 Parameter   Value  Parameter   Value
 ==========  =====  ==========  =====
-tRCD        15     tCCD        3
-tRP         15     tWR         28
-tRAS        34     tRTP        6
-tRRD        4      tWTR        10
-tFAW        16     tRTW        10
+tRCD        17     tCCD        4
+tRP         17     tWR         32
+tRAS        39     tRTP        7
+tRRD        5      tWTR        12
+tFAW        19     tRTW        12
 cap         4      timeout     1024
 ==========  =====  ==========  =====
 

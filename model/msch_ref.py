@@ -1,4 +1,4 @@
-"""Reference model of marking, load accounting, ranking, pick order, register writes and batch starts."""
+"""Reference model of marking, load accounting, ranking, pick order, registers and batch starts."""
 
 from dataclasses import dataclass
 
@@ -19,6 +19,25 @@ TIMING_BITS = 30
 PARAMETER_BITS = 6
 # one burst on the x16 data bus, in core cycles
 BURST_CYCLES = 3
+
+ID_OFFSET = 0x000
+CAP_OFFSET = 0x004
+TIMEOUT_OFFSET = 0x008
+TIMING0_OFFSET = 0x00C
+TIMING1_OFFSET = 0x010
+ID_VALUE = 0x4D530200
+
+# fields from bit 0 up
+TIMING0_FIELDS = ("tRCD", "tRP", "tRAS", "tRRD", "tFAW")
+TIMING1_FIELDS = ("tCCD", "tWR", "tRTP", "tWTR", "tRTW")
+
+# reset values, safe at 800 and 900 MHz
+CAP_RESET = 4
+TIMEOUT_RESET = 1024
+TIMING_RESET = {
+    "tRCD": 17, "tRP": 17, "tRAS": 39, "tRRD": 5, "tFAW": 19,
+    "tCCD": 4, "tWR": 32, "tRTP": 7, "tWTR": 12, "tRTW": 12,
+}
 
 
 @dataclass
@@ -127,6 +146,34 @@ def advance_ages(entries, prescaler):
         for entry in entries:
             entry.age_count = min(entry.age_count + 1, AGE_MAX)
     return (prescaler + 1) % 4
+
+
+def timing_word(fields, values):
+    """Pack timing parameters (name -> cycles) into a TIMING register word."""
+    word = 0
+    for position, name in enumerate(fields):
+        value = values[name]
+        if not 0 <= value < 1 << PARAMETER_BITS:
+            raise ValueError(f"{name} does not fit its field")
+        word |= value << PARAMETER_BITS * position
+    return word
+
+
+def timing_fields(fields, word):
+    """Unpack a TIMING register word into timing parameters."""
+    mask = (1 << PARAMETER_BITS) - 1
+    return {name: word >> PARAMETER_BITS * position & mask for position, name in enumerate(fields)}
+
+
+def reset_registers():
+    """Read data of ID and the writable registers after an APB reset, by offset."""
+    return {
+        ID_OFFSET: ID_VALUE,
+        CAP_OFFSET: CAP_RESET,
+        TIMEOUT_OFFSET: TIMEOUT_RESET,
+        TIMING0_OFFSET: timing_word(TIMING0_FIELDS, TIMING_RESET),
+        TIMING1_OFFSET: timing_word(TIMING1_FIELDS, TIMING_RESET),
+    }
 
 
 def stored_cap(written):

@@ -201,6 +201,50 @@ def test_controller_keeps_the_rule_below_the_round_trip():
     assert ref.mark_pulses(3, 12, drained=range(12)) == [3, 6, 9, 12]
 
 
+# reset values and identification
+
+# release 1.3's reset values, counted in 1.25 ns cycles
+RELEASE_1_3_TIMING = {
+    "tRCD": 15, "tRP": 15, "tRAS": 34, "tRRD": 4, "tFAW": 16,
+    "tCCD": 3, "tWR": 28, "tRTP": 6, "tWTR": 10, "tRTW": 10,
+}
+PERIOD_800_PS = 1250
+PERIOD_900_PS = 1111
+
+
+def test_id_reads_revision_2_0():
+    value = ref.reset_registers()[ref.ID_OFFSET]
+    assert value == 0x4D530200
+    assert (value >> 8 & 0xFF, value & 0xFF) == (2, 0)
+
+
+def test_register_words_after_reset():
+    registers = ref.reset_registers()
+    assert registers[ref.CAP_OFFSET] == 4
+    assert registers[ref.TIMEOUT_OFFSET] == 1024
+    assert registers[ref.TIMING0_OFFSET] == 0x13167451
+    assert registers[ref.TIMING1_OFFSET] == 0x0C307804
+
+
+def test_reset_words_decode_to_the_reset_values():
+    registers = ref.reset_registers()
+    timing0 = ref.timing_fields(ref.TIMING0_FIELDS, registers[ref.TIMING0_OFFSET])
+    timing1 = ref.timing_fields(ref.TIMING1_FIELDS, registers[ref.TIMING1_OFFSET])
+    assert timing0 == {"tRCD": 17, "tRP": 17, "tRAS": 39, "tRRD": 5, "tFAW": 19}
+    assert timing1 == {"tCCD": 4, "tWR": 32, "tRTP": 7, "tWTR": 12, "tRTW": 12}
+    assert ref.stored_timing1(registers[ref.TIMING1_OFFSET]) == registers[ref.TIMING1_OFFSET]
+
+
+def test_each_timing_reset_value_is_the_least_900_mhz_count_that_covers_release_1_3():
+    assert set(ref.TIMING_RESET) == set(RELEASE_1_3_TIMING)
+    for name, old in RELEASE_1_3_TIMING.items():
+        cycles = ref.TIMING_RESET[name]
+        needed = old * PERIOD_800_PS
+        assert cycles * PERIOD_900_PS >= needed, name
+        assert (cycles - 1) * PERIOD_900_PS < needed, name
+        assert cycles * PERIOD_800_PS >= needed, name
+
+
 # generated vectors
 
 def test_generated_files_match_the_generator(tmp_path):

@@ -32,13 +32,13 @@ module msch_apb_regs (
   localparam logic [11:0] TIMING1_OFFSET = 12'h010;
   localparam logic [11:0] STATUS_OFFSET  = 12'h014;
 
-  localparam logic [31:0] ID_VALUE = 32'h4d53_0103;
+  localparam logic [31:0] ID_VALUE = 32'h4d53_0200;
 
-  // reset values, LPDDR5X-8533 at 800 MHz
+  // reset values, safe at 800 and 900 MHz
   localparam logic [2:0]  CAP_RESET     = 3'd4;
   localparam logic [15:0] TIMEOUT_RESET = 16'd1024;
-  localparam logic [29:0] TIMING0_RESET = {6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
-  localparam logic [29:0] TIMING1_RESET = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3};
+  localparam logic [29:0] TIMING0_RESET = {6'd19, 6'd5, 6'd39, 6'd17, 6'd17};
+  localparam logic [29:0] TIMING1_RESET = {6'd12, 6'd12, 6'd7, 6'd32, 6'd4};
 
   logic        access;
   logic        select_id;

@@ -22,8 +22,8 @@ module msch_cfg_crossing (
   // core reset values, equal to the APB register reset values
   localparam logic [2:0]  CAP_RESET     = 3'd4;
   localparam logic [15:0] TIMEOUT_RESET = 16'd1024;
-  localparam logic [59:0] TIMING_RESET  = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3,
-                                           6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
+  localparam logic [59:0] TIMING_RESET  = {6'd12, 6'd12, 6'd7, 6'd32, 6'd4,
+                                           6'd19, 6'd5, 6'd39, 6'd17, 6'd17};
 
   logic        dirty;
   logic        request;
