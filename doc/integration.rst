@@ -51,9 +51,9 @@ Clocks and resets
 =============  ==================================================================
 Signal         Requirement
 =============  ==================================================================
-``clk``        800 MHz; 10 ns in scan shift. Insertion delay to every register
-               is at most 600 ps at SS, so the fabric and back end can balance
-               to it.
+``clk``        900 MHz (800 MHz in releases 1.x); 10 ns in scan shift.
+               Insertion delay to every register is at most 600 ps at SS, so
+               the fabric and back end can balance to it.
 ``pclk``       100 MHz, asynchronous to ``clk``
 ``rst_n``      asynchronous, active low, held for at least two ``clk`` edges
 ``presetn``    asynchronous, active low, held for at least two ``pclk`` edges

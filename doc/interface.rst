@@ -17,7 +17,7 @@ APB ports (``pclk``), the resets and the scan ports.
 ================  =========  =====  =====================================================
 Port              Direction  Width  Meaning
 ================  =========  =====  =====================================================
-``clk``           in         1      core clock, 800 MHz
+``clk``           in         1      core clock, 900 MHz (800 MHz in releases 1.x)
 ``rst_n``         in         1      core reset, active low, asynchronous
 ``pclk``          in         1      APB clock, 100 MHz
 ``presetn``       in         1      APB reset, active low, asynchronous

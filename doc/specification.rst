@@ -2,10 +2,12 @@ Lomma-MSCH specification
 ========================
 
 Lomma-MSCH schedules DRAM commands for the eight x16 LPDDR5X channels of an
-application processor. It is built as one block, ``msch``, on ASAP7 at 800 MHz
-(1.25 ns). The block holds eight copies of one hardened channel partition,
-``msch_channel``, and the shared top logic in a spine between the two rows of
-partitions.
+application processor. It is built as one block, ``msch``, on ASAP7. Release 2.0
+is the 900 MHz grade (``clk`` at 1.111 ns) for LPDDR5X-9600, where one BL32
+burst on x16 takes 3.33 ns, three core cycles; releases 1.x ran at 800 MHz (1.25
+ns) for LPDDR5X-8533. The block holds eight copies of one hardened channel
+partition, ``msch_channel``, and the shared top logic in a spine between the two
+rows of partitions.
 
 Each channel queues requests per bank and issues ACT, PRE, RD and WR commands to
 its back end. Requests are grouped into batches. At the start of a batch every
@@ -29,9 +31,9 @@ controller's reset (commit f8cb4f7, on which the RTL now stands). The partition'
 RTL's lines and branches and catches every drawn mutant; the block's covers all
 lines and 99.5% of branches and catches every drawn mutant. A
 later change to ``rtl/`` needs a reason from a report, a review or a failing
-test, named in its commit. Since release 1.2, ``rtl/``, ``tb/`` and ``model/``
-stay as that release has them, and a later release's changes (release 1.3's
-tCCD floor and ID) are a patch in ``eco/``, which make applies to a copy.
+test, named in its commit. Release 1.3 changed the tCCD floor and ID, and
+release 2.0 the reset values of the timing registers and the ID (section
+Configuration).
 
 
 Levels, clocks and resets
@@ -46,7 +48,8 @@ placed eight times)
 Partition instances                    ``u_channel0`` to ``u_channel7``
 Spine column nodes                     ``u_column0`` to ``u_column3``; column c
                                        serves channels c and c+4
-Core clock                             ``clk``, 1.25 ns
+Core clock                             ``clk``, 1.111 ns (1.25 ns in releases
+                                       1.x)
 APB clock                              ``pclk``, 10 ns, asynchronous to ``clk``
 Resets                                 ``rst_n`` (core), ``presetn`` (APB), active
                                        low, asynchronous at the block's ports
@@ -710,15 +713,16 @@ by the same cell and loaded by 20 um of wire and a partition pin takes 38 ps, an
 the same buffer driving 10 fF takes 63 ps. The shares below round these up.
 
 Paths between a partition and the spine run from a register on one side to a
-register on the other. The core period of 1250 ps is split half and half, so the
-spine's clock-to-output and wire get 625 ps and the partition's input logic and
-setup get 625 ps, and the same holds in the other direction. Each side's SDC
-also takes the full clock uncertainty.
+register on the other. The core period of 1,111 ps is split half and half, so
+the spine's clock-to-output and wire get 555.5 ps and the partition's input
+logic and setup get 555.5 ps, and the same holds in the other direction (625 ps
+each in releases 1.x). Each side's SDC also takes the full clock uncertainty.
 
 ``cmd_ready`` is the one input that is used in the cycle in which it is sampled:
 it stalls the channel picker, every bank and channel counter and the command
-output pipeline. After its 490 ps outside, 720 ps remain for that fan-out and
-setup, less the clock uncertainty.
+output pipeline. After its 490 ps outside, 621 ps of the period remain for
+that fan-out and setup, and 581 ps once the 40 ps of setup uncertainty are
+taken (760 ps and 720 ps in releases 1.x).
 
 ============================================  =====  ===========  ===========  =========
 Partition ports                               Dir.   Block (ps)   Top (ps)     SDC (ps)
@@ -728,14 +732,14 @@ Partition ports                               Dir.   Block (ps)   Top (ps)     S
 ``cmd_valid``, ``cmd_data``, ``cmd_mask``     out    450          65           515
 ``cmd_ready``                                 in     450          40           490
 ``bank_blocked``                              in     500          40           540
-``batch_mark``, ``batch_parity``,             in     \-           625          625
+``batch_mark``, ``batch_parity``,             in     \-           555.5        555.5
 ``batch_rank``, ``batch_rank_valid``,
 ``cfg_cap``, ``cfg_timing``, ``rst_n``
-``batch_drained``, ``batch_drained_parity``,  out    \-           625          625
+``batch_drained``, ``batch_drained_parity``,  out    \-           555.5        555.5
 ``batch_load_max``, ``batch_load_total``,
 ``batch_load_valid``
-``scan_in``, ``scan_en``                      in     \-           625          625
-``scan_out``                                  out    \-           625          625
+``scan_in``, ``scan_en``                      in     \-           555.5        555.5
+``scan_out``                                  out    \-           555.5        555.5
 ============================================  =====  ===========  ===========  =========
 
 In the shift mode both the block and the partition run the scan clock at 10 ns,
