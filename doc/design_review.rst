@@ -247,7 +247,7 @@ Configuration and Spare cells) or the flow.
        tie nets, and restores every mark but the used spares' own by name from
        the start layout, after the edit and again after the trip through DEF.
      - ``make final-metal`` (mark counts before and after in the ECO's
-       record); ``spares-top`` and its failing case (a used spare left
+       record); ``spares-metal`` and its failing case (a used spare left
        marked); run 020
    * - F2
      - Cutting a replaced gate's output leaves the inputs of the next gate in
@@ -263,7 +263,7 @@ Configuration and Spare cells) or the flow.
      - serious
      - The tie net of each cluster with a used spare is routed again whole,
        so it reaches only the pins that stay on it.
-     - sign-off ``lvs`` and ``drc``; ``spares-top`` and its failing case (a
+     - sign-off ``lvs`` and ``drc``; ``spares-metal`` and its failing case (a
        used spare's input on its tie net); run 020
    * - F4
      - Two GDS streams of one layout differ in the time stamps of their
@@ -272,8 +272,8 @@ Configuration and Spare cells) or the flow.
      - minor
      - DEF and LEF are compared byte for byte, the GDS by what it draws
        (KLayout's LayoutDiff).
-     - ``make base-compare`` and ``base-compare-fails`` (one shape removed);
-       run 020
+     - ``make base-compare`` and ``base-compare-fails`` (one shape removed)
+       in release 1.3 (commit e880247); run 020
    * - F5
      - The floor's mutant ``< 3`` made ``<= 3`` stores 3 for a write of 3
        either way, so no test can catch it, while other floor mutants must be
@@ -284,7 +284,7 @@ Configuration and Spare cells) or the flow.
        and 2.
      - block ``+test=tccd``; ``make floor-mutants`` (``< 2`` and ``< 1``
        fail it, ``<= 3`` passes); bench fault 19 (``make
-       bench-selftest-eco``); runs 020 and 024
+       bench-selftest-block``); runs 020 and 024
 
 Model checking
 --------------

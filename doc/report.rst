@@ -237,7 +237,10 @@ spare's supply pins on VDD and VSS, and ``dont_touch`` on gates, ties and tie
 nets but not on flops. ``spares-channel-fails`` and ``spares-top-fails`` remove
 one cluster and must fail on reach (26.7 um and 24.8 um). Timing repair may
 resize a spare flop, which the check accepts within the SDFH family and
-reports; none was resized in the final layouts. Padding and kept tracks are
+reports; none was resized in the final layouts. On a top after a metal-only
+ECO, ``make spares-metal`` checks the spares that the ECO took as logic, and
+``spares-metal-fails`` leaves a used spare marked and moves one input of it
+onto its tie net. Padding and kept tracks are
 held for the spares by the layout checks, as for any cell, and the scan flush
 shifts through every spare flop.
 
@@ -258,18 +261,15 @@ Release 1.3 (tCCD stored as at least 3, ID 0x4D530103) is made on release 1.2's
 routed top in spare cells and wiring alone (specification, section Spare
 cells). The figures come from run 020.
 
-**Base held by the flow.** The frozen sources of release 1.2 stay in the tree
-as that release has them, so the top's layout flow rebuilds release 1.2's
-routed top, and ``signoff/msch.toml`` signs it off as before. ``make
-release-1.2-check`` holds the top's RTL to commit acd32f5 and fails on sources
-that carry release 1.3's APB slave. The RTL, bench and model changes of the
-release are ``eco/release-1.3.patch``, which ``make release-tree`` applies to a
-copy under ``build/eco``, with a design file that points at the changed files
-there. The ECO's reference synthesis, the release's bench, model tests and
-floor mutants, and ``signoff/msch_eco.toml`` read that copy (run 024). ``make
-base-compare`` found the base's DEF and both LEFs byte for byte those of a
-build of commit acd32f5, and its GDS equal by KLayout's LayoutDiff, since the
-two streams differ in the time stamps of their headers (run 022).
+**Base held by the flow.** Release 1.3's sources held release 1.2's RTL,
+bench and model as frozen, so the top's layout flow rebuilt release 1.2's
+routed top, and the change was a patch applied to a copy under ``build/``,
+which the ECO's reference synthesis, the release's bench, model tests and
+sign-off read (run 024). A build of the base had its DEF and both LEFs byte
+for byte those of a build of commit acd32f5, and its GDS equal by KLayout's
+LayoutDiff, since the two streams differ in the time stamps of their headers
+(run 022). Release 2.0 took the patch into the sources, so release 1.3 is
+rebuilt by ``make signoff`` in a checkout of commit e880247 (run 025).
 
 **Patch.** Equivalence of the two syntheses names three changed registers
 (``apb_prdata[1]``, ``reg_timing1[1:0]``). Their cones of the new synthesis (22
