@@ -1,7 +1,7 @@
 # msch, functional mode; times in ps, capacitance in fF
 
 # clocks
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -31,14 +31,14 @@ set apb [at_mean_arrival pclk]
 # clock crossings
 # clk and pclk are asynchronous. Every crossing goes through a synchronizer or a handshake whose data stands still
 # while it is sampled, so each direction is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # resets
 # Both resets are asynchronous at the ports and enter two-flop synchronizers, so they are bounded, not timed.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB slave, on pclk

@@ -29,14 +29,14 @@ set apb [at_mean_arrival pclk]
 # clock crossings
 # No chain mixes clocks, and the functional crossings stay asynchronous in shift, so each direction keeps the
 # one-period bound and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # resets
 # Both resets are asynchronous at the ports and enter two-flop synchronizers, so they are bounded, not timed.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # every other port, half the shift period outside; APB and chain 18 on pclk

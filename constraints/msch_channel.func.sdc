@@ -1,7 +1,7 @@
 # msch_channel, functional mode; times in ps, capacitance in fF
 
 # core clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -44,15 +44,16 @@ set_input_delay {*}$outside -max 540 [get_ports {bank_blocked[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {bank_blocked[*]}]
 
 # batch, configuration and reset, registered on both sides of the spine edge
+# The period is split evenly between the spine and the partition, so 555.5 ps lies outside.
 set spine_inputs [get_ports {rst_n batch_mark batch_parity batch_rank[*] batch_rank_valid cfg_cap[*] cfg_timing[*]}]
-set_input_delay {*}$outside -max 625 $spine_inputs
+set_input_delay {*}$outside -max 555.5 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set spine_outputs [get_ports {batch_drained batch_drained_parity batch_load_max[*] batch_load_total[*] batch_load_valid}]
-set_output_delay {*}$outside -max 625 $spine_outputs
+set_output_delay {*}$outside -max 555.5 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # scan ports, on the spine edge
-set_input_delay {*}$outside -max 625 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 555.5 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 555.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
