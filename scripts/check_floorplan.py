@@ -182,6 +182,17 @@ def main():
     row_height = sorted({row[1] for row in rows})[1] - sorted({row[1] for row in rows})[0]
     core = (core[0], core[1], core[2], core[3] + row_height)
 
+    # fixed outline
+    fixed = (round(float(settings["FLOORPLAN_CORE_WIDTH"]) * units),
+             round(float(settings["FLOORPLAN_CORE_HEIGHT"]) * units))
+    margin = (int(settings["FLOORPLAN_MARGIN_SITES"]) * site_width, int(settings["FLOORPLAN_MARGIN_ROWS"]) * row_height)
+    failures.check((core[2] - core[0], core[3] - core[1]) == fixed,
+                   f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um, "
+                   f"not the fixed {fixed[0] / units:.3f} x {fixed[1] / units:.3f}")
+    failures.check(die == (0, 0, fixed[0] + 2 * margin[0], fixed[1] + 2 * margin[1]) and core[:2] == margin,
+                   f"die {die} does not hold the fixed core inside its margins")
+    figures["die_area_um2"] = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+
     # starting utilization
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
     synthesized = netlist_masters(args.netlist)

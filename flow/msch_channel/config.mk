@@ -31,8 +31,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # floorplan
+# The core is release 1.3's, which synthesis sized at 52% utilization. It stays fixed, and the floorplan check
+# holds the netlist to that starting utilization on it.
+export FLOORPLAN_CORE_WIDTH = 90.396
+export FLOORPLAN_CORE_HEIGHT = 85.050
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_ASPECT_RATIO = 0.94
 export FLOORPLAN_MARGIN_SITES = 20
 export FLOORPLAN_MARGIN_ROWS = 4
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl

@@ -1,5 +1,5 @@
-# core size from the synthesized netlist
-# The core holds the netlist's cells and macros at the starting utilization, in the designed aspect ratio.
+# fixed core and die
+# The core keeps its size whatever synthesis gives, so the partition's outline and the block's abstract stay put.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,11 +22,13 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+set core_width $::env(FLOORPLAN_CORE_WIDTH)
+set core_height $::env(FLOORPLAN_CORE_HEIGHT)
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan size: $size um is not a whole number of $step um steps"
+  }
+}
 
 # The margin holds the pins and the end caps' clearance, a whole number of rows and sites.
 set margin_x [expr {$::env(FLOORPLAN_MARGIN_SITES) * $site_width}]
@@ -38,5 +40,6 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f, core %.3f x %.3f um, die %s" \
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.4f, core %.3f x %.3f um, die %s" \
   $cell_area $macro_area $utilization $core_width $core_height $::env(DIE_AREA)]
