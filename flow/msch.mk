@@ -274,10 +274,12 @@ flat-top: $(TOP_FINAL_SPEF)
 	  grep -h "^unannotated\|^$$mode \|^FAIL" $(FLAT_DIR)/$${mode}_$${corner}_flat.log; \
 	done; done; exit $$status
 
-# The check must fail on the same layout timed at 800 ps in place of 1250.
+# The check must fail on the same layout timed at half the core period.
 flat-top-fails: $(TOP_FINAL_SPEF)
 	@mkdir -p $(FLAT_DIR)/bad
-	sed 's/create_clock -name clk -period 1250/create_clock -name clk -period 800/' constraints/msch.func.sdc > $(FLAT_DIR)/bad/fast.sdc
+	awk '/^create_clock -name clk / { for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) /= 2 } 1' \
+	  constraints/msch.func.sdc > $(FLAT_DIR)/bad/fast.sdc
+	! cmp -s constraints/msch.func.sdc $(FLAT_DIR)/bad/fast.sdc
 	FLAT_KIND=hier FLAT_LIBS="$(FLAT_LIBS_ss) $(CHANNEL_FINAL_VIEWS)/msch_channel_ss.lib" FLAT_SDC=$(FLAT_DIR)/bad/fast.sdc \
 	FLAT_MODE=func FLAT_CORNER=ss FLAT_REPORTS=$(FLAT_DIR)/bad $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/bad/hier.log 2>&1
