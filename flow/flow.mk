@@ -158,6 +158,12 @@ check-channel-fails: $(CHANNEL_DIR)/placed.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(CHANNEL_DIR)/placed_bad.def $(addprefix --lef ,$(CHANNEL_LEFS)) \
 	  --netlist $(CHANNEL_NETLIST) --config $(CHANNEL_CONFIG)
 
+# The outline must stay the fixed one: a die one site wider fails.
+	awk '$$1 == "DIEAREA" && !done { $$7 += 54; done = 1 } 1; END { exit !done }' $< > $(CHANNEL_DIR)/placed_wide.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(CHANNEL_DIR)/placed_wide.def $(addprefix --lef ,$(CHANNEL_LEFS)) \
+	  --netlist $(CHANNEL_NETLIST) --config $(CHANNEL_CONFIG) > $(CHANNEL_DIR)/placed_wide.txt
+	grep "^FAIL die" $(CHANNEL_DIR)/placed_wide.txt
+
 timing-channel: $(CHANNEL_DIR)/placed.def
 	for mode in func shift; do \
 	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)" TIMING_ODB=$(CHANNEL_RESULTS)/3_5_place_dp.odb \
@@ -288,3 +294,18 @@ picture-channel-routed: $(CHANNEL_DIR)/final.def flow/scripts/unit_picture.py
 	  --png $(CHANNEL_DIR)/routed_units.png --width 1400 > $(CHANNEL_DIR)/routed_units.txt
 	cat $(CHANNEL_DIR)/routed_units.txt
 
+
+# worst path of each group after the clock tree, one mode a session
+.PHONY: group-timing-channel
+group-timing-channel: $(CHANNEL_RESULTS)/4_1_cts.odb
+	for mode in func shift; do \
+	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)" TIMING_ODB=$< TIMING_SDC=constraints/msch_channel.$$mode.sdc \
+	  TIMING_MODE=$$mode TIMING_LAYER_RC=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) flow/scripts/group_timing_channel.tcl > $(CHANNEL_TIMING)_groups_$$mode.log 2>&1 || exit 1; \
+	  if grep -q "not found\|does nothing" $(CHANNEL_TIMING)_groups_$$mode.log; then \
+	    grep "not found\|does nothing" $(CHANNEL_TIMING)_groups_$$mode.log; exit 1; fi; \
+	  grep "^group\|^tns\|^wns\|^worst slack\|^setup_failing" $(CHANNEL_TIMING)_groups_$$mode.log; \
+	done
+	STAGE_ODB=$< STAGE_NETLIST=$(CHANNEL_TIMING)_cts.v NETLIST_REMOVE_CELLS="TAPCELL*" \
+	  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(CHANNEL_TIMING)_cts_netlist.log 2>&1
+	$(PYTHON) scripts/check_slvt.py $(CHANNEL_TIMING)_cts.v

@@ -684,3 +684,18 @@ spares-metal-fails: $(METAL_DIR)/final.def $(METAL_DIR)/spare_marks.txt $(METAL_
 	  > $(METAL_DIR)/bad_spares_used_tie.txt
 	grep "^FAIL used: input spare_[0-9]*_[a-z0-9]* [A-Z0-9]* is on tie net spare_[0-9]*_tie_low" \
 	  $(METAL_DIR)/bad_spares_used_tie.txt
+
+# worst path of each group after placement and its repair, one mode a session, clocks ideal
+.PHONY: group-timing-top
+group-timing-top: $(TOP_DIR)/placed.def
+	for mode in func shift; do \
+	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(VIEW_SLOW_LIB)" TIMING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	  TIMING_SDC=constraints/msch.$$mode.sdc TIMING_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_CMD) flow/scripts/group_timing_top.tcl > $(TOP_TIMING)_groups_$$mode.log 2>&1 || exit 1; \
+	  if grep -q "not found\|does nothing" $(TOP_TIMING)_groups_$$mode.log; then \
+	    grep "not found\|does nothing" $(TOP_TIMING)_groups_$$mode.log; exit 1; fi; \
+	  grep "^group\|^tns\|^wns\|^worst slack\|^setup_failing" $(TOP_TIMING)_groups_$$mode.log; \
+	done
+	STAGE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb STAGE_NETLIST=$(TOP_TIMING)_placed.v NETLIST_REMOVE_CELLS="TAPCELL*" \
+	  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(TOP_TIMING)_placed_netlist.log 2>&1
+	$(PYTHON) scripts/check_slvt.py $(TOP_TIMING)_placed.v
