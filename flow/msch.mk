@@ -698,4 +698,4 @@ group-timing-top: $(TOP_DIR)/placed.def
 	done
 	STAGE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb STAGE_NETLIST=$(TOP_TIMING)_placed.v NETLIST_REMOVE_CELLS="TAPCELL*" \
 	  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(TOP_TIMING)_placed_netlist.log 2>&1
-	$(PYTHON) scripts/check_slvt.py $(TOP_TIMING)_placed.v
+	$(PYTHON) scripts/check_slvt.py $(TOP_TIMING)_placed.v --block msch_channel

@@ -14,6 +14,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--limit", type=float, default=0.28)
+    parser.add_argument("--block", action="append", default=[], help="a hardened block's master, not counted")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -31,7 +32,7 @@ def main():
     cells = sum(counts.values())
     if cells == 0:
         sys.exit(f"check_slvt: no standard cells in {args.netlist}")
-    macros = {master for master in unknown if master.startswith("fake")}
+    macros = {master for master in unknown if master.startswith("fake") or master in args.block}
     if set(unknown) - macros:
         sys.exit(f"check_slvt: cells of no known threshold: {sorted(set(unknown) - macros)[:5]}")
     share = counts["SL"] / cells

@@ -4,6 +4,10 @@ foreach library $::env(TIMING_LIBS) {
 }
 read_db $::env(TIMING_ODB)
 source $::env(TIMING_LAYER_RC)
+
+# The port delays count from the mean clock arrival at the registers, which needs the tree's parasitics before the
+# SDC is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
