@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "pclk",

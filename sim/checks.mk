@@ -7,11 +7,16 @@ CHECK_SRAM_MODEL := rtl/macros/$(CHANNEL_SRAM).v
 CHECK_RTL_SRAM_MODELS := $(sort $(wildcard rtl/macros/fakeregfile_*.v))
 TOP_REPORTS := $(TOP_DIR)/orfs/reports/asap7/msch/base
 check_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+check_period = $(shell $(PYTHON) -c "import json; print([c['period_ns'] for c in json.load(open('$(1)'))['clocks'] if c['port'] == 'clk'][0])")
 
 # the block's RTL and the ID register value of the revision under check, in hexadecimal, for the RTL and the netlist
-# run: release 1.2's by default, the ECO's where eco/eco.mk names its own
+# run
 CHECK_TOP_DESIGN ?= design.json
-CHECK_BLOCK_ID ?= 4d530101
+CHECK_BLOCK_ID ?= 4d530200
+
+# the core clock of the four-state runs, from the design files
+CHANNEL_XCHECK_ARGS = +period_ns=$(call check_period,designs/msch_channel.json)
+BLOCK_XCHECK_ARGS = +id=$(CHECK_BLOCK_ID) +period_ns=$(call check_period,$(CHECK_TOP_DESIGN))
 
 # cell models
 # The kit models only its RVT cells. The LVT and SLVT cells have the same functions, so their models are copies
@@ -103,15 +108,15 @@ scan-flush-top: $(BLOCK_GATES) $(BLOCK_CHAINS) check-cell-models
 # four-state reset, on the RTL and on the final netlist
 xcheck-channel: $(CHANNEL_GATES) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/xcheck_channel_rtl.log,XCHECK,msch_channel_xcheck_tb,\
-	  $(CHANNEL_XCHECK_BENCH) $(call check_rtl,designs/msch_channel.json) $(CHECK_RTL_SRAM_MODELS),)
+	  $(CHANNEL_XCHECK_BENCH) $(call check_rtl,designs/msch_channel.json) $(CHECK_RTL_SRAM_MODELS),$(CHANNEL_XCHECK_ARGS))
 	$(call sim_check,$(CHECK_DIR)/xcheck_channel_netlist.log,XCHECK,msch_channel_xcheck_tb,\
-	  $(CHANNEL_XCHECK_BENCH) $(CHANNEL_GATES),)
+	  $(CHANNEL_XCHECK_BENCH) $(CHANNEL_GATES),$(CHANNEL_XCHECK_ARGS))
 
 xcheck-top: $(BLOCK_GATES) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_rtl.log,XCHECK,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),+id=$(CHECK_BLOCK_ID))
+	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_netlist.log,XCHECK,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(BLOCK_GATES),+id=$(CHECK_BLOCK_ID))
+	  $(BLOCK_XCHECK_BENCH) $(BLOCK_GATES),$(BLOCK_XCHECK_ARGS))
 
 sim-checks: scan-flush-channel scan-flush-top xcheck-channel xcheck-top
 
@@ -146,7 +151,7 @@ xcheck-channel-fails: $(CHANNEL_GATES) check-cell-models
 	sed 's/\.Y(cmd_valid)/.Y(cmd_valid_cut)/' $(CHANNEL_CHECK_NETLIST) > $(BAD_DIR)/msch_channel_floating.v
 	! cmp -s $(CHANNEL_CHECK_NETLIST) $(BAD_DIR)/msch_channel_floating.v
 	$(call sim_fails,$(BAD_DIR)/xcheck_channel.log,xcheck: cycle .* cmd_valid z,msch_channel_xcheck_tb,\
-	  $(CHANNEL_XCHECK_BENCH) $(BAD_DIR)/msch_channel_floating.v $(CHECK_SRAM_MODEL),)
+	  $(CHANNEL_XCHECK_BENCH) $(BAD_DIR)/msch_channel_floating.v $(CHECK_SRAM_MODEL),$(CHANNEL_XCHECK_ARGS))
 
 xcheck-top-fails: $(BLOCK_GATES) check-cell-models
 	@mkdir -p $(BAD_DIR)/rtl
@@ -155,12 +160,12 @@ xcheck-top-fails: $(BLOCK_GATES) check-cell-models
 	$(call sim_fails,$(BAD_DIR)/xcheck_top_rtl.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
 	  $(BLOCK_XCHECK_BENCH) \
 	  $(patsubst rtl/msch_channel.sv,$(BAD_DIR)/rtl/msch_channel.sv,$(call check_rtl,$(CHECK_TOP_DESIGN))) \
-	  $(CHECK_RTL_SRAM_MODELS),+id=$(CHECK_BLOCK_ID))
+	  $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
 	awk '/^ SDFH/ { inside = ($$2 == "\\reset_n$$_DFF_P_") } inside && !cut && sub(/\.D\(/, ".D(cut_") { cut = 1 } 1' \
 	  $(CHANNEL_CHECK_NETLIST) > $(BAD_DIR)/msch_channel_reset_cut.v
 	! cmp -s $(CHANNEL_CHECK_NETLIST) $(BAD_DIR)/msch_channel_reset_cut.v
 	$(call sim_fails,$(BAD_DIR)/xcheck_top_netlist.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
 	  $(BLOCK_XCHECK_BENCH) $(TOP_CHECK_NETLIST) $(BAD_DIR)/msch_channel_reset_cut.v $(CHECK_SRAM_MODEL),\
-	  +id=$(CHECK_BLOCK_ID))
+	  $(BLOCK_XCHECK_ARGS))
 
 sim-checks-fail: scan-flush-channel-fails scan-flush-top-fails xcheck-channel-fails xcheck-top-fails

@@ -8,7 +8,7 @@ module msch_channel_model #(
   localparam int RD = 2;
   localparam int WR = 3;
 
-  localparam logic [59:0] TIMING_RESET = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3, 6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
+  localparam logic [59:0] TIMING_RESET = {6'd12, 6'd12, 6'd7, 6'd32, 6'd4, 6'd19, 6'd5, 6'd39, 6'd17, 6'd17};
   localparam logic [63:0] RANK_IDENTITY = 64'hfedcba9876543210;
 
   // entries per bank of each modelled channel

@@ -24,12 +24,12 @@ module msch_channel_tb;
     return {6'(rtw), 6'(wtr), 6'(rtp), 6'(wr), 6'(ccd), 6'(faw), 6'(rrd), 6'(ras), 6'(rp), 6'(rcd)};
   endfunction
 
-  localparam logic [59:0] TIMING_RESET = timing_word(15, 15, 34, 4, 16, 3, 28, 6, 10, 10);
+  localparam logic [59:0] TIMING_RESET = timing_word(17, 17, 39, 5, 19, 4, 32, 7, 12, 12);
   localparam logic [63:0] RANK_IDENTITY = 64'hfedcba9876543210;
 
   // clock and pins
 
-  real period_ns = 1.25;
+  real period_ns;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -58,8 +58,8 @@ module msch_channel_tb;
   logic [3:0]   scan_out;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.25;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "BENCH FAIL: no core clock period (+period_ns=)");
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -744,6 +744,11 @@ module msch_channel_tb;
     real accept_interval;
     real hit_interval;
 
+    // The workload runs at a tCCD of 3, one BL32 burst at LPDDR5X-8533 in 1.25 ns cycles and at LPDDR5X-9600 in
+    // 1.111 ns cycles. The block's reset value of 4 is safe at both grades but slower than the burst rate.
+    set_timing({TIMING_RESET[59:36], 6'd3, TIMING_RESET[29:0]}, 300);
+    wait_cycles(4);
+
     // accept rate into empty queues
     spine_auto <= 1;
     gen_round_robin <= 1;
@@ -1071,7 +1076,7 @@ module msch_channel_tb;
     force_mark_cycle <= mark_cycle;
     wait_cycles(60);
     // the mark arrives at mark_cycle + 1; the last read is picked a cycle later, then tRTW, then three to the port
-    bound = mark_cycle + 1 + 1 + 10 + 3;
+    bound = mark_cycle + 1 + 1 + int'(cfg_timing[59:54]) + 3;
     $display("note: marked write at the port %0d cycles after the mark pin, bound %0d",
              sb_issue[waiting] - mark_cycle, bound - mark_cycle);
     checks++;
@@ -1091,7 +1096,7 @@ module msch_channel_tb;
     mark_cycle = cycle + 1;
     force_mark_cycle <= mark_cycle;
     wait_cycles(60);
-    bound = mark_cycle + 1 + 1 + 10 + 3;
+    bound = mark_cycle + 1 + 1 + int'(cfg_timing[53:48]) + 3;
     $display("note: marked read at the port %0d cycles after the mark pin, bound %0d",
              sb_issue[waiting] - mark_cycle, bound - mark_cycle);
     checks++;

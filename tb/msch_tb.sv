@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module msch_tb;
 
   localparam int CHANNELS = 8;
@@ -39,9 +41,9 @@ module msch_tb;
   int source_total = 16;
   int field_total = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D530103;
-  localparam logic [29:0] TIMING0_RESET = {6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
-  localparam logic [29:0] TIMING1_RESET = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3};
+  localparam logic [31:0] ID_VALUE = 32'h4D530200;
+  localparam logic [29:0] TIMING0_RESET = {6'd19, 6'd5, 6'd39, 6'd17, 6'd17};
+  localparam logic [29:0] TIMING1_RESET = {6'd12, 6'd12, 6'd7, 6'd32, 6'd4};
 
   // generator modes
   localparam int OFF = 0;
@@ -62,8 +64,8 @@ module msch_tb;
   logic presetn = 1'b0;
 
   initial begin
-    period_ns = 1.25;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "BENCH FAIL: no core clock period (+period_ns=)");
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -1048,6 +1050,8 @@ module msch_tb;
   int mark_checks = 0;
   int timeout_period_low = NEVER;
   int timeout_period_high = -1;
+  int timeout_periods = 0;
+  int timeout_periods_open = 0;
   int written_bank [CHANNELS];
   int release_cycle [CHANNELS][16];
   int intake_in_row_change = 0;
@@ -1354,14 +1358,34 @@ module msch_tb;
       fail($sformatf("batch marked in %0d..%0d lasted until %0d, beyond its timeout", class_lo[slot][0], class_hi[slot][0], lo));
     batch_drained[k] = drain_possible && !timeout_possible && !at_once_possible;
     batch_timed_out[k] = (timeout_possible || at_once_possible) && !drain_possible;
+
+    // The classes still alive are alternatives for the one mark that started batch k. Its period is measured only
+    // when they all place that mark in the same cycle, because two classes a cycle apart are one mark whose cycle no
+    // pick has decided, not two marks.
     if (batch_timed_out[k] && timeout_possible && class_count[slot] > 0 && lo == hi) begin
+      int start;
+      bit known;
+      start = -1;
+      known = 1;
       for (int i = 0; i < class_count[slot]; i++)
-        if (class_alive[slot][i] && class_lo[slot][i] == class_hi[slot][i]) begin
-          if (lo - class_lo[slot][i] < timeout_period_low)
-            timeout_period_low = lo - class_lo[slot][i];
-          if (lo - class_lo[slot][i] > timeout_period_high)
-            timeout_period_high = lo - class_lo[slot][i];
+        if (class_alive[slot][i]) begin
+          if (class_lo[slot][i] != class_hi[slot][i] || (start >= 0 && class_lo[slot][i] != start))
+            known = 0;
+          start = class_lo[slot][i];
         end
+      if (known && start >= 0) begin
+        timeout_periods++;
+        if (lo - start < timeout_period_low)
+          timeout_period_low = lo - start;
+        if (lo - start > timeout_period_high)
+          timeout_period_high = lo - start;
+        if (debug)
+          $display("batch %0d: timed out %0d cycles after its mark in %0d", k, lo - start, start);
+      end else begin
+        timeout_periods_open++;
+        if (debug)
+          $display("batch %0d: timed out at %0d, its mark in one of several cycles", k, lo);
+      end
     end
     if (batch_drained[k])
       drained_batches++;
@@ -2241,12 +2265,51 @@ module msch_tb;
       steady_flip = c;
   endtask
 
+  bit early_start_shown = 0;
+
+  // Fault 20 shows one batch that the timeout started as if it had started a cycle early. It takes the first change
+  // of batch while channel 3 holds its marked requests, inside a period window where one is open and after cycle
+  // 1500 otherwise, and gives the picks of the cycle before the new batch's first pick the new parity. The model
+  // steps a cycle behind the port while the fault waits, so that the next cycle's picks are in.
+  task automatic early_batch_start(input int c);
+    bit now_any;
+    bit now_parity;
+    bit next_any;
+    bit next_parity;
+    if (corrupt != 20 || early_start_shown || !timeline_started || block_hold[3] == 0 ||
+        (period_value > 0 ? c <= period_from : c <= 1500))
+      return;
+    now_any = 0;
+    now_parity = 0;
+    next_any = 0;
+    next_parity = 0;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (pick_valid[ch][c % HISTORY]) begin
+        now_any = 1;
+        now_parity = pick_data[ch][c % HISTORY][46];
+      end
+      if (pick_valid[ch][(c + 1) % HISTORY]) begin
+        next_any = 1;
+        next_parity = pick_data[ch][(c + 1) % HISTORY][46];
+      end
+    end
+    if (!now_any || !next_any || now_parity != current_parity || next_parity == current_parity)
+      return;
+    for (int ch = 0; ch < channel_total; ch++)
+      if (pick_valid[ch][c % HISTORY])
+        pick_data[ch][c % HISTORY][46] = next_parity;
+    early_start_shown = 1;
+    if (debug)
+      $display("fault 20: the picks of cycle %0d show batch parity %0d", c, next_parity);
+  endtask
+
   task automatic model_step(input int c);
     bit any;
     bit parity;
     bit epoch;
     for (int ch = 0; ch < channel_total; ch++)
       intake_step(ch, c);
+    early_batch_start(c);
 
     any = 0;
     parity = 0;
@@ -2325,7 +2388,7 @@ module msch_tb;
     int limit;
     monitor(cyc);
     if (model_enabled) begin
-      limit = horizon();
+      limit = horizon() - int'(corrupt == 20 && !early_start_shown && !in_reset_zone);
       while (model_cycle <= limit) begin
         model_step(model_cycle);
         model_cycle++;
@@ -3402,9 +3465,15 @@ module msch_tb;
     end
     config_push(3'd4, 16'd1024, {TIMING1_RESET, TIMING0_RESET}, 0, NEVER);
 
+    // The APB side resets its registers one pclk edge after its synchronizer, so presetn spans three pclk edges
+    // at any core period. With two, as 16 cycles of 1.111 ns give, the core leaves reset while the transfer request
+    // is still unknown and loads the transfer copy, which has no reset.
     rst_n = 1'b0;
     presetn = 1'b0;
-    wait_cycles(16);
+    fork
+      wait_cycles(16);
+      repeat (2) @(posedge pclk);
+    join
     @(posedge pclk);
     presetn <= 1'b1;
     @(posedge clk);
@@ -3434,6 +3503,11 @@ module msch_tb;
     int worst;
     real hit;
     real accept;
+
+    // The workload runs at a tCCD of 3, one BL32 burst at LPDDR5X-8533 in 1.25 ns cycles and at LPDDR5X-9600 in
+    // 1.111 ns cycles. The reset value of 4 is safe at both grades but slower than the burst rate.
+    apb_write(12'h010, {2'b0, TIMING1_RESET[29:6], 6'd3});
+    wait_cycles(CONFIG_WINDOW);
 
     // accept rate into empty queues, every bank taking exactly its entries
     wait_cycles(60);
@@ -3745,17 +3819,32 @@ module msch_tb;
     apb_write(12'h004, 32'(cap));
     wait_cycles(150);
 
+    // One mark must find source 0's three requests queued, and none of them may issue before it. A request of
+    // source 1 in bank 3 of channel 2, marked while the back end holds banks 2 and 3 blocked, keeps its batch open
+    // while the three are written into bank 2. Bank 3 is let go first, so the batch drains and the next mark finds
+    // the three still held in bank 2.
+    wait_empty(0, channel_total - 1, 3000);
+    block_request[2] = 16'h000c;
+    block_hold[2] = 16'h000c;
+    wait_cycles(40);
+    block_request[2] = 16'h0000;
+    script_push(2, 3, 18'h00200, 1, 0);
+    gen_mode[2] = SCRIPT;
+    wait_cycles(30);
+
     // source 0 holds three requests in bank 2 of channel 2, with a stream behind them
     for (int i = 0; i < 3; i++) begin
       script_push(2, 2, 18'h00100 + 18'(i), 0, 0);
       tracked_ids[i] = next_id[2] + i;
     end
-    gen_mode[2] = SCRIPT;
     wait_cycles(10);
     traffic_all(RANDOM, 100, 16'hffff, 3, (cap == 1) ? 16'h000f : 16'h0003, 30);
     traffic(2, RANDOM, 100, 16'h0004, 4, 16'h0001, 30);
     traffic(5, RANDOM, 100, 16'h0030, 2, 16'h0001, 20);
-    wait_cycles(1800);
+    block_hold[2] = 16'h0004;
+    wait_cycles(80);
+    block_hold[2] = 16'h0000;
+    wait_cycles(1720);
     drain(4000, "cap");
     expect_true(tracked_marked[0], $sformatf("cap %0d: the oldest of three requests of source 0 in bank 2 issued unmarked", cap));
     for (int t = 1; t < 3; t++)
@@ -3781,7 +3870,9 @@ module msch_tb;
     apb_write(12'h004, 32'd2);
     apb_write(12'h008, 32'd400);
     wait_cycles(900);
-    apb_write(12'h00c, {2'b0, 6'd12, 6'd3, 6'd25, 6'd9, 6'd11});
+
+    // tFAW above four tRRD, so that the fifth ACT of a burst waits for tFAW alone
+    apb_write(12'h00c, {2'b0, 6'd16, 6'd3, 6'd25, 6'd9, 6'd11});
     apb_write(12'h010, {2'b0, 6'd8, 6'd8, 6'd5, 6'd20, 6'd2});
     wait_cycles(900);
 
@@ -3908,7 +3999,7 @@ module msch_tb;
 
   task automatic run_core_reset();
     // the core runs on a programmed tRP of 20
-    apb_write(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd20, 6'd15});
+    apb_write(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd20, TIMING0_RESET[5:0]});
     for (int ch = 0; ch < 4; ch++)
       traffic(ch, CONFLICT, 100, 16'(1) << (3 * ch), 1, 16'h0001 << ch, 0);
     for (int ch = 4; ch < channel_total; ch++)
@@ -3920,7 +4011,7 @@ module msch_tb;
     @(posedge clk);
     rst_n <= 1'b0;
     wait_cycles(4);
-    apb_write(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd24, 6'd15});
+    apb_write(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd24, TIMING0_RESET[5:0]});
     wait_cycles(6);
     @(posedge clk);
     rst_n <= 1'b1;
@@ -3940,7 +4031,7 @@ module msch_tb;
     int waits;
     logic error;
 
-    apb_write(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd20, 6'd15});
+    apb_write(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd20, TIMING0_RESET[5:0]});
     for (int ch = 0; ch < 4; ch++)
       traffic(ch, CONFLICT, 100, 16'(1) << (3 * ch), 1, 16'h0001 << ch, 0);
     for (int ch = 4; ch < channel_total; ch++)
@@ -3971,12 +4062,12 @@ module msch_tb;
         @(posedge pclk);
         presetn <= 1'b1;
       end
-      apb.transfer(1, 12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd22, 6'd15}, data, error, waits);
+      apb.transfer(1, 12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd22, TIMING0_RESET[5:0]}, data, error, waits);
     join
     expect_true(waits <= 3, $sformatf("write at the end of the APB reset waited %0d cycles", waits));
     expect_true(error === 1'b0, "write at the end of the APB reset: pslverr");
-    register_written(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd22, 6'd15});
-    apb_expect(12'h00c, {2'b0, 6'd16, 6'd4, 6'd34, 6'd22, 6'd15});
+    register_written(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd22, TIMING0_RESET[5:0]});
+    apb_expect(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd22, TIMING0_RESET[5:0]});
     wait_cycles(600);
 
     // a read started during the APB reset completes once the two-flop synchronizer has let go,
@@ -4172,7 +4263,7 @@ module msch_tb;
     hit_stream(4, "tCCD written 4");
 
     // a write of 0 stores 3, and the other fields as written
-    tccd_write({6'd12, 6'd11, 6'd7, 6'd30, 6'd0}, 0, 3);
+    tccd_write({6'd14, 6'd13, 6'd8, 6'd34, 6'd0}, 0, 3);
     wait_cycles(CONFIG_WINDOW);
     column_traffic(100, "tCCD written 0");
     hit_stream(3, "tCCD written 0");
@@ -4266,7 +4357,8 @@ module msch_tb;
     $display("requests written in the cycle of an ACT or PRE to their bank %0d, slots reused the cycle after their read %0d",
              intake_in_row_change, slot_reuse_at_once);
     if (timeout_period_high >= 0)
-      $display("batch period at timeout %0d to %0d cycles", timeout_period_low, timeout_period_high);
+      $display("batch period at timeout %0d to %0d cycles (%0d periods measured, %0d left open by an undecided mark cycle)",
+               timeout_period_low, timeout_period_high, timeout_periods, timeout_periods_open);
     $display("block model: %0d channel cycles judged, %0d with a command, %0d picks, %0d misses",
              model_judged, model_commands, model_picks, model_errors);
     $display("block model: %0d channel cycles before the first reset, %0d left open by a configuration change (%0d transfers, %0d hypotheses, at most %0d at once)",

@@ -2,14 +2,13 @@
 
 module msch_channel_xcheck_tb;
 
-  localparam real PERIOD_NS = 1.25;
   localparam int WATCHDOG_CYCLES = 4000;
   localparam int RESET_CYCLES = 16;
   localparam int CHECK_FROM = 8;
   localparam int IDLE_CYCLES = 300;
   localparam int TRAFFIC_CYCLES = 400;
   localparam int REQUESTS = 8;
-  localparam logic [59:0] TIMING_RESET = {6'd10, 6'd10, 6'd6, 6'd28, 6'd3, 6'd16, 6'd4, 6'd34, 6'd15, 6'd15};
+  localparam logic [59:0] TIMING_RESET = {6'd12, 6'd12, 6'd7, 6'd32, 6'd4, 6'd19, 6'd5, 6'd39, 6'd17, 6'd17};
   localparam logic [63:0] RANK_IDENTITY = 64'hfedcba9876543210;
 
   logic         clk = 1'b0;
@@ -34,7 +33,14 @@ module msch_channel_xcheck_tb;
   logic         batch_load_valid;
   logic [3:0]   scan_out;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  // core clock at the design file's period
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "xcheck: no core clock period (+period_ns=)");
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   msch_channel dut (
     .clk                  (clk),
@@ -113,7 +119,7 @@ module msch_channel_xcheck_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_CYCLES * PERIOD_NS);
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
     $error("XCHECK FAIL: no end after %0d cycles", cycle);
     $finish;
   end

@@ -2,7 +2,6 @@
 
 module msch_xcheck_tb;
 
-  localparam real PERIOD_NS = 1.25;
   localparam int WATCHDOG_CYCLES = 6000;
   localparam real APB_PERIOD_NS = 10.0;
   localparam int RESET_CYCLES = 64;
@@ -33,7 +32,14 @@ module msch_xcheck_tb;
   logic [18:0]  scan_out;
   logic [31:0]  id_value;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  // core clock at the design file's period
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "xcheck: no core clock period (+period_ns=)");
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(APB_PERIOD_NS / 4.0);
@@ -145,7 +151,7 @@ module msch_xcheck_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_CYCLES * PERIOD_NS);
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
     $error("XCHECK FAIL: no end after %0d cycles", cycle);
     $finish;
   end
