@@ -147,17 +147,18 @@ module msch_bank_timers
         ccd_ready <= ccd_wait <= 6'd1;
       end
 
+      // a later WR with a smaller tWTR must not cut short an earlier WR's wait
       if (any_wr) begin
-        rd_wait  <= load_value[T_WTR];
-        rd_ready <= load_zero[T_WTR];
+        rd_wait  <= larger(count_down(rd_wait, rd_ready), load_value[T_WTR]);
+        rd_ready <= (rd_wait <= 6'd1) & load_zero[T_WTR];
       end else begin
         rd_wait  <= count_down(rd_wait, rd_ready);
         rd_ready <= rd_wait <= 6'd1;
       end
 
       if (any_rd) begin
-        wr_wait  <= load_value[T_RTW];
-        wr_ready <= load_zero[T_RTW];
+        wr_wait  <= larger(count_down(wr_wait, wr_ready), load_value[T_RTW]);
+        wr_ready <= (wr_wait <= 6'd1) & load_zero[T_RTW];
       end else begin
         wr_wait  <= count_down(wr_wait, wr_ready);
         wr_ready <= wr_wait <= 6'd1;
