@@ -61,15 +61,16 @@ ci-part-%:
 # one timing parameter of the block model, 15 flips one expected req_ready, 16 and 17 alter the model's spine, and 18
 # lets the bench's register model keep a TIMEOUT write of 1 to 6 as written. Fault 18 runs in the timeout_values test,
 # which writes such values, fault 19 (a tCCD write of 0 to 2 kept as written by the register model) in the tccd test,
-# and the others in the config test.
-SELFTEST_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
+# fault 20 (one timed-out batch seen to start a cycle early) in the timeout_values test, and the others in the
+# config test.
+SELFTEST_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 SELFTEST_LOG = build/sim/$(basename $(notdir $(DESIGN)))_$(words $(SELFTEST_FAULTS))_corrupt
 
 .PHONY: bench-selftest-block
 bench-selftest-block:
 	@mkdir -p build/sim
 	@for fault in $(SELFTEST_FAULTS); do \
-	  test=config; if [ $$fault = 18 ]; then test=timeout_values; fi; if [ $$fault = 19 ]; then test=tccd; fi; \
+	  test=config; if [ $$fault = 18 ] || [ $$fault = 20 ]; then test=timeout_values; fi; if [ $$fault = 19 ]; then test=tccd; fi; \
 	  log=$(SELFTEST_LOG)_$$fault.log; \
 	  $(MAKE) --no-print-directory sim-block DESIGN=$(DESIGN) TEST="$$test +corrupt=$$fault" > $$log 2>&1; \
 	  if tail -n 1 $$log | grep -q "BENCH PASS"; then echo "fault $$fault: the bench passed"; exit 1; fi; \
