@@ -286,6 +286,120 @@ Configuration and Spare cells) or the flow.
        fail it, ``<= 3`` passes); bench fault 19 (``make
        bench-selftest-block``); runs 020 and 024
 
+900 MHz grade review
+--------------------
+
+The plan for release 2.0, a 900 MHz grade of both levels (``clk`` at 1.111 ns
+for LPDDR5X-9600, release 1.3's function, the same block abstract), was read
+against the release 1.3 sources, constraints and scripts, and the block's
+testbench was run at the new period. G1 to G6 were found so; G7 to G11 came up
+when both testbenches ran at the grade (run 026).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Block ``+test=timeout +then=timeout_values`` at 1.111 ns: "batch period
+       at timeout 149 to 150 cycles, programmed 150". A mark that no pick
+       placed in cycle 1080 or 1081 was kept as two classes, and the period
+       check took the spread over both as two measured periods. The design
+       marked once, 150 cycles apart.
+     - serious
+     - The testbench measures a timed-out batch's period only where every live
+       class places its mark in one cycle; the check itself is unchanged.
+       Bench fault 20 starts one timed-out batch a cycle early and must fail it.
+     - every block run at 1.111, 1.25, 1.0, 1.1 and 1.2 ns; ``make
+       bench-selftest-block`` (fault 20); run 026
+   * - G2
+     - After a core reset alone the channels run on the reset values for up to
+       12 ``pclk`` cycles; at 1.111 ns release 1.3's tRCD of 15 covers 16.7 ns
+       where more than 17.5 ns is needed, and tRAS, tFAW, tWR, tWTR and tRTW
+       fall short alike.
+     - serious
+     - Each timing reset value is the least count of 1.111 ns cycles that
+       covers release 1.3's value at 1.25 ns, safe at both grades; ID
+       0x4D530200 (specification, section Configuration).
+     - block ``+test=core_reset`` and ``apb_reset`` (every command spacing
+       after each reset on the values the bench's register model holds) and
+       the register reads of every block run; reference model tests of the
+       ID and of every reset value against the rule
+   * - G3
+     - The partition's core was sized from its synthesized area at 52%, with
+       28 um2 under the 8,100 um2 outline goal, so a synthesis that grows by
+       0.4% moves the outline and the block's abstract.
+     - serious
+     - The core is fixed at release 1.3's 90.396 x 85.050 um; the floorplan
+       check holds the outline and the starting utilization on it.
+     - ``make check-channel`` (51.8% on the fixed core) and
+       ``check-channel-fails`` (die one site wider); run 027
+   * - G4
+     - The four-state testbenches ran at a literal 1.25 ns period.
+     - minor
+     - They read the period from the design files and stop without one.
+     - ``make sim-checks`` at the grade
+   * - G5
+     - The top's one-period bound on crossings and asynchronous inputs binds
+       every mode, and the shift constraints kept 1,250 ps bounds.
+     - serious
+     - Functional constraints take 1,111 ps; the shift constraints keep 10 ns
+       clocks and 5 ns port delays, with crossing and reset bounds at 1,111 ps.
+     - sign-off ``sdc`` and ``slack`` in both modes; run 027 (shift's worst
+       path is the ``pclk`` to ``clk`` crossing, +743.0 ps)
+   * - G6
+     - Once the head holds release 1.3's change in its sources, release 1.3
+       is rebuilt only from its own commit.
+     - minor
+     - The README names commit e880247, whose ``make signoff`` rebuilt
+       release 1.3 (run 025).
+     - the README's section Releases
+   * - G7
+     - Channel ``config +seed=7`` with the release 2.0 reset values: a WR
+       picked under tWTR 12, then tWTR written to 2 and a second WR reloaded
+       the channel's shared wait with 2, so a RD reached the port 9 cycles
+       after the first WR (interface manual, section Command timing at the
+       port). tRTW has the same form.
+     - serious
+     - The channel's tWTR and tRTW waits load the larger of the running count
+       and the new value, as the bank's precharge wait does.
+     - channel ``config +seed=7`` (fails on the old bank timers); run 026
+   * - G8
+     - The block testbench had no time scale, so every run by make rounded
+       the half period to 1 ns and ran ``clk`` at 2 ns whatever the period
+       asked; only sign-off's runs had the design file's period.
+     - serious
+     - The testbench has a time scale and both testbenches stop without a
+       period.
+     - cycle counts and results of the block runs at five periods; run 026
+   * - G9
+     - Both resets released together after 16 core cycles at 1.111 ns span
+       only two ``pclk`` edges, so the core leaves reset while the APB side's
+       transfer request is not yet reset, and loads the unreset transfer copy.
+     - serious
+     - Integration rule: ``rst_n`` rises no earlier than the third ``pclk``
+       edge after ``presetn`` falls (integration notes, section Clocks and
+       resets). The testbench's start-up keeps to it at any period.
+     - block start-up at every period; run 026
+   * - G10
+     - Block ``config`` at the new reset values: tFAW never limited a pick
+       (tFAW at most four times tRRD), so bench fault 10 (a shortened tFAW in
+       the block model) escaped.
+     - minor
+     - The config test writes tFAW 16 with tRRD 3.
+     - ``make bench-selftest-block`` (fault 10)
+   * - G11
+     - With tCCD resetting to 4, a workload on the reset values measures one
+       column command per 4 cycles on row-hit streams, where the target is 3.
+     - minor
+     - Both workloads program tCCD 3, one burst at 900 MHz, as software does
+       for LPDDR5X-9600.
+     - ``bench_hit_column_interval`` of both levels (3.0)
+
 Model checking
 --------------
 

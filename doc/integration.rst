@@ -59,6 +59,12 @@ Signal         Requirement
 ``presetn``    asynchronous, active low, held for at least two ``pclk`` edges
 =============  ==================================================================
 
+At power-up both resets must be applied, and ``rst_n`` must not rise before
+the third ``pclk`` edge after ``presetn`` falls. The APB side's transfer request
+is reset only at that edge, behind its synchronizer, and a core that leaves
+reset earlier can take the request's power-up state and load the transfer
+copy, which has no reset, until the next transfer.
+
 Each reset can be applied alone; *Lomma-MSCH specification*, section
 Configuration, gives the outcome of each. After a core reset the block
 precharges every bank before its first ACT, because the DRAM may still hold rows
