@@ -751,7 +751,8 @@ module msch_channel_model #(
           e_valid[ch][pick][w_slot[ch][pick]] = 0;
           e_reserved[ch][pick][w_slot[ch][pick]] = 1;
           c_ccd_wait[ch] = load_value(ch, 30);
-          c_wr_wait[ch] = load_value(ch, 54);
+          // tRTW counts from every earlier RD with its own value, so a smaller value written since never shortens it
+          c_wr_wait[ch] = larger(c_wr_wait[ch], load_value(ch, 54));
           if (load_value(ch, 42) > b_pre_wait[ch][pick])
             pre_field[ch][pick] = 7;
           b_pre_wait[ch][pick] = larger(b_pre_wait[ch][pick], load_value(ch, 42));
@@ -760,7 +761,7 @@ module msch_channel_model #(
           e_valid[ch][pick][w_slot[ch][pick]] = 0;
           e_reserved[ch][pick][w_slot[ch][pick]] = 1;
           c_ccd_wait[ch] = load_value(ch, 30);
-          c_rd_wait[ch] = load_value(ch, 48);
+          c_rd_wait[ch] = larger(c_rd_wait[ch], load_value(ch, 48));
           if (load_value(ch, 36) > b_pre_wait[ch][pick])
             pre_field[ch][pick] = 6;
           b_pre_wait[ch][pick] = larger(b_pre_wait[ch][pick], load_value(ch, 36));

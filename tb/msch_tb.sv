@@ -1869,10 +1869,7 @@ module msch_tb;
   int   act_ras [CHANNELS][16];
   int   pre_cycle [CHANNELS][16];
   int   pre_rp [CHANNELS][16];
-  int   read_cycle [CHANNELS][16];
-  int   read_rtp [CHANNELS][16];
-  int   write_cycle [CHANNELS][16];
-  int   write_wr [CHANNELS][16];
+  int   column_end [CHANNELS][16][2];
   int   rrd_cycle [CHANNELS];
   int   rrd_value [CHANNELS];
   int   faw_cycle [CHANNELS][4];
@@ -1880,10 +1877,8 @@ module msch_tb;
   int   faw_pointer [CHANNELS];
   int   ccd_cycle [CHANNELS];
   int   ccd_value [CHANNELS];
-  int   wtr_cycle [CHANNELS];
-  int   wtr_value [CHANNELS];
-  int   rtw_cycle [CHANNELS];
-  int   rtw_value [CHANNELS];
+  int   wtr_end [CHANNELS][2];
+  int   rtw_end [CHANNELS][2];
   int   order_checks = 0;
   int   order_undecided = 0;
   int   undecided_why [3];
@@ -1898,8 +1893,8 @@ module msch_tb;
         unit_state[ch][b] = UNKNOWN;
         unit_last[ch][b] = -100;
         pre_cycle[ch][b] = -1000;
-        read_cycle[ch][b] = -1000;
-        write_cycle[ch][b] = -1000;
+        column_end[ch][b][0] = 0;
+        column_end[ch][b][1] = 0;
         // pre_wait starts at 63 in the first cycle after the reset
         act_ras[ch][b] = 64;
         act_cycle[ch][b] = exit_cycle - 1;
@@ -1907,8 +1902,10 @@ module msch_tb;
       end
       rrd_cycle[ch] = -1000;
       ccd_cycle[ch] = -1000;
-      wtr_cycle[ch] = -1000;
-      rtw_cycle[ch] = -1000;
+      for (int i = 0; i < 2; i++) begin
+        wtr_end[ch][i] = 0;
+        rtw_end[ch][i] = 0;
+      end
       faw_pointer[ch] = 0;
       for (int i = 0; i < 4; i++)
         faw_cycle[ch][i] = -1000;
@@ -1941,6 +1938,46 @@ module msch_tb;
       return 2;
     need = (value > 0) ? value - 1 : 0;
     return (free_history[ch][(c - 1) % HISTORY] - free_history[ch][t % HISTORY] >= need) ? 1 : 0;
+  endfunction
+
+  // tWTR, tRTW, tRTP and tWR run from every earlier command that loads them, each with the value in force at its own
+  // pick, so a smaller value written since never shortens them. Each is kept as the range of free-cycle counts at
+  // which the last of them ends.
+  task automatic timing_bounds(input int c, input int lsb, output int low, output int high);
+    low = 64;
+    high = -1;
+    for (int i = 0; i < config_count; i++)
+      if (config_possible(i, c)) begin
+        if (int'(config_timing[i][lsb +: 6]) < low)
+          low = int'(config_timing[i][lsb +: 6]);
+        if (int'(config_timing[i][lsb +: 6]) > high)
+          high = int'(config_timing[i][lsb +: 6]);
+      end
+    if (high < 0) begin
+      low = 0;
+      high = 63;
+    end
+  endtask
+
+  task automatic extend(input int ch, input int t, input int lsb, inout int earliest, inout int latest);
+    int low;
+    int high;
+    int start;
+    timing_bounds(t, lsb, low, high);
+    start = free_history[ch][t % HISTORY];
+    if (start + low - 1 > earliest)
+      earliest = start + low - 1;
+    if (start + high - 1 > latest)
+      latest = start + high - 1;
+  endtask
+
+  // 1 ended by cycle c, 0 running, 2 unknown
+  function automatic int ended(input int ch, input int earliest, input int latest, input int c);
+    int free;
+    free = free_history[ch][(c - 1) % HISTORY];
+    if (free >= latest)
+      return 1;
+    return (free < earliest) ? 0 : 2;
   endfunction
 
   function automatic int both(input int a, input int b);
@@ -2087,12 +2124,11 @@ module msch_tb;
       case (winner_kind[b])
         ACT: ready[b] = both(both(counted(ch, pre_cycle[ch][b], pre_rp[ch][b], c), counted(ch, rrd_cycle[ch], rrd_value[ch], c)),
                              counted(ch, faw_cycle[ch][faw_pointer[ch]], faw_value[ch][faw_pointer[ch]], c));
-        PRE: ready[b] = both(both(counted(ch, act_cycle[ch][b], act_ras[ch][b], c), counted(ch, read_cycle[ch][b], read_rtp[ch][b], c)),
-                             counted(ch, write_cycle[ch][b], write_wr[ch][b], c));
+        PRE: ready[b] = both(counted(ch, act_cycle[ch][b], act_ras[ch][b], c), ended(ch, column_end[ch][b][0], column_end[ch][b][1], c));
         RD: ready[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
-                            counted(ch, wtr_cycle[ch], wtr_value[ch], c));
+                            ended(ch, wtr_end[ch][0], wtr_end[ch][1], c));
         default: ready[b] = both(both(counted(ch, act_cycle[ch][b], act_rcd[ch][b], c), counted(ch, ccd_cycle[ch], ccd_value[ch], c)),
-                                 counted(ch, rtw_cycle[ch], rtw_value[ch], c));
+                                 ended(ch, rtw_end[ch][0], rtw_end[ch][1], c));
       endcase
       blocked[b] = block_history[ch][(c - 1) % HISTORY][b] === 1'b1;
       eligible[b] = (blocked[b] || unit_last[ch][b] == last_free) ? 0 : ready[b];
@@ -2103,7 +2139,7 @@ module msch_tb;
         int column;
         int turn;
         column = counted(ch, act_cycle[ch][b], act_rcd[ch][b], c);
-        turn = (winner_kind[b] == WR) ? counted(ch, rtw_cycle[ch], rtw_value[ch], c) : counted(ch, wtr_cycle[ch], wtr_value[ch], c);
+        turn = (winner_kind[b] == WR) ? ended(ch, rtw_end[ch][0], rtw_end[ch][1], c) : ended(ch, wtr_end[ch][0], wtr_end[ch][1], c);
         if (column == 1 && turn == 0)
           hold[b] = 1;
         else if (column != 0 && turn != 1)
@@ -2170,8 +2206,8 @@ module msch_tb;
         if (debug)
           $display("  last free %0d, bank last %0d, column %0d, ccd %0d (%0d at %0d), wtr %0d, rtw %0d, free now %0d", last_free,
                    unit_last[ch][picked_bank], counted(ch, act_cycle[ch][picked_bank], act_rcd[ch][picked_bank], c),
-                   counted(ch, ccd_cycle[ch], ccd_value[ch], c), ccd_value[ch], ccd_cycle[ch], counted(ch, wtr_cycle[ch], wtr_value[ch], c),
-                   counted(ch, rtw_cycle[ch], rtw_value[ch], c), free_history[ch][(c - 1) % HISTORY]);
+                   counted(ch, ccd_cycle[ch], ccd_value[ch], c), ccd_value[ch], ccd_cycle[ch], ended(ch, wtr_end[ch][0], wtr_end[ch][1], c),
+                   ended(ch, rtw_end[ch][0], rtw_end[ch][1], c), free_history[ch][(c - 1) % HISTORY]);
         return;
       end
       for (int b = 0; b < bank_total; b++)
@@ -2220,20 +2256,16 @@ module msch_tb;
           pre_rp[ch][b] = timing_at(c, 6);
         end
         RD: begin
-          read_cycle[ch][b] = c;
-          read_rtp[ch][b] = timing_at(c, 42);
+          extend(ch, c, 42, column_end[ch][b][0], column_end[ch][b][1]);
           ccd_cycle[ch] = c;
           ccd_value[ch] = timing_at(c, 30);
-          rtw_cycle[ch] = c;
-          rtw_value[ch] = timing_at(c, 54);
+          extend(ch, c, 54, rtw_end[ch][0], rtw_end[ch][1]);
         end
         default: begin
-          write_cycle[ch][b] = c;
-          write_wr[ch][b] = timing_at(c, 36);
+          extend(ch, c, 36, column_end[ch][b][0], column_end[ch][b][1]);
           ccd_cycle[ch] = c;
           ccd_value[ch] = timing_at(c, 30);
-          wtr_cycle[ch] = c;
-          wtr_value[ch] = timing_at(c, 48);
+          extend(ch, c, 48, wtr_end[ch][0], wtr_end[ch][1]);
         end
       endcase
     end
