@@ -202,12 +202,15 @@ Counter         Loaded on                    Value loaded
 
 The channel has ``rrd_wait`` (tRRD - 1 on ACT), four activate-window counters
 used in turn (tFAW - 1 on ACT into the counter at the window pointer, which then
-advances), ``ccd_wait`` (tCCD - 1 on RD or WR), ``rd_wait`` (tWTR - 1 on WR)
-and ``wr_wait`` (tRTW - 1 on RD). A parameter of 0 loads 0. Every counter that is
-not loaded falls by one per cycle until 0, except in stalled cycles, in which it
-holds. "The value it would otherwise take" is the value after that fall. A command of a kind constrained by a parameter T after a command picked
-in cycle t can therefore be picked at cycle t + T at the earliest, counting only
-cycles that are not stalled.
+advances), ``ccd_wait`` (tCCD - 1 on RD or WR), ``rd_wait`` (on WR the larger of
+tWTR - 1 and the value it would otherwise take) and ``wr_wait`` (on RD the
+larger of tRTW - 1 and that value), so that a later command with a smaller
+parameter never shortens an earlier command's wait. A parameter of 0 loads 0.
+Every counter that is not loaded falls by one per cycle until 0, except in
+stalled cycles, in which it holds. "The value it would otherwise take" is the
+value after that fall. A command of a kind constrained by a parameter T after a
+command picked in cycle t can therefore be picked at cycle t + T at the
+earliest, counting only cycles that are not stalled.
 
 Bank winners
 ~~~~~~~~~~~~
