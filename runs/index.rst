@@ -269,3 +269,23 @@ um2 (macros aside).
      - 0
      - 4,331 / 2,465 / 2,465
      - 025_clean_rebuild_eco_sources.rst
+   * - 026
+     - both
+     - testbenches at 1.111, 1.25, 1.0, 1.1 and 1.2 ns: the timeout period's inference, the tWTR and tRTW waits and four smaller faults fixed (every run passes)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 026_benches_900.rst
+   * - 027
+     - both
+     - trial of the 900 MHz grade: partition to its clock tree, top to placement repair, nothing tuned
+     - +0.024 / +0.100
+     - 0
+     - +0.042 / +0.019 (SS)
+     - not run
+     - not run
+     - not run
+     - 027_trial_placement_900.rst
