@@ -120,6 +120,15 @@ xcheck-top: $(BLOCK_GATES) check-cell-models
 
 sim-checks: scan-flush-channel scan-flush-top xcheck-channel xcheck-top
 
+# the four-state runs of both levels on the RTL alone, before any netlist stands
+.PHONY: xcheck-rtl
+xcheck-rtl: check-cell-models
+	@mkdir -p $(CHECK_DIR)
+	$(call sim_check,$(CHECK_DIR)/xcheck_channel_rtl.log,XCHECK,msch_channel_xcheck_tb,\
+	  $(CHANNEL_XCHECK_BENCH) $(call check_rtl,designs/msch_channel.json) $(CHECK_RTL_SRAM_MODELS),$(CHANNEL_XCHECK_ARGS))
+	$(call sim_check,$(CHECK_DIR)/xcheck_top_rtl.log,XCHECK,msch_xcheck_tb,\
+	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
+
 # bad inputs
 # The flush must fail on a partition whose 2000th scan flop has its SI pin cut, and on a block whose link from
 # partition 0 to partition 4 on chain 3 is cut.
