@@ -605,6 +605,15 @@ must show one parity. The batch that a timeout of 65,535 starts, and the count
 stopping at its largest value, are not reached in simulation; the reference
 model checks both.
 
+In the timeout test, each batch that the timeout started is measured from the
+cycle of its mark, and every measured period must equal the programmed
+timeout. A mark's cycle is known only from the batch parity of the picks around
+it. Where the picks leave it open between two cycles (the picks of the later
+cycle still carry the old parity and no channel picks in the cycle after), the
+period of that batch is not measured; about one timed-out batch in six is left
+so. At start-up the testbench holds ``presetn`` low for three ``pclk`` edges
+before ``rst_n`` rises, as the integration notes require.
+
 The tccd test runs after the cap7 test in the same run. It writes 63, 4, 0, 2,
 3, 4 and 1 to tCCD and reads each back (3 for the writes of 0 to 2), with the
 other TIMING1 fields changed once, and reads ID before and after. Every
