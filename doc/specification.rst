@@ -612,7 +612,8 @@ it. Where the picks leave it open between two cycles (the picks of the later
 cycle still carry the old parity and no channel picks in the cycle after), the
 period of that batch is not measured; about one timed-out batch in six is left
 so. At start-up the testbench holds ``presetn`` low for three ``pclk`` edges
-before ``rst_n`` rises, as the integration notes require.
+before ``rst_n`` rises, as *Lomma-MSCH integration notes*, section Clocks and
+resets, requires.
 
 The tccd test runs after the cap7 test in the same run. It writes 63, 4, 0, 2,
 3, 4 and 1 to tCCD and reads each back (3 for the writes of 0 to 2), with the
