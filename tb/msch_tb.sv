@@ -3931,6 +3931,12 @@ module msch_tb;
     set_exact_spacing(0, channel_total - 1, 0);
     apb_write(12'h00c, {2'b0, 6'd12, 6'd3, 6'd25, 6'd9, 6'd11});
     apb_write(12'h010, {2'b0, 6'd8, 6'd8, 6'd5, 6'd20, 6'd2});
+
+    // tWTR and tRTW of 0 under reads and writes mixed on open rows, written while both waits still run
+    traffic_all(RANDOM, 100, 16'hffff, 1, 16'hffff, 50);
+    wait_cycles(300);
+    apb_write(12'h010, {2'b0, 6'd0, 6'd0, 6'd5, 6'd20, 6'd3});
+    wait_cycles(600);
     drain(4000, "configuration change");
   endtask
 
@@ -4029,21 +4035,12 @@ module msch_tb;
     drain(3000, "load");
   endtask
 
-  task automatic run_core_reset();
-    // the core runs on a programmed tRP of 20
-    apb_write(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd20, TIMING0_RESET[5:0]});
-    for (int ch = 0; ch < 4; ch++)
-      traffic(ch, CONFLICT, 100, 16'(1) << (3 * ch), 1, 16'h0001 << ch, 0);
-    for (int ch = 4; ch < channel_total; ch++)
-      traffic(ch, RANDOM, 100, 16'hffff, 3, 16'hffff, 40);
-    set_exact_spacing(0, 3, 1);
-    wait_cycles(700);
-
-    // rst_n alone; tRP rewritten to 24 while the core is held
+  // rst_n alone, with TIMING0 written while the core is held
+  task automatic reset_core(input logic [29:0] timing0);
     @(posedge clk);
     rst_n <= 1'b0;
     wait_cycles(4);
-    apb_write(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd24, TIMING0_RESET[5:0]});
+    apb_write(12'h00c, {2'b0, timing0});
     wait_cycles(6);
     @(posedge clk);
     rst_n <= 1'b1;
@@ -4054,8 +4051,50 @@ module msch_tb;
         config_until[i] = reset_fall + 8;
     config_push(3'd4, 16'd1024, {TIMING1_RESET, TIMING0_RESET}, reset_fall, NEVER);
     config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, cyc + 12 * 8 + 40);
+  endtask
+
+  // one request to every bank of every channel at the given rows, reads and writes alternating, until all issued
+  task automatic every_bank(input logic [17:0] rows [CHANNELS][16]);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      for (int b = 0; b < bank_total; b++)
+        script_push(ch, b, rows[ch][b], b, (b + ch) % 2);
+      gen_mode[ch] = SCRIPT;
+    end
+    wait_cycles(2);
+    wait_empty(0, channel_total - 1, 1000);
+  endtask
+
+  task automatic run_core_reset();
+    logic [17:0] rows [CHANNELS][16];
+
+    // Every bank is open to an unknown row after power-up, and a two-state simulator starts a register without reset
+    // at 0. A request to row 0 in every bank must still start with a PRE.
+    for (int ch = 0; ch < channel_total; ch++)
+      for (int b = 0; b < bank_total; b++)
+        rows[ch][b] = '0;
+    every_bank(rows);
+
+    // the core runs on a programmed tRP of 20
+    apb_write(12'h00c, {2'b0, TIMING0_RESET[29:12], 6'd20, TIMING0_RESET[5:0]});
+    for (int ch = 0; ch < 4; ch++)
+      traffic(ch, CONFLICT, 100, 16'(1) << (3 * ch), 1, 16'h0001 << ch, 0);
+    for (int ch = 4; ch < channel_total; ch++)
+      traffic(ch, RANDOM, 100, 16'hffff, 3, 16'hffff, 40);
+    set_exact_spacing(0, 3, 1);
+    wait_cycles(700);
+
+    // tRP rewritten to 24 across a reset in full traffic
+    reset_core({TIMING0_RESET[29:12], 6'd24, TIMING0_RESET[5:0]});
     wait_cycles(1500);
     drain(4000, "core reset");
+
+    // A reset with every bank open at a known row. The row registers still hold those rows, and the first request
+    // to each bank asks for its row again, which must cost a PRE and an ACT.
+    set_exact_spacing(0, 3, 0);
+    open_banks();
+    reset_core({TIMING0_RESET[29:12], 6'd20, TIMING0_RESET[5:0]});
+    every_bank(row_base);
+    drain(4000, "requests to the rows open before a reset");
   endtask
 
   task automatic run_apb_reset();
