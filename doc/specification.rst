@@ -625,6 +625,12 @@ channel, with ``cmd_ready`` held high, must show them exactly tCCD apart (4 or
 A write of 3 would store 3 with either floor rule (below 3 or at most 3), so
 that change of the rule cannot be seen at the ports.
 
+The core_reset test opens every bank of every channel at a row of its own,
+resets the core and then sends one request to every bank at exactly that row,
+each of which must start with a PRE; it also starts with a request to row 0 of
+every bank. The config test ends with mixed reads and writes on every channel
+under tWTR and tRTW of 8 and writes both to 0 while their waits still run.
+
 Two kinds of cycles stay open in the block's testbench. A configuration write
 crosses from ``pclk`` to ``clk`` through two-flop synchronizers, so the cycle in
 which the core takes it, and which written registers a transfer carries, are

@@ -128,7 +128,47 @@ line is ``BENCH PASS``.
      - not run
      - not run
 
-``make bench-selftest-block`` prints ``all 20 faults caught``. Beyond the
+``make bench-selftest-block`` prints ``all 20 faults caught``.
+
+The function sign-off of both levels at 1.111 ns (``make function-channel
+function-block``, as CI runs them) passed lock, design, bench, coverage and
+mutants. Its first run, at commit 5380a48, left two survivors of the block's
+mutants: the tRTW-of-0 ready term of a RD in the bank timers
+(``rtl/msch_bank_timers.sv:161``) and a bank's unknown-row flag cleared before
+its first ACT (``rtl/msch_queue_state.sv:238``), 96.7% of 30 and 95% of 20
+control mutants. The block testbench then got the stale-row phase of
+core_reset and the zero-wait phase of config (specification, section
+Testbenches); each mutant, copied by hand into a scratch tree, fails the new
+stimulus and passes the old, in every channel and bank. At commit 772385f:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 295 s
+   PASS  coverage     3 of 3 items passed, 390 s
+   PASS  mutants      2 of 2 items passed, 733 s
+   figures: bench_hit_column_interval=3 bench_accept_interval=1 bench_turnover_cycles=22
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Block
+   * - line / branch coverage
+     - 100% / 100%
+     - 100% / 99.5%
+   * - mutants caught / control mutants
+     - 100% / 100%
+     - 100% (30 of 30) / 100% (20 of 20)
+   * - accepted requests, column commands on row hits
+     - 1.0, 3.0 cycles
+     - 1.0, 3.0 cycles
+   * - batch turnover
+     - 
+     - 22 cycles
+
+The block's twelve runs take 38.5 s together in sign-off's simulator, close
+to its 40 s guide. Beyond the
 listed runs, ``config`` seeds 1 to 20 at both periods and ``random`` seeds 1 to
 10 at 1.111 ns passed on the partition's testbench.
 
