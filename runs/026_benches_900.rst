@@ -100,8 +100,9 @@ Smaller faults
 Results
 -------
 
-All runs are with the final testbench and RTL (commit 6ce1dd2); each log's last
-line is ``BENCH PASS``.
+The block's runs at all five periods were made again with the final testbench
+(commit 772385f), the partition's at commit 6ce1dd2, whose testbench and RTL
+of the partition are the final ones; each log's last line is ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +168,8 @@ stimulus and passes the old, in every channel and bank. At commit 772385f:
      - 
      - 22 cycles
 
-The block's twelve runs take 38.5 s together in sign-off's simulator, close
-to its 40 s guide. Beyond the
+The block's twelve runs took 31.7 s together in sign-off's simulator in CI
+(38.5 s beside other simulations), against its guide of 40 s. Beyond the
 listed runs, ``config`` seeds 1 to 20 at both periods and ``random`` seeds 1 to
 10 at 1.111 ns passed on the partition's testbench.
 
