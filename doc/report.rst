@@ -316,3 +316,17 @@ flush and the four-state runs passed as before. The top's views read back within
 the bounds, and both LEFs are byte for byte release 1.2's. The free spares near
 the APB slave after the change are listed in the specification, section Spare
 cells, as the budget of the next change.
+
+The 900 MHz grade
+-----------------
+
+Release 2.0 runs ``clk`` at 1.111 ns and is not closed. Its constraints take
+the new period, with the partition's spine-edge ports at half of it
+(specification, section Partition budgets), and the partition's core stays at
+release 1.3's size, so the outline goals hold by construction and the
+grade's synthesis starts at 51.8% on it. A trial with release 1.3's floorplan,
+clock and flow settings, and no timing fix, met 1.111 ns at SS with 5% OCV at
+the partition's clock tree (+24.4 ps) and at the top's placement (+100.1 ps),
+with SLVT at 2.0% and 0.1% (run 027). Routing, extraction, the FF corner, power,
+drop and the flat checks of the grade have not been run.
+

@@ -122,7 +122,9 @@ the tree, the partition read +78.7 ps in func (``make timing-channel``). The
 grade's synthesis starts at 51.8% on the fixed core (``make check-channel``,
 floorplan check passed), and the check fails on the layout with the die one
 site wider, as it must (``FAIL die (0, 0, 92610, 87210) does not hold the
-fixed core inside its margins``).
+fixed core inside its margins``). The partition's abstract written from the
+clock-tree stage equals release 1.3's hand-off LEF byte for byte, and the top's
+floorplan is release 1.3's (die 410.508 x 202.500 um).
 
 For comparison, the same group timing of release 1.3's partition at its clock
 tree (commit e880247's build, laid out and repaired at 1,250 ps) reads +90.0 ps
