@@ -110,7 +110,7 @@ signoff:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel spares-channel
 	$(SIGNOFF) run signoff/msch_channel_900.toml
-	$(MAKE) handoff-channel
+	$(MAKE) handoff-channel partition-power partition-power-fails
 	$(MAKE) final-top checks-top spares-top picture-top-routed sim-checks
 	$(SIGNOFF) run signoff/msch_900.toml
 	$(MAKE) handoff-top check-views

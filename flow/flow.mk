@@ -106,7 +106,7 @@ $(CHANNEL_DIR)/placed.def: $(CHANNEL_RESULTS)/3_5_place_dp.odb
 	cp $(CHANNEL_RESULTS)/3_5_place_dp.def $@
 
 # clock tree, routing and fill
-CTS_HOOKS := $(addprefix flow/scripts/,clock_trunk.tcl clock_tree_done.tcl padding.tcl) $(CHANNEL_SDC)
+CTS_HOOKS := $(addprefix flow/scripts/,clock_trunk.tcl clock_tree_done.tcl clock_balance.tcl padding.tcl) $(CHANNEL_SDC)
 ROUTE_HOOKS := flow/scripts/padding.tcl flow/scripts/route_setup.tcl tools/trunk_routing.tcl
 
 $(eval $(call channel_stage,4_1_cts,$(CHANNEL_DIR)/placed.def,$(CTS_HOOKS)))

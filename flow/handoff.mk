@@ -111,6 +111,22 @@ $(HANDOFF_CHANNEL)/msch_channel_%.lib: handoff-sdc-channel
 
 handoff-channel: $(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/msch_channel_%.lib)
 
+# The top counts each partition at the workload power of the partition's own sign-off run.
+PARTITION_POWER = $(PYTHON) scripts/check_partition_power.py --report build/signoff/msch_channel_900/report.json \
+  --macro msch_channel
+.PHONY: partition-power partition-power-fails
+partition-power:
+	$(PARTITION_POWER) --config signoff/msch_900.toml
+
+# The check must fail on the top's configuration with the figure 0.1 mW off.
+partition-power-fails:
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) -c "import re, sys; text = open('signoff/msch_900.toml').read(); \
+	  print(re.sub(r'(macro_mw\.msch_channel = )([0-9.]+)', lambda m: m.group(1) + '%.2f' % (float(m.group(2)) + 0.1), text), end='')" \
+	  > $(HANDOFF_WORK)/power_bad.toml
+	! $(PARTITION_POWER) --config $(HANDOFF_WORK)/power_bad.toml > $(HANDOFF_WORK)/power_bad.txt
+	grep "^FAIL partition power" $(HANDOFF_WORK)/power_bad.txt
+
 # top: abstract and one timing view a corner
 $(HANDOFF_TOP)/msch.lef: FORCE
 	$(call handoff_require,$(TOP_FINAL_ODB))

@@ -383,11 +383,12 @@ power-sources-check-top-fails: $(TOP_FINAL_DIR)/final.def
 # The spares that release 1.1's change of the APB slave takes (spare-mapping) must stand within reach of the APB
 # registers, as the budget of the next change.
 SPARE_CHECK_TOP = $(PYTHON) scripts/check_spares.py $(addprefix --lef ,$(TOP_LEFS)) --config $(TOP_CONFIG) $(SPARE_LIMITS) \
-  --need $(TOP_DIR)/spare_need.txt --near 'u_apb_regs.*'
+  --need $(TOP_DIR)/spare_need.txt --near 'u_apb_regs.*' --near-clock pclk
 
 $(TOP_DIR)/spare_need.txt: spare-mapping
 	{ echo "# written by make from $(SPARE_MAP_DIR)/mapping.txt: the spares that release 1.1's change of the APB slave takes"; \
-	  awk '$$1 ~ /x[0-9]/ && $$2 > 0 { sub(/x[0-9].*/, "", $$1); print tolower($$1), $$2 }' $(SPARE_MAP_DIR)/mapping.txt; } > $@
+	  awk '$$1 ~ /x[0-9]/ && $$2 > 0 { sub(/x[0-9].*/, "", $$1); print tolower($$1), $$2 }' $(SPARE_MAP_DIR)/mapping.txt; \
+	  echo "# and the grade's eight spare flops on pclk for the APB slave's next change"; echo "flop 8"; } > $@
 
 $(TOP_DIR)/spare_marks.txt: $(TOP_FINAL_DIR)/final.def scripts/spares_dump.tcl
 	DUMP_ODB=$(TOP_FINAL_ODB) DUMP_OUT=$@ $(PNR_CMD) scripts/spares_dump.tcl > $(TOP_DIR)/spare_marks.log 2>&1 \

@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um")
     parser.add_argument("--need", help="lines of kind and count, spares wanted near --near")
     parser.add_argument("--near", help="glob of the instances that --need counts spares near")
+    parser.add_argument("--near-clock", help="clock port that a spare flop counted by --need must be clocked from")
     parser.add_argument("--used", help="record of a metal-only ECO, whose used: line names the spares it took")
     args = parser.parse_args()
     if (args.need is None) != (args.near is None):
@@ -759,6 +760,11 @@ def main():
             stop(f"near: no instance matches {args.near}")
         distance_to = {name: nearest(targets, *centre[name])[0] for name in spares}
         near = {name for name, distance in distance_to.items() if distance <= limit}
+        flop_kinds = {kind for kind, masters in kind_masters.items()
+                      if any(flop_family(master) is not None for master in masters)}
+        if args.near_clock:
+            # a spare flop serves the named units only on their clock
+            near = {name for name in near if name not in clock_of or clock_of[name] == args.near_clock}
         have = collections.Counter(spares[name][1] for name in near)
         taken = collections.Counter(spares[name][1] for name in near & used)
         for kind, count in need.items():
@@ -766,7 +772,8 @@ def main():
                 print(f"near: {kind} {have[kind]} of {count} needed within {args.reach} um of {args.near} in the "
                       f"start layout, {taken[kind]} used and {have[kind] - taken[kind]} free")
             else:
-                print(f"near: {kind} {have[kind]} of {count} needed within {args.reach} um of {args.near}")
+                print(f"near: {kind} {have[kind]} of {count} needed within {args.reach} um of {args.near}"
+                      + (f" on {args.near_clock}" if args.near_clock and kind in flop_kinds else ""))
             failures.check(have[kind] >= count, f"near: {have[kind]} {kind} spares within {args.reach} um of "
                                                 f"{args.near}, {count} needed")
 

@@ -60,8 +60,8 @@ what = "unread_input"
 names = ["apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a field above bit 29, and unlisted bits ignore writes"
 
-# Each partition draws its own run's workload power, SRAMs included, which its timing views do not carry. Until the
-# grade's partition has its own figure, release 1.3's 6.69 mW at 800 MHz stands scaled to 900 MHz.
+# Each partition draws its own run's workload power, SRAMs included, which its timing views do not carry: the figure
+# is the grade partition's power_mw from its own sign-off run, and make partition-power fails unless the two agree.
 [power]
 mode = "func"
 macro_mw.msch_channel = 7.53

@@ -25,9 +25,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
 
+# Each SRAM is counted at 1.35 mW, release 1.x's 1.2 mW scaled with the clock to 900 MHz, in power and static IR.
 [power]
 mode = "func"
-macro_mw.fakeregfile_64x64 = 1.2
+macro_mw.fakeregfile_64x64 = 1.35
 
 # port budgets derived from the block's in the specification, section Timing budgets
 [[timing.port]]

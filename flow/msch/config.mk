@@ -75,14 +75,15 @@ export SLEW_MARGIN = 20
 # spare cells
 # One cluster every 16 um along the spine's centre leaves no spine cell farther than 20 um from a spare of each
 # kind. The batch controller gets one more where its registers are densest. The APB slave gets four clusters of
-# gates alone, sized by release 1.1's change of its TIMEOUT and ID registers, which mapped onto the spare kinds
-# needs 8 NAND2, 13 NOR2, 4 INV, 1 AOI22, 4 OAI22 and 6 AND2 within reach of its registers and no flop.
+# gates, sized by release 1.1's change of its TIMEOUT and ID registers, which mapped onto the spare kinds needs
+# 8 NAND2, 13 NOR2, 4 INV, 1 AOI22, 4 OAI22 and 6 AND2 within reach of its registers, and two spare flops each, which
+# take the clock of the nearest register, pclk, so eight pclk flops stand within reach for a change with state.
 export SPARE_CLUSTER = tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1 nand2 NAND2x1_ASAP7_75t_R 1 \
   nor2 NOR2x1_ASAP7_75t_R 1 inv INVx1_ASAP7_75t_R 1 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 \
   xor2 XOR2x1_ASAP7_75t_R 1 buf BUFx4f_ASAP7_75t_R 1 and2 AND2x2_ASAP7_75t_R 1 flop SDFHx1_ASAP7_75t_R 1
 export SPARE_GATE_CLUSTER = tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1 nand2 NAND2x1_ASAP7_75t_R 2 \
   nor2 NOR2x1_ASAP7_75t_R 4 inv INVx1_ASAP7_75t_R 1 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 \
-  and2 AND2x2_ASAP7_75t_R 2
+  and2 AND2x2_ASAP7_75t_R 2 flop SDFHx1_ASAP7_75t_R 2
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
 export SPARE_CLUSTER_WIDTH = 2.6
 export SPARE_AREA = spine
@@ -106,6 +107,8 @@ export CLOCK_VIEW_LIB = $(TOP_VIEWS)/msch_channel_ss.lib
 export CLOCK_TREE_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_TREE_MAX_SKEW = 0
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 30 ps after placement, the tree and global route, for what routing and extraction take.
+export SETUP_SLACK_MARGIN = 30
 export SCAN_OUTPUT_DELAY_CHAINS = 16 17
 export SCAN_OUTPUT_DELAY_STAGES = 6
 

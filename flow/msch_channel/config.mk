@@ -92,11 +92,23 @@ export CLOCK_TAP_STAGES = 2
 export CLOCK_TREE_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # No skew on purpose: the tree builder would otherwise spend up to the limit on data paths.
 export CLOCK_TREE_MAX_SKEW = 0
+# Balance of the leaves (flow/scripts/clock_balance.tcl): buffers with the delay each is counted at in front of a
+# clock driver, no aim later than 232 ps so the insertion delay stays under 250 ps, and LVT for a leaf's own driver
+# where the leaf is still 6 ps early.
+export CLOCK_BALANCE_BUFFERS = 17 BUFx2_ASAP7_75t_SL 22 BUFx2_ASAP7_75t_L 27 BUFx2_ASAP7_75t_R
+export CLOCK_BALANCE_OVER = -2
+export CLOCK_BALANCE_STEP = 15
+export CLOCK_BALANCE_ROUNDS = 6
+export CLOCK_BALANCE_LATEST = 232
+export CLOCK_BALANCE_VT_STEPS = 6 L
 export CLOCK_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
 export MIN_CLK_ROUTING_LAYER = M5
 # Hold is repaired to 15 ps at both corners, because flat timing of the block reads hold inside a partition a few
 # ps worse than the partition alone.
 export HOLD_SLACK_MARGIN = 15
+# Setup is repaired to 60 ps at the tree and at global route, which leaves room for what routing and extraction take
+# (18 ps from tree to sign-off in release 1.3): repair then gives the pick loop faster thresholds and drive.
+export SETUP_SLACK_MARGIN = 60
 
 # routing
 export TRUNK_LAYERS = M5-M6

@@ -1,3 +1,9 @@
+# tree balance, against the constraints read once the tree stands
+set ::clock_tree_built 1
+source $::env(CHANNEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the leaf buffer nearest to
 # them, so the SRAM is clocked with the registers around it and no leaf net carries the long wire to the macro.
