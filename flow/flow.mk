@@ -210,6 +210,17 @@ clock-channel: $(CHANNEL_RESULTS)/4_1_cts.odb
 	  $(PNR_CMD) scripts/clock_latency.tcl > $(CHANNEL_DIR)/clock_latency.log 2>&1; status=$$?; \
 	  grep -v "^\[\|generated-by" $(CHANNEL_DIR)/clock_latency.log; exit $$status
 
+# the same figures at each stage from the tree on: the tree and global route on estimated wires, the final layout on
+# its extracted parasitics
+.PHONY: clock-stages-channel
+clock-stages-channel: $(CHANNEL_DIR)/final.def
+	for stage in 4_1_cts 5_1_grt 6_final; do \
+	  spef=$$(test $$stage = 6_final && echo $(CHANNEL_RESULTS)/6_final.spef); \
+	  $(CLOCK_CHECK) CLOCK_ODB=$(CHANNEL_RESULTS)/$$stage.odb CLOCK_SPEF=$$spef \
+	    $(PNR_CMD) scripts/clock_latency.tcl > $(CHANNEL_DIR)/clock_latency_$$stage.log 2>&1 || exit 1; \
+	  echo "== $$stage"; grep "^registers\|^insertion\|^earliest\|^mean\|^skew" $(CHANNEL_DIR)/clock_latency_$$stage.log; \
+	done
+
 # The check must fail on the placed layout, whose clock net has no tree.
 clock-channel-fails: $(CHANNEL_DIR)/placed.def
 	! $(CLOCK_CHECK) CLOCK_ODB=$(CHANNEL_RESULTS)/3_5_place_dp.odb CLOCK_SPEF= \

@@ -29,6 +29,20 @@ msch_channel,setup_slack_ns,0.07194
 msch_channel,synth_cells,26031
 msch_channel,timed_endpoints,19056
 msch_channel,wire_length_um,172725
+msch_channel_900,bench_accept_interval,1
+msch_channel_900,bench_hit_column_interval,3
+msch_channel_900,cell_area_um2,4402.4
+msch_channel_900,core_area_um2,7688.18
+msch_channel_900,die_area_um2,8071.81
+msch_channel_900,excepted_endpoints,0
+msch_channel_900,exceptions,2
+msch_channel_900,hold_slack_ns,0.011607
+msch_channel_900,period_ns,1.111
+msch_channel_900,power_mw,7.49322
+msch_channel_900,setup_slack_ns,0.07595
+msch_channel_900,synth_cells,25982
+msch_channel_900,timed_endpoints,19058
+msch_channel_900,wire_length_um,172261
 msch_eco,bench_accept_interval,1
 msch_eco,bench_hit_column_interval,3
 msch_eco,bench_turnover_cycles,22

@@ -221,6 +221,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--way-in", type=float, default=0.5,
+                        help="um of lower metal allowed for a trunk net's way in that ends over its own cell")
     args = parser.parse_args()
 
     failures = Failures()
@@ -276,8 +278,8 @@ def main():
             near = all(any(box[0] - ACCESS_REACH <= x <= box[2] + ACCESS_REACH and
                            box[1] - ACCESS_REACH <= y <= box[3] + ACCESS_REACH for box in cells)
                        for x, y, _ in wire["ends"])
-            # a way in from a trunk track up to two reaches off, ending over the cell's own pin
-            near = near or (wire["length"] <= 2 * ACCESS_REACH and
+            # a way in from a trunk track of at most --way-in, ending over the cell's own pin
+            near = near or (wire["length"] <= round(args.way_in * units) and
                             any(box[0] <= x <= box[2] and box[1] <= y <= box[3]
                                 for box in cells for x, y, _ in wire["ends"]))
             if not near:
