@@ -113,5 +113,5 @@ signoff:
 	$(MAKE) handoff-channel partition-power partition-power-fails
 	$(MAKE) final-top checks-top spares-top picture-top-routed sim-checks
 	$(SIGNOFF) run signoff/msch_900.toml
-	$(MAKE) handoff-top check-views
+	$(MAKE) handoff-top check-views abstract-release abstract-release-fails
 	@echo "signoff: ended $$(date -u '+%F %T')"

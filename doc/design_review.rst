@@ -293,7 +293,8 @@ The plan for release 2.0, a 900 MHz grade of both levels (``clk`` at 1.111 ns
 for LPDDR5X-9600, release 1.3's function, the same block abstract), was read
 against the release 1.3 sources, constraints and scripts, and the block's
 testbench was run at the new period. G1 to G6 were found so; G7 to G11 came up
-when both testbenches ran at the grade (run 026).
+when both testbenches ran at the grade (run 026), and G12 when the partition was
+closed at the grade (run 028).
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +400,21 @@ when both testbenches ran at the grade (run 026).
      - Both workloads program tCCD 3, one burst at 900 MHz, as software does
        for LPDDR5X-9600.
      - ``bench_hit_column_interval`` of both levels (3.0)
+   * - G12
+     - The partition's clock plan feeds four register taps and four clock-gate
+       taps from one trunk, and the tree builder balances each tree under a
+       tap or a gate only within itself: at the grade's first tree the
+       registers behind clock gates arrived at 174 to 220 ps and the others at
+       159 to 177 ps, and the worst path launched behind a gate and was
+       captured beside one (59.9 ps of skew).
+     - moderate
+     - Every leaf net is balanced to the latest leaf's mean arrival, at most
+       232 ps, by buffers placed as high in the tree as every leaf below
+       allows and, for the last few ps, the leaf driver's LVT form
+       (``flow/scripts/clock_balance.tcl``); the specification's section
+       Clocking says so.
+     - ``make clock-stages-channel`` (skew 18.4 ps at the tree, 21.2 ps routed,
+       run 028); ``make clock-channel`` (limit 100 ps)
 
 Model checking
 --------------

@@ -955,8 +955,13 @@ for M5, M6 and M7 allow the least width and then five times it and more, and the
 router tapered a wider wire down to lower layers where it did not fit.
 
 The partition's trunk feeds four register taps through two buffers in series and
-four clock-gate taps through one, which balances gated and free branches, since
-the tree builder does not balance trees under separate roots. The top's trunk
+four clock-gate taps through one. The tree builder balances each tree that it
+builds under a tap or a clock gate, but not one tree against another, so once
+the trees stand every leaf net (a clock net with registers on it) is brought to
+one aim, the latest leaf's mean arrival at SS and at most 232 ps: walking from
+the taps down, each net's driver gets buffers in front of it for the time that
+every leaf below it is early, and a leaf still a few ps early gets its own
+driver in the LVT form of its cell (``flow/scripts/clock_balance.tcl``). The top's trunk
 feeds a pin buffer below each partition clock pin, and the spine's registers are
 balanced to the partitions' mean register arrival, taken from the partition's
 timing view, with delay buffers at each tap. Insertion delay is at most 600 ps and skew at most 100 ps

@@ -237,6 +237,23 @@ abstract-compare:
 	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_BASE)/msch.lef $(HANDOFF_TOP)/msch.lef
 
 # The comparison must fail on the partition's LEF with one pin shape moved.
+# The block's and the partition's hand-off LEFs stay release 1.3's byte for byte: their SHA-256 from run 025's
+# build stand in flow/release_1_3_lef.sha256.
+.PHONY: abstract-release abstract-release-fails
+abstract-release:
+	$(call handoff_require,$(HANDOFF_CHANNEL)/msch_channel.lef $(HANDOFF_TOP)/msch.lef)
+	grep -v '^#' flow/release_1_3_lef.sha256 | sha256sum -c -
+
+# The check must fail on the block's LEF with one pin shape moved.
+abstract-release-fails:
+	$(call handoff_require,$(HANDOFF_TOP)/msch.lef)
+	@mkdir -p $(HANDOFF_WORK)/release_lef
+	sed '0,/^ *RECT /s/\(^ *RECT\)  *[0-9.]*/\1 0.5/' $(HANDOFF_TOP)/msch.lef > $(HANDOFF_WORK)/release_lef/msch.lef
+	grep ' build/handoff/msch/msch.lef$$' flow/release_1_3_lef.sha256 \
+	  | sed 's| build/handoff/msch/| $(HANDOFF_WORK)/release_lef/|' > $(HANDOFF_WORK)/release_lef/sums
+	! sha256sum -c $(HANDOFF_WORK)/release_lef/sums > $(HANDOFF_WORK)/release_lef/check.txt 2>&1
+	grep "msch.lef: FAILED" $(HANDOFF_WORK)/release_lef/check.txt
+
 abstract-compare-fails:
 	$(call handoff_require,$(HANDOFF_CHANNEL)/msch_channel.lef)
 	@mkdir -p $(HANDOFF_WORK)

@@ -140,7 +140,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--tracks", required=True, help="the platform's track script")
     parser.add_argument("--trunk-layers", default="M6,M7")
-    parser.add_argument("--access-reach", type=float, default=1.0, help="um of lower metal allowed at a trunk pin")
+    parser.add_argument("--access-reach", type=float, default=0.5, help="um of lower metal allowed at a trunk pin")
     args = parser.parse_args()
 
     config = read_config(args.config)
