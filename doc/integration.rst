@@ -190,6 +190,14 @@ are byte for byte those of release 1.2. The used spares are listed, with the
 patch gate that each one carries, in the ECO's record
 (``build/msch_metal/assignment.txt``).
 
+Release 2.0 (900 MHz) lays out both levels anew and places the spares anew with
+the same plan. Each of the APB slave's four gate clusters now also holds two
+spare flops, and the nine spare flops within 20 um of its registers take
+``pclk``, so a change there with state needs no synchronizer. Release 2.0 hands
+over new netlists, SPEF, Liberty views, constraints and GDS of both levels; both
+abstracts (LEF), and with them every pin, are byte for byte release 1.3's
+(``make abstract-release``).
+
 Views
 -----
 

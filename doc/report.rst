@@ -3,12 +3,14 @@ Lomma-MSCH implementation report
 
 This report gives, for each target of *Lomma-MSCH specification*, how it was
 met: the decision in the design or the floorplan, the script that sets or checks
-it, the measured figure and the run that gave it. The block is release 1.3:
+it, the measured figure and the run that gave it. The sections up to the last
+describe release 1.3:
 release 1.2's layout of both levels, with spare cells designed in (section
 Spare cells), and a metal-only change of the top (section Metal-only ECO of
 release 1.3). The partition's figures come from run 017 and the top's and the
 block's from run 020 unless another run is named. The records of the runs are
-in ``runs/``.
+in ``runs/``. The last section, The 900 MHz grade, gives release 2.0's
+figures and what changed for them.
 
 Timing
 ------
@@ -320,13 +322,88 @@ cells, as the budget of the next change.
 The 900 MHz grade
 -----------------
 
-Release 2.0 runs ``clk`` at 1.111 ns and is not closed. Its constraints take
-the new period, with the partition's spine-edge ports at half of it
-(specification, section Partition budgets), and the partition's core stays at
-release 1.3's size, so the outline goals hold by construction and the
-grade's synthesis starts at 51.8% on it. A trial with release 1.3's floorplan,
-clock and flow settings, and no timing fix, met 1.111 ns at SS with 5% OCV at
-the partition's clock tree (+24.4 ps) and at the top's placement (+100.1 ps),
-with SLVT at 2.0% and 0.1% (run 027). Routing, extraction, the FF corner, power,
-drop and the flat checks of the grade have not been run.
+Release 2.0 runs ``clk`` at 1.111 ns and is signed off (run 029). The sections
+above describe release 1.3 at 800 MHz; this one says how each target was met at
+900 MHz, and what changed for it. Every figure is run 029's unless another run
+is named.
 
+**Constraints and outline.** The constraints take the new period, with the
+partition's spine-edge ports at half of it (specification, section Partition
+budgets); the shift mode keeps its 10 ns clocks and 5 ns port delays, with the
+crossing and reset bounds at 1,111 ps. The partition's core stays at release
+1.3's 90.396 x 85.050 um and its pins where release 1.3 has them, so the outline
+goals hold by construction; the grade's synthesis starts at 51.8% on it. Both
+hand-off LEFs are byte for byte release 1.3's (``make abstract-release``).
+
+**Setup at SS with 5% OCV.** The first trial with release 1.3's settings met
+1.111 ns with +24.4 ps at the partition's tree (run 027), which left no room for
+what routing takes. Run 028 read the paths: the worst launched behind a clock
+gate and was captured beside one, 75 ps apart with the derates, and once the
+tree was balanced the worst path was still logic, eight RVT AO/OA cells of 59
+to 70 ps, because the flow's repair stopped as soon as slack was positive.
+Setup is now repaired to a margin of 60 ps in the partition and 30 ps in the
+top (``SETUP_SLACK_MARGIN``), which has the repair give the pick loop faster
+thresholds and drive: 6,292 cells resized at the tree, 4,957 of them to another
+threshold. The partition read +61.9 ps at its tree, +74.5 ps at global route and
++76.0 ps at sign-off; the top +56.1 ps at sign-off, on its ``cmd_ready`` ports
+into the partitions (621 ps inside after 490 ps outside). The flat block read
++62.5 ps at SS. Neither regions for the units nor a designed buffer tree for
+``cmd_ready`` were needed: at the tree the intake-to-hit-bits path had +72.4 ps,
+the pick loop +91.1 and +94.8 ps and ``cmd_ready`` +125.6 ps.
+
+**Hold at SS and FF.** Hold is repaired at both corners to 15 ps in the
+partition and 10 ps in the top, with the views written one corner a session.
+Sign-off read +11.6 ps in the partition and +6.4 ps in the top at FF; flat
+timing read +7.6 ps at FF, and +11.6 ps for the paths inside the partitions. The
+worst hold paths of each level and mode are listed in run 029.
+
+**Insertion delay and skew.** The partition's trunk is release 1.3's. Once the
+tree builder has built the trees under the taps and the clock gates, every leaf
+net is brought to one aim (``flow/scripts/clock_balance.tcl``, review item
+G12): 62 buffers in the tree and 267 leaf drivers in LVT took the partition's
+skew from 64.4 to 17.5 ps at the tree, with insertion held to 233 ps, under the
+250 ps of the partition's share. Routed, the partition has 224.7 ps of
+insertion and 21.2 ps of skew (``make clock-stages-channel``), and the block,
+measured flat from ``clk``, 414.9 ps and 42.0 ps against 600 and 100 ps.
+
+**SLVT share.** 1.5% of the block's cells are SLVT (the partition 1.5%, the top
+1.2%), against 28% and release 1.3's 1.7%. The threshold moves of the repair
+went mostly to LVT (7.1% of the partition). Leakage at TT is 0.019 mW in each
+partition and 0.010 mW in the top, 0.164 mW for the block against release 1.3's
+0.223 mW.
+
+**Power and static IR drop.** Each SRAM is counted at 1.35 mW, release 1.x's
+1.2 mW scaled with the clock. The partition draws 7.49 mW at TT on the sign-off
+workload (clock network 1.68 mW, SRAMs 2.71 mW), and the top counts each
+partition at that figure, held to the partition's run by ``make
+partition-power``: the block draws 62.1 mW. The static drop is 0.221% in the
+partition and 0.636% in the top, within their 0.5% and 1.5% shares.
+
+**Spare cells.** The plan of release 1.2 stands at both levels: 1.66% of the
+partition's cell area and 1.73% of the top's, every logic cell within 15.6 um
+and 18.4 um of a spare of each kind. The APB slave's four gate clusters now hold
+two spare flops each, which take ``pclk`` from their nearest register: nine
+``pclk`` spare flops stand within 20 um of its registers, eight needed, where
+release 1.3 left two.
+
+**Layout rules.** The trunk checks of both levels allow 0.5 um of lower metal
+for a way into a trunk cell's pin again (release 1.2 had relaxed the
+partition's to 1 um); 99.2% of the partition's trunk wire is on M5 and M6 and the
+rest is pin access, and the top's trunk has none off M6 and M7 beyond 0.5 um.
+No wire lies on a kept track and no padding is broken.
+
+**Function.** The function is release 1.3's with the grade's reset values and ID
+and the tWTR and tRTW waits that keep the longer wait (run 026). Both
+testbenches are held as commit 474125f has them, and sign-off's bench, coverage
+and mutant checks passed at both levels: 100%/100% and 100%/99.5% coverage, all
+mutants caught, turnover 22 cycles, one column command per 3 cycles on row-hit
+streams and one accepted request per cycle. The scan flush through every chain
+and the four-state reset passed on the final netlists of both levels.
+
+**Hand-off views.** The views of both levels were written one corner a session
+from each level's sign-off run and read back within 3.7 ps better and 3.6 ps
+worse than the routed netlists, against 5 and 25 ps.
+
+Not checked at 900 MHz: the functional and metal-only ECO stages, which have
+not run on release 2.0's layout, and everything listed under Estimates and
+what was not checked above, which holds for the grade too.

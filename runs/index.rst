@@ -289,3 +289,23 @@ um2 (macros aside).
      - not run
      - not run
      - 027_trial_placement_900.rst
+   * - 028
+     - msch_channel
+     - closure of the partition at 1,111 ps, judged at its clock tree: clock balance and a setup margin of 60 ps kept after six attempts
+     - +0.062 at the tree, +0.075 at global route
+     - 0
+     - +0.040 (SS)
+     - 0 at global route
+     - not run
+     - not run
+     - 028_partition_closure_900.rst
+   * - 029
+     - both
+     - release 2.0 at 900 MHz: both levels to GDS, whole sign-off with the record written and release sign-off of the partition (PASS)
+     - +0.076 / +0.056 / +0.063 (flat)
+     - 0
+     - +0.012 / +0.006 / +0.008 (flat)
+     - 0 / not run
+     - 0 / 0
+     - 4,402 / 2,485
+     - 029_signoff_900.rst
