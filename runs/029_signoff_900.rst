@@ -25,8 +25,11 @@ both levels followed on the same layouts.
    partition power check: passed
    SIGNOFF PASS msch_900: 30 passed; not applicable: frozen, antenna, rebuilt, record
    SIGNOFF PASS msch_channel_900: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release)
+   SIGNOFF PASS msch_900: 31 passed; not applicable: frozen, antenna, rebuilt                   (--release)
 
-The top's release run is recorded below once it ended.
+Both release runs (``signoff run ... --release --out build/signoff/release-NAME``,
+at commits 7dc9db1 and 60c8a9f on the same layouts) compared their figures with
+the rows just written (``record``) and found nothing pending.
 
 Sign-off figures
 ----------------

@@ -301,7 +301,7 @@ um2 (macros aside).
      - 028_partition_closure_900.rst
    * - 029
      - both
-     - release 2.0 at 900 MHz: both levels to GDS, whole sign-off with the record written and release sign-off of the partition (PASS)
+     - release 2.0 at 900 MHz: both levels to GDS, whole sign-off with the record written, and release sign-off of both levels (PASS)
      - +0.076 / +0.056 / +0.063 (flat)
      - 0
      - +0.012 / +0.006 / +0.008 (flat)
