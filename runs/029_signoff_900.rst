@@ -107,6 +107,12 @@ All of these ran on the final layouts at 1.111 ns and passed:
    views read-back   72 comparisons within bounds, at most 3.7 ps better and 3.6 ps worse
    abstracts         build/handoff/msch/msch.lef: OK, build/handoff/msch_channel/msch_channel.lef: OK
 
+Flat timing reads the top's and the partitions' netlists with sign-off's
+parasitics of both levels in one session, so its worst slacks bound every path
+of the block, the spine's register-to-register paths and those between the
+partitions and the spine among them: each has at least +62.5 ps of setup at SS
+and +7.6 ps of hold at FF, in both modes.
+
 The trunk checks of both levels now allow 0.5 um of lower metal for a way in
 (the partition's check passed even with none), so the 1 um allowance of release
 1.2 is gone. The abstracts are compared by SHA-256 with release 1.3's hand-off
