@@ -185,4 +185,4 @@ to run 020), release 2.0's this run's.
      - 8,071.8 / 83,127.9 um2
      - the same, both LEFs byte for byte
 
-Not run here: the clean rebuild from a fresh clone (run 030).
+The clean rebuild from a fresh clone is run 030.

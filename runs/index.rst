@@ -309,3 +309,13 @@ um2 (macros aside).
      - 0 / 0
      - 4,402 / 2,485
      - 029_signoff_900.rst
+   * - 030
+     - both
+     - clean rebuild of release 2.0 from a fresh clone, whole sign-off of both levels with the record compared (PASS)
+     - +0.076 / +0.056 / +0.063 (flat)
+     - 0
+     - +0.012 / +0.006 / +0.008 (flat)
+     - 0 / not run
+     - 0 / 0
+     - 4,402 / 2,485
+     - 030_clean_rebuild_900.rst
