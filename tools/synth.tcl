@@ -37,6 +37,11 @@ foreach parameter [setting SYNTH_PARAMETERS none] {
     lappend rtl_options -parameter $parameter
   }
 }
+foreach define [setting SYNTH_DEFINES none] {
+  if {$define ne "none"} {
+    lappend rtl_options -define $define
+  }
+}
 foreach directory [setting SYNTH_INCLUDE_DIRS none] {
   if {$directory ne "none"} {
     lappend rtl_options -include $directory

@@ -26,8 +26,8 @@ SIM_CMD = $(SIM_EXE) sim
 # equivalence
 # The reference is the RTL as read by synthesis, with the scan outputs removed because the layout rewires them.
 EQUIV_REF_CMD = $(SYNTH_EXE) ref
-# $(call equiv_reference,TOP,PARAMETERS,LIBERTY,REMOVED_PORTS,OUTPUT,SOURCES)
-equiv_reference = $(EQUIV_REF_CMD) --top $(1) $(addprefix -G ,$(2)) $(addprefix --lib ,$(3)) \
+# $(call equiv_reference,TOP,DEFINES,LIBERTY,REMOVED_PORTS,OUTPUT,SOURCES)
+equiv_reference = $(EQUIV_REF_CMD) --top $(1) $(addprefix -D ,$(2)) $(addprefix --lib ,$(3)) \
   $(addprefix --remove-port ,$(4)) -o $(5) $(6)
 EQUIV_CMD = $(EQUIV_EXE) --config
 EQUIV_JOB = $(TOOLS_DIR)/equivalence.yaml
