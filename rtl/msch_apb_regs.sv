@@ -1,4 +1,6 @@
-module msch_apb_regs (
+module msch_apb_regs
+  import msch_pkg::*;
+(
   input  logic        pclk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -31,8 +33,6 @@ module msch_apb_regs (
   localparam logic [11:0] TIMING0_OFFSET = 12'h00c;
   localparam logic [11:0] TIMING1_OFFSET = 12'h010;
   localparam logic [11:0] STATUS_OFFSET  = 12'h014;
-
-  localparam logic [31:0] ID_VALUE = 32'h4d53_0200;
 
   // reset values, safe at 800 and 900 MHz
   localparam logic [2:0]  CAP_RESET     = 3'd4;
@@ -153,7 +153,7 @@ module msch_apb_regs (
   always_comb begin
     read_data = 32'd0;
     if (select_id) begin
-      read_data = ID_VALUE;
+      read_data = BLOCK_ID;
     end
     if (select_cap) begin
       read_data[2:0] = reg_cap;

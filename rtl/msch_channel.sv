@@ -1,7 +1,7 @@
 module msch_channel
   import msch_pkg::*;
 #(
-  parameter int ENTRIES = 3
+  parameter int ENTRIES = QUEUE_ENTRIES
 ) (
   input  logic         clk,
   input  logic         rst_n,

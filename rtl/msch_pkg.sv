@@ -47,4 +47,13 @@ package msch_pkg;
   localparam int BANKS   = 16;
   localparam int SOURCES = 16;
 
+  // variant
+  // MSCH_ENTRIES sets the entries per bank queue of the hardened partition and the block ID: 3 in the base,
+  // 6 in the six-entry derivative, whose ID holds 0xE6 in bits 15:8.
+`ifndef MSCH_ENTRIES
+`define MSCH_ENTRIES 3
+`endif
+  localparam int QUEUE_ENTRIES = `MSCH_ENTRIES;
+  localparam logic [31:0] BLOCK_ID = (QUEUE_ENTRIES == 6) ? 32'h4d53_e600 : 32'h4d53_0200;
+
 endpackage
