@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/msch/config.mk",
     "sdc": [
-      "constraints/msch.func.sdc"
+      "constraints/msch_900.func.sdc"
     ]
   },
   "goal": {

@@ -62,7 +62,7 @@
   "flow": {
     "config": "flow/msch_channel/config.mk",
     "sdc": [
-      "constraints/msch_channel.func.sdc"
+      "constraints/msch_channel_900.func.sdc"
     ]
   },
   "goal": {

@@ -4,14 +4,23 @@
 
 include tools/tools.mk
 
+# variant
+# VARIANT selects the product: 900 (release 2.0, three entries per bank at 900 MHz) or e6 (six entries per bank at
+# 800 MHz). Its level names key every build, stamp, sign-off and hand-off folder, and its design files, constraints,
+# flow settings and sign-off configurations carry the same names.
+VARIANTS := 900 e6
+VARIANT ?= 900
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT is "$(VARIANT)", not one of $(VARIANTS))
+endif
+include flow/variants/$(VARIANT).mk
+
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS := 8
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
-ENTRIES ?= 3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
-CHANNEL_SRAM := $(if $(filter 5 6,$(ENTRIES)),fakeregfile_128x64,fakeregfile_64x64)
 
 # slow libraries, every threshold
 SLOW_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
@@ -32,20 +41,22 @@ FORCE:
 
 # ---- msch_channel
 
-CHANNEL_DIR := build/msch_channel
+CHANNEL_DIR := build/$(CHANNEL_LEVEL)
 CHANNEL_CONFIG := flow/msch_channel/config.mk
-CHANNEL_SDC := constraints/msch_channel.func.sdc
+CHANNEL_CONFIGS := $(CHANNEL_CONFIG) flow/msch_channel/$(VARIANT).mk
+CHANNEL_SDC := constraints/$(CHANNEL_LEVEL).func.sdc
 CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/msch_channel.v
 CHANNEL_MACRO_LIB := $(CHANNEL_DIR)/macros/$(CHANNEL_SRAM).lib
 CHANNEL_RESULTS := $(CHANNEL_DIR)/orfs/results/asap7/msch_channel/base
 CHANNEL_REPORTS := $(CHANNEL_DIR)/orfs/reports/asap7/msch_channel/base
 CHANNEL_STAMPS := $(CHANNEL_DIR)/stamps
-CHANNEL_SETTINGS := ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_THREADS=$(FLOW_THREADS)
+CHANNEL_SETTINGS := VARIANT=$(VARIANT) ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_THREADS=$(FLOW_THREADS)
 
 CHANNEL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CHANNEL_CONFIG)) PROJECT_ROOT=$(CURDIR) CHANNEL_BUILD=$(abspath $(CHANNEL_DIR)) \
   WORK_HOME=$(abspath $(CHANNEL_DIR)/orfs) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
-  ENTRIES=$(ENTRIES) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_ARGS)
+  VARIANT=$(VARIANT) CHANNEL_LEVEL=$(CHANNEL_LEVEL) CHANNEL_SRAM=$(CHANNEL_SRAM) DONT_USE_CELLS="$(DONT_USE)" \
+  $(PNR_FLOW_ARGS)
 
 $(CHANNEL_MACRO_LIB): $(CELL_LIBRARY_DIR)/$(CHANNEL_SRAM).lib flow/scripts/strip_internal_power.py
 	@mkdir -p $(dir $@)
@@ -59,7 +70,7 @@ $(CHANNEL_STAMPS)/synth.sha: FORCE | $(CHANNEL_MACRO_LIB)
 $(CHANNEL_NETLIST): $(CHANNEL_STAMPS)/synth.sha
 	@mkdir -p $(CHANNEL_DIR)/synth
 	rm -rf $(CHANNEL_DIR)/synth/stages
-	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=msch_channel SYNTH_PARAMETERS="ENTRIES=$(ENTRIES)" \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=msch_channel SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(CHANNEL_SDC) SYNTH_SDC_DIR=/opt/signoff SCAN_EN_FREE=1 \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS=$(CHANNEL_MACRO_LIB) SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -74,7 +85,7 @@ $(CHANNEL_NETLIST): $(CHANNEL_STAMPS)/synth.sha
 # layout stages: name, previous database, hook scripts
 define channel_stage
 $(CHANNEL_STAMPS)/$(1).sha: FORCE | $(2)
-	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(CHANNEL_CONFIG) flow/scripts/layer_rc.tcl $(CHANNEL_MACRO_LIB) \
+	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(CHANNEL_CONFIGS) flow/scripts/layer_rc.tcl $(CHANNEL_MACRO_LIB) \
 	  --setting "$(CHANNEL_SETTINGS)"
 
 $(CHANNEL_RESULTS)/$(1).odb: $(CHANNEL_STAMPS)/$(1).sha
@@ -119,7 +130,7 @@ $(eval $(call channel_stage,6_1_fill,$(CHANNEL_RESULTS)/5_3_fillcell.odb,,\
 
 # final database, netlist, parasitics and GDS
 $(CHANNEL_STAMPS)/6_final.sha: FORCE | $(CHANNEL_RESULTS)/6_1_fill.odb
-	@$(PYTHON) flow/scripts/stamp.py $@ $(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_CONFIG) flow/scripts/layer_rc.tcl \
+	@$(PYTHON) flow/scripts/stamp.py $@ $(CHANNEL_RESULTS)/6_1_fill.odb $(CHANNEL_CONFIGS) flow/scripts/layer_rc.tcl \
 	  $(CHANNEL_MACRO_LIB) --setting "$(CHANNEL_SETTINGS)"
 
 $(CHANNEL_RESULTS)/6_final.odb: $(CHANNEL_STAMPS)/6_final.sha
@@ -148,7 +159,7 @@ CHANNEL_TIMING := $(CHANNEL_DIR)/timing
 .PHONY: check-channel check-channel-fails timing-channel picture-channel early-channel equivalence-channel
 check-channel: $(CHANNEL_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< $(addprefix --lef ,$(CHANNEL_LEFS)) \
-	  --netlist $(CHANNEL_NETLIST) --config $(CHANNEL_CONFIG) > $(CHANNEL_DIR)/check_floorplan.txt; \
+	  --netlist $(CHANNEL_NETLIST) $(addprefix --config ,$(CHANNEL_CONFIGS)) > $(CHANNEL_DIR)/check_floorplan.txt; \
 	  status=$$?; cat $(CHANNEL_DIR)/check_floorplan.txt; exit $$status
 
 # The check must fail on a layout with an SRAM turned away from the logic and a pin moved off its edge.
@@ -156,18 +167,18 @@ check-channel-fails: $(CHANNEL_DIR)/placed.def
 	sed -e '0,/fakeregfile_[0-9x]* + FIXED ( \([0-9]*\) \([0-9]*\) ) FN/s//&X/' -e 's/) FNX/) N/' \
 	  -e '0,/+ FIXED ( \([0-9]*\) 42 ) N ;/s//+ FIXED ( \1 500 ) N ;/' $< > $(CHANNEL_DIR)/placed_bad.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(CHANNEL_DIR)/placed_bad.def $(addprefix --lef ,$(CHANNEL_LEFS)) \
-	  --netlist $(CHANNEL_NETLIST) --config $(CHANNEL_CONFIG)
+	  --netlist $(CHANNEL_NETLIST) $(addprefix --config ,$(CHANNEL_CONFIGS))
 
 # The outline must stay the fixed one: a die one site wider fails.
 	awk '$$1 == "DIEAREA" && !done { $$7 += 54; done = 1 } 1; END { exit !done }' $< > $(CHANNEL_DIR)/placed_wide.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(CHANNEL_DIR)/placed_wide.def $(addprefix --lef ,$(CHANNEL_LEFS)) \
-	  --netlist $(CHANNEL_NETLIST) --config $(CHANNEL_CONFIG) > $(CHANNEL_DIR)/placed_wide.txt
+	  --netlist $(CHANNEL_NETLIST) $(addprefix --config ,$(CHANNEL_CONFIGS)) > $(CHANNEL_DIR)/placed_wide.txt
 	grep "^FAIL die" $(CHANNEL_DIR)/placed_wide.txt
 
 timing-channel: $(CHANNEL_DIR)/placed.def
 	for mode in func shift; do \
 	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)" TIMING_ODB=$(CHANNEL_RESULTS)/3_5_place_dp.odb \
-	  TIMING_SDC=constraints/msch_channel.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) TIMING_REPORTS=$(CHANNEL_TIMING)/$$mode \
+	  TIMING_SDC=constraints/$(CHANNEL_LEVEL).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) TIMING_REPORTS=$(CHANNEL_TIMING)/$$mode \
 	    $(PNR_CMD) flow/scripts/placement_timing.tcl > $(CHANNEL_TIMING)_$$mode.log 2>&1 || exit 1; \
 	  if grep -q "not found\|does nothing" $(CHANNEL_TIMING)_$$mode.log; then \
 	    grep "not found\|does nothing" $(CHANNEL_TIMING)_$$mode.log; exit 1; fi; \
@@ -182,13 +193,13 @@ picture-channel: $(CHANNEL_DIR)/placed.def
 	test -s $(CHANNEL_DIR)/placed.png
 
 early-channel: $(CHANNEL_DIR)/placed.def
-	signoff run signoff/msch_channel_900.toml --early $< --out build/signoff/early-channel
+	signoff run signoff/$(CHANNEL_LEVEL).toml --early $< --out build/signoff/early-$(CHANNEL_LEVEL)
 
 # equivalence of the placed netlist with the RTL, scan held off
 CHANNEL_EQUIV := $(CHANNEL_DIR)/equivalence
 equivalence-channel: $(CHANNEL_DIR)/placed.def
 	rm -rf $(CHANNEL_EQUIV) && mkdir -p $(CHANNEL_EQUIV)/in
-	$(call equiv_reference,msch_channel,ENTRIES=$(ENTRIES),$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB),scan_out,$(CHANNEL_EQUIV)/in/reference.v,$(RTL_SOURCES)) \
+	$(call equiv_reference,msch_channel,$(RTL_DEFINES),$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB),scan_out,$(CHANNEL_EQUIV)/in/reference.v,$(RTL_SOURCES)) \
 	  > $(CHANNEL_EQUIV)/reference.log 2>&1
 	STAGE_ODB=$(CHANNEL_RESULTS)/3_5_place_dp.odb STAGE_NETLIST=$(CHANNEL_EQUIV)/placed.v NETLIST_REMOVE_CELLS="TAPCELL*" \
 	  $(PNR_CMD) flow/scripts/write_netlist.tcl > $(CHANNEL_EQUIV)/netlist.log 2>&1
@@ -310,7 +321,7 @@ picture-channel-routed: $(CHANNEL_DIR)/final.def flow/scripts/unit_picture.py
 .PHONY: group-timing-channel
 group-timing-channel: $(CHANNEL_RESULTS)/4_1_cts.odb
 	for mode in func shift; do \
-	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)" TIMING_ODB=$< TIMING_SDC=constraints/msch_channel.$$mode.sdc \
+	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)" TIMING_ODB=$< TIMING_SDC=constraints/$(CHANNEL_LEVEL).$$mode.sdc \
 	  TIMING_MODE=$$mode TIMING_LAYER_RC=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_CMD) flow/scripts/group_timing_channel.tcl > $(CHANNEL_TIMING)_groups_$$mode.log 2>&1 || exit 1; \
 	  if grep -q "not found\|does nothing" $(CHANNEL_TIMING)_groups_$$mode.log; then \

@@ -2,15 +2,18 @@
 # No target here starts a layout stage or a sign-off run, so every input must already stand.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_CHANNEL := $(HANDOFF_DIR)/msch_channel
-HANDOFF_TOP := $(HANDOFF_DIR)/msch
-HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CHANNEL := $(HANDOFF_DIR)/$(CHANNEL_LEVEL)
+HANDOFF_TOP := $(HANDOFF_DIR)/$(TOP_LEVEL)
+HANDOFF_WORK := $(HANDOFF_DIR)/work/$(VARIANT)
+# each level's hand-off files are named after the level of the variant, not after the module
+name_msch_channel := $(CHANNEL_LEVEL)
+name_msch := $(TOP_LEVEL)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_PNR = $(PNR_CMD) -threads 4
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CHANNEL_SIGNOFF := build/signoff/msch_channel_900
-TOP_SIGNOFF := build/signoff/msch_900
+CHANNEL_SIGNOFF := build/signoff/$(CHANNEL_LEVEL)
+TOP_SIGNOFF := build/signoff/$(TOP_LEVEL)
 CHANNEL_REPORT := $(CHANNEL_SIGNOFF)/report.json
 TOP_REPORT := $(TOP_SIGNOFF)/report.json
 CHANNEL_FINAL_ODB := $(VIEW_SOURCE).odb
@@ -42,30 +45,32 @@ handoff-layout-channel:
 	$(PYTHON) flow/scripts/signoff_layout.py --report $(CHANNEL_REPORT) --layout $(CHANNEL_FINAL_DEF)
 	$(call signoff_spef_check,$(CHANNEL_SIGNOFF))
 	@mkdir -p $(HANDOFF_CHANNEL) $(HANDOFF_WORK)
-	cp $(CHANNEL_VIEW_FILES) $(HANDOFF_CHANNEL)/
-	cp $(CHANNEL_SIGNOFF)/parasitics/SS.spef $(HANDOFF_CHANNEL)/msch_channel.spef
+	for file in $(CHANNEL_VIEW_FILES); do cp $$file $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)$${file##*/msch_channel}; done
+	cp $(CHANNEL_SIGNOFF)/parasitics/SS.spef $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).spef
+	$(PYTHON) flow/scripts/view_variant.py write --lef $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).lef --variant $(VARIANT) \
+	  --entries $(ENTRIES) --sram $(CHANNEL_SRAM) --output $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).variant
 
 handoff-layout-top:
 	$(call handoff_require,$(TOP_REPORT) $(TOP_FINAL_FILES) $(call signoff_spefs,$(TOP_SIGNOFF)) \
-	  $(HANDOFF_CHANNEL)/msch_channel.v $(HANDOFF_CHANNEL)/msch_channel.spef)
+	  $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).v $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).spef)
 	$(PYTHON) flow/scripts/signoff_layout.py --report $(TOP_REPORT) --layout $(TOP_FINAL_DEF)
 	$(call signoff_spef_check,$(TOP_SIGNOFF))
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
-	cp $(TOP_FINAL_DIR)/final.v $(HANDOFF_TOP)/msch.v
-	cp $(TOP_FINAL_DIR)/final.gds $(HANDOFF_TOP)/msch.gds
-	cp $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/msch.spef
-	cp $(HANDOFF_CHANNEL)/msch_channel.v $(HANDOFF_CHANNEL)/msch_channel.spef $(HANDOFF_TOP)/
+	cp $(TOP_FINAL_DIR)/final.v $(HANDOFF_TOP)/$(TOP_LEVEL).v
+	cp $(TOP_FINAL_DIR)/final.gds $(HANDOFF_TOP)/$(TOP_LEVEL).gds
+	cp $(TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_TOP)/$(TOP_LEVEL).spef
+	cp $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).v $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).spef $(HANDOFF_TOP)/
 
 # constraints of each level and mode, the corner chosen when they are read
 # The arrivals at each clock's reference register are measured on the routed netlist of each level, mode and
 # corner. The top times the partitions through the partition's signed-off views, as its layout and sign-off did.
 handoff_libs_msch_channel = $(CELL_LIBS_$(1)) $(CHANNEL_MACRO_LIB)
-handoff_libs_msch = $(CELL_LIBS_$(1)) $(HANDOFF_CHANNEL)/msch_channel_$(1).lib
+handoff_libs_msch = $(CELL_LIBS_$(1)) $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)_$(1).lib
 
 # $(call handoff_arrivals,LEVEL,MODE,CORNER)
 define handoff_arrivals
-	ARRIVAL_LEVEL=$(1) ARRIVAL_LIBS="$(strip $(call handoff_libs_$(1),$(3)))" ARRIVAL_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	ARRIVAL_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef ARRIVAL_SDC=constraints/$(1).$(2).sdc \
+	ARRIVAL_LEVEL=$(1) ARRIVAL_LIBS="$(strip $(call handoff_libs_$(1),$(3)))" ARRIVAL_NETLIST=$(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).v \
+	ARRIVAL_SPEF=$(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).spef ARRIVAL_SDC=constraints/$(name_$(1)).$(2).sdc \
 	ARRIVAL_OUTPUT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals \
 	  $(HANDOFF_PNR) flow/scripts/handoff_arrivals.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
 	  || (grep "^FAIL\|rror" $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1)
@@ -74,9 +79,9 @@ endef
 
 # $(call handoff_constraints,LEVEL,MODE,REPORT)
 define handoff_constraints
-	$(PYTHON) flow/scripts/handoff_sdc.py --sdc constraints/$(1).$(2).sdc --report $(3) --mode $(2) \
+	$(PYTHON) flow/scripts/handoff_sdc.py --sdc constraints/$(name_$(1)).$(2).sdc --report $(3) --mode $(2) \
 	  --arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_WORK)/$(1)_$(2)_$(corner).arrivals) \
-	  --output $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
+	  --output $(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).$(2).sdc
 
 endef
 
@@ -85,7 +90,7 @@ handoff-sdc-channel: handoff-layout-channel
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,msch_channel,$(mode),$(CHANNEL_REPORT)))
 
 handoff-sdc-top: handoff-layout-top
-	$(call handoff_require,$(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/msch_channel_%.lib))
+	$(call handoff_require,$(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)_%.lib))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arrivals,msch,$(mode),$(corner))))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,msch,$(mode),$(TOP_REPORT)))
 
@@ -95,8 +100,8 @@ handoff-sdc-top: handoff-layout-top
 # holds the shift arcs. Clocks are propagated and carry no source latency.
 # $(call handoff_view,LEVEL,CORNER,DATABASE,VIEW)
 define handoff_view
-	sed '/set_driving_cell/d' $(HANDOFF_DIR)/$(1)/$(1).func.sdc > $(HANDOFF_WORK)/$(1)_model_$(2).sdc
-	SCAN_EN_FREE=1 VIEW_ODB=$(3) VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef VIEW_CORNER=$(2) \
+	sed '/set_driving_cell/d' $(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).func.sdc > $(HANDOFF_WORK)/$(1)_model_$(2).sdc
+	SCAN_EN_FREE=1 VIEW_ODB=$(3) VIEW_SPEF=$(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).spef VIEW_CORNER=$(2) \
 	VIEW_LIBS="$(strip $(call handoff_libs_$(1),$(2)))" VIEW_SDC=$(HANDOFF_WORK)/$(1)_model_$(2).sdc \
 	VIEW_LIB=$(4) VIEW_LIBRARY=$(1)_$(2) \
 	  $(HANDOFF_PNR) flow/scripts/top_views.tcl > $(HANDOFF_WORK)/$(1)_lib_$(2).log 2>&1 \
@@ -105,41 +110,41 @@ define handoff_view
 endef
 
 # partition
-$(HANDOFF_CHANNEL)/msch_channel_%.lib: handoff-sdc-channel
+$(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)_%.lib: handoff-sdc-channel
 	$(call handoff_require,$(CHANNEL_FINAL_ODB) $(CHANNEL_MACRO_LIB))
 	$(call handoff_view,msch_channel,$*,$(CHANNEL_FINAL_ODB),$@)
 
-handoff-channel: $(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/msch_channel_%.lib)
+handoff-channel: $(HANDOFF_CORNERS:%=$(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)_%.lib)
 
 # The top counts each partition at the workload power of the partition's own sign-off run.
-PARTITION_POWER = $(PYTHON) scripts/check_partition_power.py --report build/signoff/msch_channel_900/report.json \
+PARTITION_POWER = $(PYTHON) scripts/check_partition_power.py --report $(CHANNEL_REPORT) \
   --macro msch_channel
 .PHONY: partition-power partition-power-fails
 partition-power:
-	$(PARTITION_POWER) --config signoff/msch_900.toml
+	$(PARTITION_POWER) --config signoff/$(TOP_LEVEL).toml
 
 # The check must fail on the top's configuration with the figure 0.1 mW off.
 partition-power-fails:
 	@mkdir -p $(HANDOFF_WORK)
-	$(PYTHON) -c "import re, sys; text = open('signoff/msch_900.toml').read(); \
+	$(PYTHON) -c "import re, sys; text = open('signoff/$(TOP_LEVEL).toml').read(); \
 	  print(re.sub(r'(macro_mw\.msch_channel = )([0-9.]+)', lambda m: m.group(1) + '%.2f' % (float(m.group(2)) + 0.1), text), end='')" \
 	  > $(HANDOFF_WORK)/power_bad.toml
 	! $(PARTITION_POWER) --config $(HANDOFF_WORK)/power_bad.toml > $(HANDOFF_WORK)/power_bad.txt
 	grep "^FAIL partition power" $(HANDOFF_WORK)/power_bad.txt
 
 # top: abstract and one timing view a corner
-$(HANDOFF_TOP)/msch.lef: FORCE
+$(HANDOFF_TOP)/$(TOP_LEVEL).lef: FORCE
 	$(call handoff_require,$(TOP_FINAL_ODB))
 	@mkdir -p $(HANDOFF_WORK) $(dir $@)
 	VIEW_ODB=$(TOP_FINAL_ODB) VIEW_LEF=$@ KEPT_TRACK_LAYER=M7 VIEW_SUPPLY_LAYERS="M8 M9" \
 	  $(HANDOFF_PNR) flow/scripts/top_views.tcl > $(HANDOFF_WORK)/msch_lef.log 2>&1; status=$$?; \
 	  grep "^top views\|^FAIL" $(HANDOFF_WORK)/msch_lef.log; exit $$status
 
-$(HANDOFF_TOP)/msch_%.lib: handoff-sdc-top
-	$(call handoff_require,$(TOP_FINAL_ODB) $(HANDOFF_CHANNEL)/msch_channel_$*.lib)
+$(HANDOFF_TOP)/$(TOP_LEVEL)_%.lib: handoff-sdc-top
+	$(call handoff_require,$(TOP_FINAL_ODB) $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)_$*.lib)
 	$(call handoff_view,msch,$*,$(TOP_FINAL_ODB),$@)
 
-handoff-top: $(HANDOFF_TOP)/msch.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/msch_%.lib)
+handoff-top: $(HANDOFF_TOP)/$(TOP_LEVEL).lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/$(TOP_LEVEL)_%.lib)
 
 # read-back of the hand-off views
 # Each level is timed in each mode at every corner on its own timing view and LEF in a wrapper, with the hand-off
@@ -149,7 +154,7 @@ handoff-top: $(HANDOFF_TOP)/msch.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/msch_%.l
 # routed session's worst output slacks must equal sign-off's within CHECK_SIGNOFF_AGREEMENT. The views measured at
 # most 3.0 ps better and 2.8 ps worse than the layout, both at the partition's inputs, the routed session at most
 # 0.4 ps from sign-off, and a view of the wrong corner reads 130 ps or more better.
-VIEWS_CHECK_DIR := $(HANDOFF_DIR)/check
+VIEWS_CHECK_DIR := $(HANDOFF_DIR)/check/$(VARIANT)
 CHECK_MAX_OPTIMISM := 5
 CHECK_MAX_PESSIMISM := 25
 CHECK_SIGNOFF_AGREEMENT := 2
@@ -166,14 +171,14 @@ driver_lib = $(filter %_INVBUF_RVT_$(call upper,$(1))_nldm_220122.lib.gz,$(CELL_
 # The SRAM derate of the partition's constraints finds no SRAM in the view, which holds the SRAMs inside the model.
 define check_session
 	CHECK_KIND=routed CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_REPORTS=$(5) \
-	CHECK_LIBS="$(strip $(call handoff_libs_$(1),$(3)))" CHECK_NETLISTS=$(HANDOFF_DIR)/$(1)/$(1).v \
-	CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef CHECK_SDC=constraints/$(1).$(2).sdc \
+	CHECK_LIBS="$(strip $(call handoff_libs_$(1),$(3)))" CHECK_NETLISTS=$(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).v \
+	CHECK_SPEF=$(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).spef CHECK_SDC=constraints/$(name_$(1)).$(2).sdc \
 	CHECK_MAX_UNANNOTATED=$(CHECK_MAX_UNANNOTATED) \
 	  $(HANDOFF_PNR) scripts/check_views.tcl > $(5)/routed_$(2)_$(3).log 2>&1 \
 	  || (grep "^FAIL\|rror" $(5)/routed_$(2)_$(3).log; exit 1)
 	CHECK_KIND=view CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_REPORTS=$(5) \
-	CHECK_LIBS="$(4) $(call driver_lib,$(3))" CHECK_LEFS="$(TECH_LEF) $(HANDOFF_DIR)/$(1)/$(1).lef" \
-	CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc CHECK_UNTIMED="$(CHECK_UNTIMED_$(1))" \
+	CHECK_LIBS="$(4) $(call driver_lib,$(3))" CHECK_LEFS="$(TECH_LEF) $(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).lef" \
+	CHECK_SDC=$(HANDOFF_DIR)/$(name_$(1))/$(name_$(1)).$(2).sdc CHECK_UNTIMED="$(CHECK_UNTIMED_$(1))" \
 	  $(HANDOFF_PNR) scripts/check_views.tcl > $(5)/view_$(2)_$(3).log 2>&1 \
 	  || (grep "^FAIL\|rror" $(5)/view_$(2)_$(3).log; exit 1)
 	! grep "not found\|does nothing" $(5)/routed_$(2)_$(3).log $(5)/view_$(2)_$(3).log \
@@ -182,11 +187,11 @@ define check_session
 endef
 
 check_level = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(call check_session,$(1),$(mode),$(corner),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(VIEWS_CHECK_DIR)/$(1))))
+  $(call check_session,$(1),$(mode),$(corner),$(HANDOFF_DIR)/$(name_$(1))/$(name_$(1))_$(corner).lib,$(VIEWS_CHECK_DIR)/$(1))))
 compare_views = $(PYTHON) scripts/compare_views.py --optimism $(CHECK_MAX_OPTIMISM) \
   --pessimism $(CHECK_MAX_PESSIMISM) --agreement $(CHECK_SIGNOFF_AGREEMENT)
 
-CHECK_INPUTS := $(foreach level,msch_channel msch,$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.lef .v .spef \
+CHECK_INPUTS := $(foreach level,msch_channel msch,$(addprefix $(HANDOFF_DIR)/$(name_$(level))/$(name_$(level)),.lef .v .spef \
     $(HANDOFF_MODES:%=.%.sdc) $(HANDOFF_CORNERS:%=_%.lib))) \
   $(CHANNEL_REPORT) $(TOP_REPORT) $(CHANNEL_MACRO_LIB)
 
@@ -207,7 +212,7 @@ check-views:
 check-views-fails:
 	$(call handoff_require,$(CHECK_INPUTS))
 	rm -rf $(VIEWS_CHECK_DIR)/wrong_corner && mkdir -p $(VIEWS_CHECK_DIR)/wrong_corner
-	$(call check_session,msch_channel,func,ss,$(HANDOFF_CHANNEL)/msch_channel_ff.lib,$(VIEWS_CHECK_DIR)/wrong_corner)
+	$(call check_session,msch_channel,func,ss,$(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)_ff.lib,$(VIEWS_CHECK_DIR)/wrong_corner)
 	! $(compare_views) --level msch_channel --report $(CHANNEL_REPORT) --checks $(VIEWS_CHECK_DIR)/wrong_corner \
 	  --modes func --corners ss > $(VIEWS_CHECK_DIR)/wrong_corner/compare.txt
 	cat $(VIEWS_CHECK_DIR)/wrong_corner/compare.txt
@@ -218,7 +223,7 @@ OPTIMISTIC_DIR := $(VIEWS_CHECK_DIR)/optimistic
 check-views-fails-optimistic:
 	$(call handoff_require,$(CHECK_INPUTS))
 	rm -rf $(OPTIMISTIC_DIR) && mkdir -p $(OPTIMISTIC_DIR)
-	$(PYTHON) scripts/faster_view.py --faster 10 $(HANDOFF_CHANNEL)/msch_channel_ss.lib \
+	$(PYTHON) scripts/faster_view.py --faster 10 $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL)_ss.lib \
 	  $(OPTIMISTIC_DIR)/msch_channel_ss.lib
 	$(call check_session,msch_channel,func,ss,$(OPTIMISTIC_DIR)/msch_channel_ss.lib,$(OPTIMISTIC_DIR))
 	! $(compare_views) --level msch_channel --report $(CHANNEL_REPORT) --checks $(OPTIMISTIC_DIR) \
@@ -231,33 +236,38 @@ check-views-fails-optimistic:
 .PHONY: abstract-compare abstract-compare-fails
 abstract-compare:
 	@test -n "$(ABSTRACT_BASE)" || { echo "abstract: name the other build's LEF folder in ABSTRACT_BASE"; exit 1; }
-	$(call handoff_require,$(ABSTRACT_BASE)/msch_channel.lef $(ABSTRACT_BASE)/msch.lef $(HANDOFF_CHANNEL)/msch_channel.lef \
-	  $(HANDOFF_TOP)/msch.lef)
-	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_BASE)/msch_channel.lef $(HANDOFF_CHANNEL)/msch_channel.lef
-	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_BASE)/msch.lef $(HANDOFF_TOP)/msch.lef
+	$(call handoff_require,$(ABSTRACT_BASE)/$(CHANNEL_LEVEL).lef $(ABSTRACT_BASE)/$(TOP_LEVEL).lef \
+	  $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).lef $(HANDOFF_TOP)/$(TOP_LEVEL).lef)
+	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_BASE)/$(CHANNEL_LEVEL).lef $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).lef
+	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_BASE)/$(TOP_LEVEL).lef $(HANDOFF_TOP)/$(TOP_LEVEL).lef
 
-# The comparison must fail on the partition's LEF with one pin shape moved.
-# The block's and the partition's hand-off LEFs stay release 1.3's byte for byte: their SHA-256 from run 025's
-# build stand in flow/release_1_3_lef.sha256.
+# The block's and the partition's hand-off LEFs of each variant stay its release's byte for byte: their SHA-256
+# stand in ABSTRACT_RELEASE_SUMS, release 1.3's from run 025's build for the 900 MHz grade. The six-entry
+# derivative has no release yet.
+ABSTRACT_RELEASE_SUMS_900 := flow/release_1_3_lef.sha256
+ABSTRACT_RELEASE_SUMS := $(ABSTRACT_RELEASE_SUMS_$(VARIANT))
 .PHONY: abstract-release abstract-release-fails
 abstract-release:
-	$(call handoff_require,$(HANDOFF_CHANNEL)/msch_channel.lef $(HANDOFF_TOP)/msch.lef)
-	grep -v '^#' flow/release_1_3_lef.sha256 | sha256sum -c -
+	@test -n "$(ABSTRACT_RELEASE_SUMS)" || { echo "FAIL abstract: variant $(VARIANT) has no released abstract"; exit 1; }
+	$(call handoff_require,$(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).lef $(HANDOFF_TOP)/$(TOP_LEVEL).lef)
+	grep -v '^#' $(ABSTRACT_RELEASE_SUMS) | sha256sum -c -
 
 # The check must fail on the block's LEF with one pin shape moved.
 abstract-release-fails:
-	$(call handoff_require,$(HANDOFF_TOP)/msch.lef)
+	@test -n "$(ABSTRACT_RELEASE_SUMS)" || { echo "FAIL abstract: variant $(VARIANT) has no released abstract"; exit 1; }
+	$(call handoff_require,$(HANDOFF_TOP)/$(TOP_LEVEL).lef)
 	@mkdir -p $(HANDOFF_WORK)/release_lef
-	sed '0,/^ *RECT /s/\(^ *RECT\)  *[0-9.]*/\1 0.5/' $(HANDOFF_TOP)/msch.lef > $(HANDOFF_WORK)/release_lef/msch.lef
-	grep ' build/handoff/msch/msch.lef$$' flow/release_1_3_lef.sha256 \
-	  | sed 's| build/handoff/msch/| $(HANDOFF_WORK)/release_lef/|' > $(HANDOFF_WORK)/release_lef/sums
+	sed '0,/^ *RECT /s/\(^ *RECT\)  *[0-9.]*/\1 0.5/' $(HANDOFF_TOP)/$(TOP_LEVEL).lef > $(HANDOFF_WORK)/release_lef/$(TOP_LEVEL).lef
+	grep ' $(HANDOFF_TOP)/$(TOP_LEVEL).lef$$' $(ABSTRACT_RELEASE_SUMS) \
+	  | sed 's| $(HANDOFF_TOP)/| $(HANDOFF_WORK)/release_lef/|' > $(HANDOFF_WORK)/release_lef/sums
 	! sha256sum -c $(HANDOFF_WORK)/release_lef/sums > $(HANDOFF_WORK)/release_lef/check.txt 2>&1
-	grep "msch.lef: FAILED" $(HANDOFF_WORK)/release_lef/check.txt
+	grep "$(TOP_LEVEL).lef: FAILED" $(HANDOFF_WORK)/release_lef/check.txt
 
+# The comparison must fail on the partition's LEF with one pin shape moved.
 abstract-compare-fails:
-	$(call handoff_require,$(HANDOFF_CHANNEL)/msch_channel.lef)
+	$(call handoff_require,$(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).lef)
 	@mkdir -p $(HANDOFF_WORK)
-	sed '0,/^ *RECT /s/\(^ *RECT\)  *[0-9.]*/\1 0.5/' $(HANDOFF_CHANNEL)/msch_channel.lef > $(HANDOFF_WORK)/moved_pin.lef
-	! $(PYTHON) scripts/compare_abstract.py $(HANDOFF_CHANNEL)/msch_channel.lef $(HANDOFF_WORK)/moved_pin.lef \
+	sed '0,/^ *RECT /s/\(^ *RECT\)  *[0-9.]*/\1 0.5/' $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).lef > $(HANDOFF_WORK)/moved_pin.lef
+	! $(PYTHON) scripts/compare_abstract.py $(HANDOFF_CHANNEL)/$(CHANNEL_LEVEL).lef $(HANDOFF_WORK)/moved_pin.lef \
 	  > $(HANDOFF_WORK)/moved_pin.txt
 	grep "^FAIL abstract: msch_channel .*: shapes" $(HANDOFF_WORK)/moved_pin.txt

@@ -3,21 +3,22 @@
 # they stand, else an abstract written from one of its layout stages. Every stage writes its database and DEF under
 # build/msch and reruns only when the content of one of its inputs changes.
 
-TOP_DIR := build/msch
+TOP_DIR := build/$(TOP_LEVEL)
 TOP_CONFIG := flow/msch/config.mk
-TOP_SDC := constraints/msch.func.sdc
+TOP_CONFIGS := $(TOP_CONFIG) flow/msch/$(VARIANT).mk
+TOP_SDC := constraints/$(TOP_LEVEL).func.sdc
 TOP_NETLIST := $(TOP_DIR)/synth/msch.v
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/msch/base
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_SOURCES := $(filter-out rtl/msch_channel.sv,$(RTL_SOURCES))
 TOP_THREADS := 6
-TOP_SETTINGS := DONT_USE=$(DONT_USE) TOP_THREADS=$(TOP_THREADS)
+TOP_SETTINGS := VARIANT=$(VARIANT) RTL_DEFINES=$(RTL_DEFINES) DONT_USE=$(DONT_USE) TOP_THREADS=$(TOP_THREADS)
 
 # The top as it is signed off and handed over is the routed top. A functional or metal-only ECO of it (sections
 # below) builds under its own folders and is judged by its own targets.
-ECO_DIR := build/msch_eco
+ECO_DIR := build/$(TOP_LEVEL)_eco
 ECO_RESULTS := $(TOP_DIR)/orfs/results/asap7/msch/eco
-METAL_DIR := build/msch_metal
+METAL_DIR := build/$(TOP_LEVEL)_metal
 METAL_RESULTS := $(TOP_DIR)/orfs/results/asap7/msch/metal
 TOP_FINAL_DIR := $(TOP_DIR)
 TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
@@ -33,14 +34,14 @@ ABSTRACT_DIR := $(TOP_DIR)/abstract
 ABSTRACT_STAGE ?= 4_1_cts
 ABSTRACT_SOURCE := $(CHANNEL_RESULTS)/$(ABSTRACT_STAGE).odb
 ABSTRACT_CLOCK_TREE := $(if $(filter 1_% 2_% 3_%,$(ABSTRACT_STAGE)),0,1)
-ABSTRACT_LEF := $(ABSTRACT_DIR)/msch_channel.lef
-ABSTRACT_SLOW_LIB := $(ABSTRACT_DIR)/msch_channel_ss.lib
-ABSTRACT_FAST_LIB := $(ABSTRACT_DIR)/msch_channel_ff.lib
-ABSTRACT_TYPICAL_LIB := $(ABSTRACT_DIR)/msch_channel_tt.lib
+ABSTRACT_LEF := $(ABSTRACT_DIR)/$(CHANNEL_LEVEL).lef
+ABSTRACT_SLOW_LIB := $(ABSTRACT_DIR)/$(CHANNEL_LEVEL)_ss.lib
+ABSTRACT_FAST_LIB := $(ABSTRACT_DIR)/$(CHANNEL_LEVEL)_ff.lib
+ABSTRACT_TYPICAL_LIB := $(ABSTRACT_DIR)/$(CHANNEL_LEVEL)_tt.lib
 
 # The views are timed without the driving cell of the clock port, which the model would otherwise count into every
 # arc, and with the scan enable free, so the shift arcs stay in the view.
-$(ABSTRACT_DIR)/msch_channel.sdc: $(CHANNEL_SDC)
+$(ABSTRACT_DIR)/$(CHANNEL_LEVEL).sdc: $(CHANNEL_SDC)
 	@mkdir -p $(dir $@)
 	sed '/set_driving_cell/d' $< > $@
 
@@ -48,10 +49,12 @@ $(ABSTRACT_LEF): $(ABSTRACT_SOURCE) flow/msch/abstract.tcl
 	@mkdir -p $(dir $@)
 	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ KEPT_TRACK_LAYER=M6 \
 	  $(PNR_CMD) flow/msch/abstract.tcl > $(ABSTRACT_DIR)/lef.log 2>&1 || (tail -20 $(ABSTRACT_DIR)/lef.log; exit 1)
+	$(PYTHON) flow/scripts/view_variant.py write --lef $@ --variant $(VARIANT) --entries $(ENTRIES) --sram $(CHANNEL_SRAM) \
+	  --output $(basename $@).variant
 
-$(ABSTRACT_DIR)/msch_channel_%.lib: $(ABSTRACT_SOURCE) $(ABSTRACT_DIR)/msch_channel.sdc flow/msch/abstract.tcl \
+$(ABSTRACT_DIR)/$(CHANNEL_LEVEL)_%.lib: $(ABSTRACT_SOURCE) $(ABSTRACT_DIR)/$(CHANNEL_LEVEL).sdc flow/msch/abstract.tcl \
     $(CHANNEL_MACRO_LIB)
-	SCAN_EN_FREE=1 ABSTRACT_ODB=$< ABSTRACT_LIB=$@ ABSTRACT_SDC=$(ABSTRACT_DIR)/msch_channel.sdc \
+	SCAN_EN_FREE=1 ABSTRACT_ODB=$< ABSTRACT_LIB=$@ ABSTRACT_SDC=$(ABSTRACT_DIR)/$(CHANNEL_LEVEL).sdc \
 	ABSTRACT_CLOCK_TREE=$(ABSTRACT_CLOCK_TREE) \
 	ABSTRACT_LIBS="$(CELL_LIBS_$*) $(CHANNEL_MACRO_LIB)" \
 	ABSTRACT_LIBRARY=msch_channel_$* PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -65,11 +68,11 @@ abstract-channel: $(ABSTRACT_LEF) $(ABSTRACT_SLOW_LIB) $(ABSTRACT_FAST_LIB) $(AB
 # sign-off run (flow/handoff.mk). Until they stand, the abstract above serves the early runs, such as early-top in
 # CI. A view missing from the hand-off folder then stops the top's stamps rather than sending the top back to the
 # abstract.
-CHANNEL_SIGNED_VIEWS := build/handoff/msch_channel
+CHANNEL_SIGNED_VIEWS := build/handoff/$(CHANNEL_LEVEL)
 TOP_VIEWS ?= $(if $(wildcard $(CHANNEL_SIGNED_VIEWS)/.),$(CHANNEL_SIGNED_VIEWS),$(ABSTRACT_DIR))
-VIEW_LEF := $(TOP_VIEWS)/msch_channel.lef
-VIEW_SLOW_LIB := $(TOP_VIEWS)/msch_channel_ss.lib
-VIEW_FAST_LIB := $(TOP_VIEWS)/msch_channel_ff.lib
+VIEW_LEF := $(TOP_VIEWS)/$(CHANNEL_LEVEL).lef
+VIEW_SLOW_LIB := $(TOP_VIEWS)/$(CHANNEL_LEVEL)_ss.lib
+VIEW_FAST_LIB := $(TOP_VIEWS)/$(CHANNEL_LEVEL)_ff.lib
 # The top builds the abstract itself; the signed-off views are the partition's, so their content counts through the
 # stamps alone and no top target ever starts the partition's flow or sign-off.
 VIEW_PREREQUISITES := $(if $(filter $(ABSTRACT_DIR),$(TOP_VIEWS)),$(VIEW_LEF) $(VIEW_SLOW_LIB) $(VIEW_FAST_LIB))
@@ -82,7 +85,7 @@ EARLY_VIEW_PREREQUISITES := $(if $(filter $(ABSTRACT_DIR),$(TOP_VIEWS)),$(ABSTRA
 define top_synthesis
 	@mkdir -p $(2)
 	rm -rf $(2)/stages
-	SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=msch SYNTH_SOURCES="$(1)" \
+	SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=msch SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SOURCES="$(1)" \
 	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SCAN_EN_FREE=1 \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS=$(VIEW_SLOW_LIB) SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(CELL_LEFS) $(VIEW_LEF)" \
@@ -95,7 +98,12 @@ define top_synthesis
 	@cat $(2)/cell_report.txt
 endef
 
+# The top refuses views of the other variant's partition: their stamp and size must be this variant's.
+VIEW_VARIANT_CHECK = $(PYTHON) flow/scripts/view_variant.py check --lef $(VIEW_LEF) --stamp $(basename $(VIEW_LEF)).variant \
+  --variant $(VARIANT) --entries $(ENTRIES) --sram $(CHANNEL_SRAM) --outline $(CHANNEL_OUTLINE)
+
 $(TOP_STAMPS)/synth.sha: FORCE | $(VIEW_PREREQUISITES)
+	@$(VIEW_VARIANT_CHECK)
 	@$(PYTHON) flow/scripts/stamp.py $@ $(TOP_SOURCES) $(TOP_SDC) $(VIEW_SLOW_LIB) tools/synth.tcl \
 	  --setting "$(TOP_SETTINGS)"
 
@@ -109,11 +117,13 @@ synth-top: $(TOP_NETLIST)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_DIR)) \
   WORK_HOME=$(abspath $(TOP_DIR)/orfs) FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \
-  TOP_VIEWS=$(abspath $(TOP_VIEWS)) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_ARGS)
+  TOP_VIEWS=$(abspath $(TOP_VIEWS)) VARIANT=$(VARIANT) CHANNEL_LEVEL=$(CHANNEL_LEVEL) TOP_LEVEL=$(TOP_LEVEL) \
+  CHANNEL_BUILD=$(abspath $(CHANNEL_DIR)) CHANNEL_SRAM=$(CHANNEL_SRAM) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_ARGS)
 
 define top_stage
 $(TOP_STAMPS)/$(1).sha: FORCE | $(2)
-	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(TOP_CONFIG) --setting "$(TOP_SETTINGS)"
+	@$(if $(filter 1_synth,$(1)),$(VIEW_VARIANT_CHECK))
+	@$(PYTHON) flow/scripts/stamp.py $$@ $(2) $(3) $(TOP_CONFIGS) --setting "$(TOP_SETTINGS)"
 
 $(TOP_RESULTS)/$(1).odb: $(TOP_STAMPS)/$(1).sha
 	$(4)
@@ -188,7 +198,7 @@ $(GRT_REPORTS)/judgement.txt: $(TOP_RESULTS)/5_1_grt.odb flow/msch/grt_report.tc
 
 # final database, netlist, parasitics and GDS, merged with the eight partitions' GDS
 $(TOP_STAMPS)/6_final.sha: FORCE | $(TOP_RESULTS)/6_1_fill.odb
-	@$(PYTHON) flow/scripts/stamp.py $@ $(TOP_RESULTS)/6_1_fill.odb $(TOP_CONFIG) flow/msch/mesh_rc.tcl \
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TOP_RESULTS)/6_1_fill.odb $(TOP_CONFIGS) flow/msch/mesh_rc.tcl \
 	  $(CHANNEL_DIR)/final.gds --setting "$(TOP_SETTINGS)"
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/6_final.sha
@@ -221,7 +231,7 @@ TOP_TIMING := $(TOP_DIR)/timing
 timing-top: $(TOP_DIR)/placed.def
 	for mode in func shift; do \
 	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(VIEW_SLOW_LIB)" TIMING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
-	  TIMING_SDC=constraints/msch.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) TIMING_REPORTS=$(TOP_TIMING)/$$mode \
+	  TIMING_SDC=constraints/$(TOP_LEVEL).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) TIMING_REPORTS=$(TOP_TIMING)/$$mode \
 	    $(PNR_CMD) flow/scripts/placement_timing.tcl > $(TOP_TIMING)_$$mode.log 2>&1 || exit 1; \
 	  if grep -q "not found\|does nothing" $(TOP_TIMING)_$$mode.log; then \
 	    grep "not found\|does nothing" $(TOP_TIMING)_$$mode.log; exit 1; fi; \
@@ -241,8 +251,26 @@ picture-top-routed: $(TOP_FINAL_DIR)/final.def
 	PICTURE_WIDTH=1600 openroad -exit flow/msch/picture.tcl > $(TOP_FINAL_DIR)/picture_routed.log 2>&1
 	test -s $(TOP_FINAL_DIR)/routed.png
 
+# The variant check must refuse the views with the stamp of the other variant, and with the partition one site wider.
+OTHER_VARIANT := $(firstword $(filter-out $(VARIANT),$(VARIANTS)))
+VIEW_VARIANT_BAD := $(TOP_DIR)/bad_views
+.PHONY: views-variant views-variant-fails
+views-variant:
+	$(VIEW_VARIANT_CHECK)
+
+views-variant-fails:
+	@mkdir -p $(VIEW_VARIANT_BAD)
+	sed 's/^variant .*/variant $(OTHER_VARIANT)/' $(basename $(VIEW_LEF)).variant > $(VIEW_VARIANT_BAD)/other.variant
+	! $(subst --stamp $(basename $(VIEW_LEF)).variant,--stamp $(VIEW_VARIANT_BAD)/other.variant,$(VIEW_VARIANT_CHECK)) \
+	  > $(VIEW_VARIANT_BAD)/other.txt
+	grep "^FAIL variant: variant is '$(OTHER_VARIANT)'" $(VIEW_VARIANT_BAD)/other.txt
+	awk '/^ *SIZE / && !done { $$2 = sprintf("%.3f", $$2 + 0.054); done = 1 } 1' $(VIEW_LEF) > $(VIEW_VARIANT_BAD)/wide.lef
+	! cmp -s $(VIEW_LEF) $(VIEW_VARIANT_BAD)/wide.lef
+	! $(subst --lef $(VIEW_LEF),--lef $(VIEW_VARIANT_BAD)/wide.lef,$(VIEW_VARIANT_CHECK)) > $(VIEW_VARIANT_BAD)/wide.txt
+	grep "^FAIL variant: .*wide.lef is .*partition is" $(VIEW_VARIANT_BAD)/wide.txt
+
 early-top: $(TOP_DIR)/placed.def $(EARLY_VIEW_PREREQUISITES)
-	signoff run signoff/msch_900.toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-top
+	signoff run signoff/$(TOP_LEVEL).toml --early $< -D channel_views=$(TOP_VIEWS) --out build/signoff/early-$(TOP_LEVEL)
 
 # own checks of the block, on the routed top and the partition's final views
 TOP_FINAL_NETLIST := $(TOP_FINAL_DIR)/final.v
@@ -250,7 +278,7 @@ TOP_FINAL_SPEF := $(TOP_FINAL_DIR)/final.spef
 CHANNEL_FINAL_VIEWS := $(CHANNEL_SIGNED_VIEWS)
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_SETTINGS = FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
-  FLAT_PARTITION_NETLIST=$(CHANNEL_FINAL_VIEWS)/msch_channel.v FLAT_PARTITION_SPEF=$(CHANNEL_FINAL_VIEWS)/msch_channel.spef \
+  FLAT_PARTITION_NETLIST=$(CHANNEL_FINAL_VIEWS)/$(CHANNEL_LEVEL).v FLAT_PARTITION_SPEF=$(CHANNEL_FINAL_VIEWS)/$(CHANNEL_LEVEL).spef \
   FLAT_MAX_UNANNOTATED=400
 FLAT_LIBS_ss = $(SLOW_CELL_LIBS) $(CHANNEL_MACRO_LIB)
 FLAT_LIBS_ff = $(CELL_LIBS_ff) $(CHANNEL_MACRO_LIB)
@@ -264,11 +292,11 @@ flat-top: $(TOP_FINAL_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	status=0; for mode in func shift; do for corner in ss ff; do \
 	  libs="$(FLAT_LIBS_ss)"; [ $$corner = ff ] && libs="$(FLAT_LIBS_ff)"; \
-	  hier_libs="$$libs $(CHANNEL_FINAL_VIEWS)/msch_channel_$$corner.lib"; \
-	  FLAT_KIND=hier FLAT_LIBS="$$hier_libs" FLAT_SDC=constraints/msch.$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  hier_libs="$$libs $(CHANNEL_FINAL_VIEWS)/$(CHANNEL_LEVEL)_$$corner.lib"; \
+	  FLAT_KIND=hier FLAT_LIBS="$$hier_libs" FLAT_SDC=constraints/$(TOP_LEVEL).$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_REPORTS=$(FLAT_DIR) $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}_hier.log 2>&1 \
 	    || { tail -5 $(FLAT_DIR)/$${mode}_$${corner}_hier.log; exit 1; }; \
-	  FLAT_KIND=flat FLAT_LIBS="$$libs" FLAT_SDC=constraints/msch.$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_KIND=flat FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP_LEVEL).$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_REPORTS=$(FLAT_DIR) $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}_flat.log 2>&1 \
 	    || status=1; \
 	  grep -h "^unannotated\|^$$mode \|^FAIL" $(FLAT_DIR)/$${mode}_$${corner}_flat.log; \
@@ -278,9 +306,9 @@ flat-top: $(TOP_FINAL_SPEF)
 flat-top-fails: $(TOP_FINAL_SPEF)
 	@mkdir -p $(FLAT_DIR)/bad
 	awk '/^create_clock -name clk / { for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) /= 2 } 1' \
-	  constraints/msch.func.sdc > $(FLAT_DIR)/bad/fast.sdc
-	! cmp -s constraints/msch.func.sdc $(FLAT_DIR)/bad/fast.sdc
-	FLAT_KIND=hier FLAT_LIBS="$(FLAT_LIBS_ss) $(CHANNEL_FINAL_VIEWS)/msch_channel_ss.lib" FLAT_SDC=$(FLAT_DIR)/bad/fast.sdc \
+	  constraints/$(TOP_LEVEL).func.sdc > $(FLAT_DIR)/bad/fast.sdc
+	! cmp -s constraints/$(TOP_LEVEL).func.sdc $(FLAT_DIR)/bad/fast.sdc
+	FLAT_KIND=hier FLAT_LIBS="$(FLAT_LIBS_ss) $(CHANNEL_FINAL_VIEWS)/$(CHANNEL_LEVEL)_ss.lib" FLAT_SDC=$(FLAT_DIR)/bad/fast.sdc \
 	FLAT_MODE=func FLAT_CORNER=ss FLAT_REPORTS=$(FLAT_DIR)/bad $(FLAT_SETTINGS) $(PNR_CMD) scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/bad/hier.log 2>&1
 	! FLAT_KIND=flat FLAT_LIBS="$(FLAT_LIBS_ss)" FLAT_SDC=$(FLAT_DIR)/bad/fast.sdc FLAT_MODE=func FLAT_CORNER=ss \
@@ -288,7 +316,7 @@ flat-top-fails: $(TOP_FINAL_SPEF)
 	grep "^FAIL func ss setup" $(FLAT_DIR)/bad/flat.log
 
 # insertion delay and skew from clk to every register of the block, flat at SS
-FLAT_CLOCK = FLAT_LIBS="$(FLAT_LIBS_ss)" FLAT_SDC=constraints/msch.func.sdc FLAT_MIN_REGISTERS=39000 \
+FLAT_CLOCK = FLAT_LIBS="$(FLAT_LIBS_ss)" FLAT_SDC=constraints/$(TOP_LEVEL).func.sdc FLAT_MIN_REGISTERS=39000 \
   FLAT_MAX_LATENCY=600 FLAT_MAX_SKEW=100 $(FLAT_SETTINGS)
 
 .PHONY: clock-top clock-top-fails
@@ -309,13 +337,13 @@ clock-top-fails: $(TOP_FINAL_SPEF)
 # SLVT share of the top and of the whole block
 .PHONY: slvt-top slvt-top-fails
 slvt-top: $(TOP_FINAL_DIR)/final.def
-	$(PYTHON) scripts/flat_slvt.py $(TOP_FINAL_NETLIST) $(CHANNEL_FINAL_VIEWS)/msch_channel.v
+	$(PYTHON) scripts/flat_slvt.py $(TOP_FINAL_NETLIST) $(CHANNEL_FINAL_VIEWS)/$(CHANNEL_LEVEL).v
 
 # The check must fail on the top's netlist with every RVT cell turned SLVT.
 slvt-top-fails: $(TOP_FINAL_DIR)/final.def
 	@mkdir -p $(FLAT_DIR)/bad
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TOP_FINAL_NETLIST) > $(FLAT_DIR)/bad/slvt.v
-	! $(PYTHON) scripts/flat_slvt.py $(FLAT_DIR)/bad/slvt.v $(CHANNEL_FINAL_VIEWS)/msch_channel.v > $(FLAT_DIR)/bad/slvt.txt
+	! $(PYTHON) scripts/flat_slvt.py $(FLAT_DIR)/bad/slvt.v $(CHANNEL_FINAL_VIEWS)/$(CHANNEL_LEVEL).v > $(FLAT_DIR)/bad/slvt.txt
 	grep "^FAIL SLVT share of the top" $(FLAT_DIR)/bad/slvt.txt
 
 # starting utilization and channel widths of the floorplan
@@ -359,15 +387,15 @@ layout-top-fails: $(TOP_FINAL_DIR)/final.def
 # power sources of the sign-off: points over the bump pads on the M9 straps, from the final layout
 .PHONY: power-sources-top
 power-sources-top: $(TOP_FINAL_DIR)/final.def
-	$(PYTHON) scripts/top_power_sources.py --def $< --output signoff/msch.sources.toml
+	$(PYTHON) scripts/top_power_sources.py --def $< --output signoff/$(TOP_LEVEL).sources.toml
 
 # The committed sources must be the ones that the final layout gives.
 .PHONY: power-sources-check-top power-sources-check-top-fails
 power-sources-check-top: $(TOP_FINAL_DIR)/final.def
 	$(PYTHON) scripts/top_power_sources.py --def $< --output $(TOP_DIR)/sources.toml
-	cmp -s $(TOP_DIR)/sources.toml signoff/msch.sources.toml \
-	  || { echo "FAIL power sources: signoff/msch.sources.toml is not the final layout's (make power-sources-top)"; exit 1; }
-	@echo "power sources: signoff/msch.sources.toml matches the final layout"
+	cmp -s $(TOP_DIR)/sources.toml signoff/$(TOP_LEVEL).sources.toml \
+	  || { echo "FAIL power sources: signoff/$(TOP_LEVEL).sources.toml is not the final layout's (make power-sources-top)"; exit 1; }
+	@echo "power sources: signoff/$(TOP_LEVEL).sources.toml matches the final layout"
 
 # The check must fail on the layout with every M9 strap moved 5 um east.
 power-sources-check-top-fails: $(TOP_FINAL_DIR)/final.def
@@ -376,7 +404,7 @@ power-sources-check-top-fails: $(TOP_FINAL_DIR)/final.def
 	  $< > $(FLAT_DIR)/bad/sources.def
 	! cmp -s $< $(FLAT_DIR)/bad/sources.def
 	$(PYTHON) scripts/top_power_sources.py --def $(FLAT_DIR)/bad/sources.def --output $(FLAT_DIR)/bad/sources.toml
-	! cmp -s $(FLAT_DIR)/bad/sources.toml signoff/msch.sources.toml
+	! cmp -s $(FLAT_DIR)/bad/sources.toml signoff/$(TOP_LEVEL).sources.toml
 	@echo "power sources: the moved straps give other sources, as they must"
 
 # spare cells on the final top
@@ -469,7 +497,7 @@ ECO_HOOKS := flow/msch/eco.tcl $(addprefix flow/msch/,route_setup.tcl fastroute.
   tools/trunk_routing.tcl
 
 $(ECO_STAMPS)/6_1_fill.sha: FORCE | $(ECO_PATCH) $(TOP_RESULTS)/6_final.odb
-	@$(PYTHON) flow/scripts/stamp.py $@ $(ECO_PATCH) $(TOP_RESULTS)/6_final.odb $(ECO_HOOKS) $(TOP_CONFIG) \
+	@$(PYTHON) flow/scripts/stamp.py $@ $(ECO_PATCH) $(TOP_RESULTS)/6_final.odb $(ECO_HOOKS) $(TOP_CONFIGS) \
 	  --setting "$(TOP_SETTINGS)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/6_1_fill.sha
@@ -484,7 +512,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/6_1_fill.sha
 	head -n 1 $(ECO_DIR)/eco.txt; grep "^cells removed\|^nets routed" $(ECO_DIR)/eco.txt
 
 $(ECO_STAMPS)/6_final.sha: FORCE | $(ECO_RESULTS)/6_1_fill.odb
-	@$(PYTHON) flow/scripts/stamp.py $@ $(ECO_RESULTS)/6_1_fill.odb $(TOP_CONFIG) flow/msch/mesh_rc.tcl \
+	@$(PYTHON) flow/scripts/stamp.py $@ $(ECO_RESULTS)/6_1_fill.odb $(TOP_CONFIGS) flow/msch/mesh_rc.tcl \
 	  $(CHANNEL_DIR)/final.gds --setting "$(TOP_SETTINGS)"
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/6_final.sha
@@ -599,7 +627,7 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_DIR)/spliced.def flow/msch/metal_final.tc
 
 # final report, extraction and GDS, as for any variant of the flow
 $(METAL_STAMPS)/6_final.sha: FORCE | $(METAL_RESULTS)/6_1_fill.odb
-	@$(PYTHON) flow/scripts/stamp.py $@ $(METAL_RESULTS)/6_1_fill.odb $(TOP_CONFIG) flow/msch/mesh_rc.tcl \
+	@$(PYTHON) flow/scripts/stamp.py $@ $(METAL_RESULTS)/6_1_fill.odb $(TOP_CONFIGS) flow/msch/mesh_rc.tcl \
 	  $(CHANNEL_DIR)/final.gds --setting "$(TOP_SETTINGS)"
 
 $(METAL_RESULTS)/6_final.odb: $(METAL_STAMPS)/6_final.sha
@@ -691,7 +719,7 @@ spares-metal-fails: $(METAL_DIR)/final.def $(METAL_DIR)/spare_marks.txt $(METAL_
 group-timing-top: $(TOP_DIR)/placed.def
 	for mode in func shift; do \
 	  TIMING_LIBS="$(SLOW_CELL_LIBS) $(VIEW_SLOW_LIB)" TIMING_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
-	  TIMING_SDC=constraints/msch.$$mode.sdc TIMING_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_SDC=constraints/$(TOP_LEVEL).$$mode.sdc TIMING_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_CMD) flow/scripts/group_timing_top.tcl > $(TOP_TIMING)_groups_$$mode.log 2>&1 || exit 1; \
 	  if grep -q "not found\|does nothing" $(TOP_TIMING)_groups_$$mode.log; then \
 	    grep "not found\|does nothing" $(TOP_TIMING)_groups_$$mode.log; exit 1; fi; \

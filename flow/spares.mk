@@ -8,8 +8,8 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CELL_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-SPARE_MAP_DIR := build/spares/mapping
-SPARE_MAP_FAILS := build/spares/fails
+SPARE_MAP_DIR := build/spares/$(VARIANT)/mapping
+SPARE_MAP_FAILS := build/spares/$(VARIANT)/fails
 SPARE_MAP_FRAGMENT ?= tests/spares/release_1_1_patch.v
 SPARE_MAP_TOP := release_1_1_patch
 SPARE_MAP_RTL := $(SPARE_MAP_DIR)/$(SPARE_MAP_TOP)_rtl.v
@@ -34,7 +34,7 @@ spare_map_count = $(PYTHON) flow/scripts/spare_count.py $(1) --kinds $(SPARE_MAP
 
 # The patch's inputs are not rebuilt after release 1.1, so the fragment is kept under tests/ and this target
 # is only for a new patch.
-SPARE_MAP_ECO_DIR ?= build/msch_eco
+SPARE_MAP_ECO_DIR ?= $(ECO_DIR)
 spare-fragment:
 	$(PYTHON) flow/scripts/patch_fragment.py --netlist $(SPARE_MAP_ECO_DIR)/patched.v \
 	  --patch $(SPARE_MAP_ECO_DIR)/patch.tcl --lib $(SPARE_MAP_LIBS) --module $(SPARE_MAP_TOP) \

@@ -155,13 +155,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the starting utilization")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="the flow's settings, the variant's last")
     args = parser.parse_args()
 
     failures = Failures()
     masters = read_lefs(args.lef)
     design = read_def(args.def_path)
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     units = design["units"]
     die = design["die"]
     components = design["components"]
@@ -182,15 +184,21 @@ def main():
     row_height = sorted({row[1] for row in rows})[1] - sorted({row[1] for row in rows})[0]
     core = (core[0], core[1], core[2], core[3] + row_height)
 
-    # fixed outline
-    fixed = (round(float(settings["FLOORPLAN_CORE_WIDTH"]) * units),
-             round(float(settings["FLOORPLAN_CORE_HEIGHT"]) * units))
+    # outline
+    # A fixed core must be the one set; a core sized from the netlist keeps the set aspect ratio within a row.
+    size = (core[2] - core[0], core[3] - core[1])
     margin = (int(settings["FLOORPLAN_MARGIN_SITES"]) * site_width, int(settings["FLOORPLAN_MARGIN_ROWS"]) * row_height)
-    failures.check((core[2] - core[0], core[3] - core[1]) == fixed,
-                   f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um, "
-                   f"not the fixed {fixed[0] / units:.3f} x {fixed[1] / units:.3f}")
-    failures.check(die == (0, 0, fixed[0] + 2 * margin[0], fixed[1] + 2 * margin[1]) and core[:2] == margin,
-                   f"die {die} does not hold the fixed core inside its margins")
+    if "FLOORPLAN_CORE_WIDTH" in settings:
+        fixed = (round(float(settings["FLOORPLAN_CORE_WIDTH"]) * units),
+                 round(float(settings["FLOORPLAN_CORE_HEIGHT"]) * units))
+        failures.check(size == fixed, f"core {size[0] / units:.3f} x {size[1] / units:.3f} um, "
+                       f"not the fixed {fixed[0] / units:.3f} x {fixed[1] / units:.3f}")
+    else:
+        aspect = float(settings["FLOORPLAN_ASPECT_RATIO"])
+        failures.check(abs(size[1] - aspect * size[0]) < row_height,
+                       f"core {size[0] / units:.3f} x {size[1] / units:.3f} um, not {aspect} high for its width")
+    failures.check(die == (0, 0, size[0] + 2 * margin[0], size[1] + 2 * margin[1]) and core[:2] == margin,
+                   f"die {die} does not hold the core inside its margins")
     figures["die_area_um2"] = (die[2] - die[0]) * (die[3] - die[1]) / units / units
 
     # starting utilization
@@ -322,7 +330,8 @@ def main():
     step = patterns[0][2]
     used = {start + index * step for start, count, _ in patterns for index in range(count)}
     first = min(used) - kept * step
-    full = set(range(first % step, die[3], step))
+    # a track needs half a pitch of room below the die's top edge
+    full = set(range(first % step, die[3] - step // 2 + 1, step))
     free = sorted(full - used)
     share = len(free) / len(full)
     figures["kept_track_share"] = share

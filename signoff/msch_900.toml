@@ -1,34 +1,34 @@
-include = ["signoff/msch_900.limits.toml", "signoff/msch.sources.toml"]
+include = ["signoff/msch_900.limits.toml", "signoff/msch_900.sources.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
-channel_views = "build/handoff/msch_channel"
+channel_views = "build/handoff/msch_channel_900"
 
 # the partition enters by its signed-off views, written from its own sign-off run
 [files]
-synth = "build/msch/synth/msch.v"
-def = "build/msch/final.def"
-gds = "build/msch/final.gds"
+synth = "build/msch_900/synth/msch.v"
+def = "build/msch_900/final.def"
+gds = "build/msch_900/final.gds"
 
 [[macro]]
 name = "msch_channel"
-lef = "$channel_views/msch_channel.lef"
-gds = "build/msch_channel/final.gds"
-lib = { slow = "$channel_views/msch_channel_ss.lib", typical = "$channel_views/msch_channel_tt.lib", fast = "$channel_views/msch_channel_ff.lib" }
+lef = "$channel_views/msch_channel_900.lef"
+gds = "build/msch_channel_900/final.gds"
+lib = { slow = "$channel_views/msch_channel_900_ss.lib", typical = "$channel_views/msch_channel_900_tt.lib", fast = "$channel_views/msch_channel_900_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
-lib = { typical = "build/msch_channel/macros/fakeregfile_64x64.lib" }
+lib = { typical = "build/msch_channel_900/macros/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"
-sdc = ["constraints/msch.func.sdc"]
+sdc = ["constraints/msch_900.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/msch.shift.sdc"]
+sdc = ["constraints/msch_900.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,22 +2,22 @@ include = "signoff/msch_channel_900.limits.toml"
 design = "designs/msch_channel.json"
 
 [files]
-synth = "build/msch_channel/synth/msch_channel.v"
-def = "build/msch_channel/final.def"
-gds = "build/msch_channel/final.gds"
+synth = "build/msch_channel_900/synth/msch_channel.v"
+def = "build/msch_channel_900/final.def"
+gds = "build/msch_channel_900/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
-lib = { typical = "build/msch_channel/macros/fakeregfile_64x64.lib" }
+lib = { typical = "build/msch_channel_900/macros/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"
-sdc = ["constraints/msch_channel.func.sdc"]
+sdc = ["constraints/msch_channel_900.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/msch_channel.shift.sdc"]
+sdc = ["constraints/msch_channel_900.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

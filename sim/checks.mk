@@ -1,6 +1,6 @@
 # Scan flush and four-state reset checks, included by the top-level Makefile after flow/flow.mk and flow/msch.mk.
 
-CHECK_DIR := build/checks
+CHECK_DIR := build/checks/$(VARIANT)
 CHECK_SEED ?= 1
 CHECK_REMOVED_CELLS := TAPCELL* FILLER* DECAP*
 CHECK_SRAM_MODEL := rtl/macros/$(CHANNEL_SRAM).v
@@ -11,11 +11,11 @@ check_period = $(shell $(PYTHON) -c "import json; print([c['period_ns'] for c in
 
 # the block's RTL and the ID register value of the revision under check, in hexadecimal, for the RTL and the netlist
 # run
-CHECK_TOP_DESIGN ?= design.json
-CHECK_BLOCK_ID ?= 4d530200
+CHECK_TOP_DESIGN ?= $(TOP_DESIGN)
+CHECK_BLOCK_ID ?= $(BLOCK_ID)
 
 # the core clock of the four-state runs, from the design files
-CHANNEL_XCHECK_ARGS = +period_ns=$(call check_period,designs/msch_channel.json)
+CHANNEL_XCHECK_ARGS = +period_ns=$(call check_period,$(CHANNEL_DESIGN))
 BLOCK_XCHECK_ARGS = +id=$(CHECK_BLOCK_ID) +period_ns=$(call check_period,$(CHECK_TOP_DESIGN))
 
 # cell models
@@ -108,13 +108,13 @@ scan-flush-top: $(BLOCK_GATES) $(BLOCK_CHAINS) check-cell-models
 # four-state reset, on the RTL and on the final netlist
 xcheck-channel: $(CHANNEL_GATES) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/xcheck_channel_rtl.log,XCHECK,msch_channel_xcheck_tb,\
-	  $(CHANNEL_XCHECK_BENCH) $(call check_rtl,designs/msch_channel.json) $(CHECK_RTL_SRAM_MODELS),$(CHANNEL_XCHECK_ARGS))
+	  $(CHANNEL_XCHECK_BENCH) $(call json_defines,$(CHANNEL_DESIGN)) $(call check_rtl,$(CHANNEL_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(CHANNEL_XCHECK_ARGS))
 	$(call sim_check,$(CHECK_DIR)/xcheck_channel_netlist.log,XCHECK,msch_channel_xcheck_tb,\
 	  $(CHANNEL_XCHECK_BENCH) $(CHANNEL_GATES),$(CHANNEL_XCHECK_ARGS))
 
 xcheck-top: $(BLOCK_GATES) check-cell-models
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_rtl.log,XCHECK,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
+	  $(BLOCK_XCHECK_BENCH) $(call json_defines,$(CHECK_TOP_DESIGN)) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_netlist.log,XCHECK,msch_xcheck_tb,\
 	  $(BLOCK_XCHECK_BENCH) $(BLOCK_GATES),$(BLOCK_XCHECK_ARGS))
 
@@ -125,9 +125,9 @@ sim-checks: scan-flush-channel scan-flush-top xcheck-channel xcheck-top
 xcheck-rtl: check-cell-models
 	@mkdir -p $(CHECK_DIR)
 	$(call sim_check,$(CHECK_DIR)/xcheck_channel_rtl.log,XCHECK,msch_channel_xcheck_tb,\
-	  $(CHANNEL_XCHECK_BENCH) $(call check_rtl,designs/msch_channel.json) $(CHECK_RTL_SRAM_MODELS),$(CHANNEL_XCHECK_ARGS))
+	  $(CHANNEL_XCHECK_BENCH) $(call json_defines,$(CHANNEL_DESIGN)) $(call check_rtl,$(CHANNEL_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(CHANNEL_XCHECK_ARGS))
 	$(call sim_check,$(CHECK_DIR)/xcheck_top_rtl.log,XCHECK,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
+	  $(BLOCK_XCHECK_BENCH) $(call json_defines,$(CHECK_TOP_DESIGN)) $(call check_rtl,$(CHECK_TOP_DESIGN)) $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
 
 # bad inputs
 # The flush must fail on a partition whose 2000th scan flop has its SI pin cut, and on a block whose link from
@@ -167,7 +167,7 @@ xcheck-top-fails: $(BLOCK_GATES) check-cell-models
 	sed 's/^\( *reset_n *<= *\)reset_stage;/\1reset_n;/' rtl/msch_channel.sv > $(BAD_DIR)/rtl/msch_channel.sv
 	! cmp -s rtl/msch_channel.sv $(BAD_DIR)/rtl/msch_channel.sv
 	$(call sim_fails,$(BAD_DIR)/xcheck_top_rtl.log,xcheck: cycle .* cmd_valid x,msch_xcheck_tb,\
-	  $(BLOCK_XCHECK_BENCH) \
+	  $(BLOCK_XCHECK_BENCH) $(call json_defines,$(CHECK_TOP_DESIGN)) \
 	  $(patsubst rtl/msch_channel.sv,$(BAD_DIR)/rtl/msch_channel.sv,$(call check_rtl,$(CHECK_TOP_DESIGN))) \
 	  $(CHECK_RTL_SRAM_MODELS),$(BLOCK_XCHECK_ARGS))
 	awk '/^ SDFH/ { inside = ($$2 == "\\reset_n$$_DFF_P_") } inside && !cut && sub(/\.D\(/, ".D(cut_") { cut = 1 } 1' \

@@ -6,12 +6,16 @@ export DESIGN_NICKNAME = msch
 export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export TOP_SCRIPTS = $(PROJECT_ROOT)/flow/msch
-export TOP_BUILD ?= $(PROJECT_ROOT)/build/msch
+export VARIANT ?= 900
+export CHANNEL_LEVEL ?= msch_channel_$(VARIANT)
+export TOP_LEVEL ?= msch_$(VARIANT)
+export TOP_BUILD ?= $(PROJECT_ROOT)/build/$(TOP_LEVEL)
+export CHANNEL_BUILD ?= $(PROJECT_ROOT)/build/$(CHANNEL_LEVEL)
 
 # design
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/msch.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/msch.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/$(TOP_LEVEL).func.sdc
 export SCAN_EN_FREE = 1
 
 # libraries
@@ -19,16 +23,16 @@ export SCAN_EN_FREE = 1
 export TOP_VIEWS ?= $(TOP_BUILD)/abstract
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(TOP_VIEWS)/msch_channel.lef
-export ADDITIONAL_LIBS = $(TOP_VIEWS)/msch_channel_ss.lib
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/msch_channel/final.gds
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(CHANNEL_LEVEL).lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(CHANNEL_LEVEL)_ss.lib
+export ADDITIONAL_GDS = $(CHANNEL_BUILD)/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners
 # Setup is repaired at SS, hold at SS and FF, each with the partition's view of that corner.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/msch_channel_ss.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/msch_channel_ff.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/$(CHANNEL_LEVEL)_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/$(CHANNEL_LEVEL)_ff.lib
 
 # floorplan
 # Sizes in um: the strip along the north and south edges for the port buffers, the spine between the rows, the
@@ -90,6 +94,8 @@ export SPARE_AREA = spine
 export SPARE_PITCH_X = 16
 export SPARE_PITCH_Y = 16
 export SPARE_DENSE = u_apb_regs.* 4 SPARE_GATE_CLUSTER u_batch_ctrl.* 1 SPARE_CLUSTER
+# the variant's own settings
+include $(PROJECT_ROOT)/flow/msch/$(VARIANT).mk
 
 # clock tree
 # The trunk and the spine taps are the block's own (clock_trunk.tcl); the tree builder grows the trees under the
@@ -103,7 +109,7 @@ export CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_STAGE = 32
-export CLOCK_VIEW_LIB = $(TOP_VIEWS)/msch_channel_ss.lib
+export CLOCK_VIEW_LIB = $(TOP_VIEWS)/$(CHANNEL_LEVEL)_ss.lib
 export CLOCK_TREE_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_TREE_MAX_SKEW = 0
 export HOLD_SLACK_MARGIN = 10

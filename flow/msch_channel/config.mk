@@ -5,14 +5,15 @@ export DESIGN_NICKNAME = msch_channel
 
 export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
-export CHANNEL_BUILD ?= $(PROJECT_ROOT)/build/msch_channel
+export VARIANT ?= 900
+export CHANNEL_LEVEL ?= msch_channel_$(VARIANT)
+export CHANNEL_BUILD ?= $(PROJECT_ROOT)/build/$(CHANNEL_LEVEL)
 
 # design
-export ENTRIES ?= 3
-export CHANNEL_SRAM = $(if $(filter 5 6,$(ENTRIES)),fakeregfile_128x64,fakeregfile_64x64)
+export CHANNEL_SRAM ?= fakeregfile_64x64
 export SYNTH_NETLIST_FILES = $(CHANNEL_BUILD)/synth/msch_channel.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/msch_channel.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/$(CHANNEL_LEVEL).func.sdc
 export SCAN_EN_FREE = 1
 
 # libraries
@@ -31,10 +32,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # floorplan
-# The core is release 1.3's, which synthesis sized at 52% utilization. It stays fixed, and the floorplan check
-# holds the netlist to that starting utilization on it.
-export FLOORPLAN_CORE_WIDTH = 90.396
-export FLOORPLAN_CORE_HEIGHT = 85.050
+# The core of each variant is set in its own file.
+include $(PROJECT_ROOT)/flow/msch_channel/$(VARIANT).mk
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_MARGIN_SITES = 20
 export FLOORPLAN_MARGIN_ROWS = 4
@@ -44,6 +43,7 @@ export KEPT_TRACK_LAYER = M6
 export KEPT_BAND_PERIOD = 80
 export KEPT_BAND_TRACKS = 16
 export MACRO_ROWS_HALO_X = 2
+export SRAM_PIN_TRACK_OFFSET = 0.017
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,6 @@
-# fixed core and die
-# The core keeps its size whatever synthesis gives, so the partition's outline and the block's abstract stay put.
+# core and die
+# A fixed core keeps its size whatever synthesis gives, so the partition's outline and the block's abstract stay
+# put. Without one, the core holds the netlist's cells and macros at the starting utilization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,8 +23,15 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width $::env(FLOORPLAN_CORE_WIDTH)
-set core_height $::env(FLOORPLAN_CORE_HEIGHT)
+if {[info exists ::env(FLOORPLAN_CORE_WIDTH)]} {
+  set core_width $::env(FLOORPLAN_CORE_WIDTH)
+  set core_height $::env(FLOORPLAN_CORE_HEIGHT)
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
+  set aspect $::env(FLOORPLAN_ASPECT_RATIO)
+  set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+  set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+}
 foreach {size step} [list $core_width $site_width $core_height $row_height] {
   if {abs($size / $step - round($size / $step)) > 1e-6} {
     error "floorplan size: $size um is not a whole number of $step um steps"

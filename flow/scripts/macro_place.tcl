@@ -12,6 +12,14 @@ if {[llength $macros] != 2} {
 
 set track_pitch [[[ord::get_db] getTech] findLayer M4]
 set track_pitch [expr {[$track_pitch getPitch]}]
+
+# pin column of the east SRAM
+# Its pins are 24 nm long on the west edge, and its M4 supply rails start 24 nm behind them. Where no M3 track
+# crosses the pins, the router reaches them from the next track inside the SRAM and shorts its rails, so the SRAM
+# moves west by the least distance that puts an M3 track SRAM_PIN_TRACK_OFFSET behind the pins' outer end.
+set m3_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] m3_origin - m3_step
+set pin_track [expr {round($::env(SRAM_PIN_TRACK_OFFSET) * $dbu)}]
 foreach inst $macros side {west east} {
   set master [$inst getMaster]
   set top [$core yMax]
@@ -21,6 +29,7 @@ foreach inst $macros side {west east} {
     set orientation MY
   } else {
     set x [expr {[$core xMax] - [$master getWidth]}]
+    set x [expr {$x - (($x + $pin_track - $m3_origin) % $m3_step + $m3_step) % $m3_step}]
     set orientation R0
   }
   $inst setOrient $orientation

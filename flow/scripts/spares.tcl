@@ -114,6 +114,18 @@ set pitch_x [expr {round($::env(SPARE_PITCH_X) * $dbu)}]
 set pitch_y [expr {$::env(SPARE_AREA) eq "spine" ? $area_high - $area_low : round($::env(SPARE_PITCH_Y) * $dbu)}]
 set points [spare_grid $logic [$core xMin] $area_low $pitch_x $pitch_y]
 
+# every box of the area
+# With SPARE_EVERY_BOX set, a box whose middle lies in the area gets a cluster though it holds no logic yet, because
+# timing repair after placement may still put port and repair buffers there.
+if {[info exists ::env(SPARE_EVERY_BOX)] && $::env(SPARE_EVERY_BOX)} {
+  set points {}
+  for {set y [expr {$area_low + $pitch_y / 2}]} {$y <= $area_high} {incr y $pitch_y} {
+    for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x <= [$core xMax]} {incr x $pitch_x} {
+      lappend points [list $x $y]
+    }
+  }
+}
+
 # more clusters in the grid boxes that hold the most registers of the units where changes are expected, around
 # the centre of those registers, each of the mix that its unit names
 set x0 [$core xMin]

@@ -1,0 +1,1 @@
+# top settings of the 900 MHz grade: none beyond the common ones
