@@ -10,8 +10,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import msch_ref as ref  # noqa: E402
 
+# The first MARKING_BASE vectors fit the base's three entries per bank. The rest hold four to six requests in some
+# bank and are cases of the six-entry derivative only, the first MARKING_DEEP_DIRECTED of them directed.
 ENTRIES = 3
+DEEP_ENTRIES = 6
 SLOTS = ref.BANKS * ENTRIES
+MARKING_BASE = 128
+MARKING_DEEP = 32
+MARKING_DEEP_DIRECTED = 12
 # a line keeps room for 64 requests whatever ENTRIES is
 FIELDS = 64
 SEED = 20240601
@@ -55,13 +61,13 @@ def marking_line(requests, cap):
     return text
 
 
-def fill(rng, count, banks, sources):
+def fill(rng, count, banks, sources, entries=ENTRIES):
     requests = []
     per_bank = [0] * ref.BANKS
     while len(requests) < count:
         bank = rng.choice(banks)
-        if per_bank[bank] == ENTRIES:
-            if all(per_bank[b] == ENTRIES for b in banks):
+        if per_bank[bank] == entries:
+            if all(per_bank[b] == entries for b in banks):
                 break
             continue
         per_bank[bank] += 1
@@ -83,7 +89,40 @@ def marking_vectors(rng):
         banks = rng.sample(range(ref.BANKS), rng.choice([1, 2, 4, 16]))
         sources = rng.sample(range(ref.SOURCES), rng.choice([1, 2, 4, 16]))
         cases.append((fill(rng, count, banks, sources), rng.randrange(1, 8)))
+
+    # deeper queues
+    mixed = [(0, 1)] * 6 + [(1, 2), (1, 1)] * 2 + [(1, 2), (2, 3), (2, 1), (2, 3), (2, 3)]
+    cases += [
+        ([(2, 0)] * 6, 4),
+        ([(2, 0)] * 6, 7),
+        ([(9, 3)] * 5, 5),
+        ([(4, 1), (4, 2), (4, 1), (4, 1)], 2),
+        (mixed, 3),
+        ([(b, 5) for b in range(10) for _ in range(DEEP_ENTRIES)], 7),
+        ([(b, b % 2) for b in range(12) for _ in range(5)], 2),
+        ([(b, s) for b in range(16) for s in (6, 6, 7, 6)], 3),
+    ]
+
+    # full banks whose youngest source is one bit away from each of four older ones, at cap 1
+    for first in (0, 8):
+        for youngest in (0x0, 0xF):
+            sources = [youngest ^ 1, youngest ^ 2, youngest ^ 4, youngest ^ 8, youngest ^ 0xF, youngest]
+            cases.append(([(b, s) for b in range(first, first + 8) for s in sources], 1))
+    while len(cases) < MARKING_BASE + MARKING_DEEP:
+        count = rng.randrange(2 * DEEP_ENTRIES, FIELDS + 1)
+        banks = rng.sample(range(ref.BANKS), rng.choice([1, 2, 4, 10]))
+        sources = rng.sample(range(ref.SOURCES), rng.choice([1, 2, 4, 16]))
+        requests = fill(rng, count, banks, sources, DEEP_ENTRIES)
+        if largest_bank_count(requests) > ENTRIES:
+            cases.append((requests, rng.randrange(1, 8)))
     return [marking_line(requests, cap) for requests, cap in cases]
+
+
+def largest_bank_count(requests):
+    per_bank = [0] * ref.BANKS
+    for bank, _ in requests:
+        per_bank[bank] += 1
+    return max(per_bank)
 
 
 def main():

@@ -25,7 +25,10 @@ CAP_OFFSET = 0x004
 TIMEOUT_OFFSET = 0x008
 TIMING0_OFFSET = 0x00C
 TIMING1_OFFSET = 0x010
-ID_VALUE = 0x4D530200
+
+# entries per bank queue of each product and its ID: the base (revision 2.0) and the six-entry derivative, whose
+# bits 15:8 hold 0xE6 and bits 7:0 its revision
+BLOCK_IDS = {3: 0x4D530200, 6: 0x4D53E600}
 
 # fields from bit 0 up
 TIMING0_FIELDS = ("tRCD", "tRP", "tRAS", "tRRD", "tFAW")
@@ -165,10 +168,17 @@ def timing_fields(fields, word):
     return {name: word >> PARAMETER_BITS * position & mask for position, name in enumerate(fields)}
 
 
-def reset_registers():
+def block_id(entries):
+    """ID register of the product with this many entries per bank queue."""
+    if entries not in BLOCK_IDS:
+        raise ValueError(f"no product has {entries} entries per bank")
+    return BLOCK_IDS[entries]
+
+
+def reset_registers(entries=3):
     """Read data of ID and the writable registers after an APB reset, by offset."""
     return {
-        ID_OFFSET: ID_VALUE,
+        ID_OFFSET: block_id(entries),
         CAP_OFFSET: CAP_RESET,
         TIMEOUT_OFFSET: TIMEOUT_RESET,
         TIMING0_OFFSET: timing_word(TIMING0_FIELDS, TIMING_RESET),

@@ -1,4 +1,5 @@
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -216,6 +217,38 @@ def test_id_reads_revision_2_0():
     value = ref.reset_registers()[ref.ID_OFFSET]
     assert value == 0x4D530200
     assert (value >> 8 & 0xFF, value & 0xFF) == (2, 0)
+    assert ref.block_id(3) == value
+
+
+def test_six_entry_derivative_id_names_it_in_bits_15_to_8():
+    value = ref.reset_registers(6)[ref.ID_OFFSET]
+    assert value == 0x4D53E600
+    assert (value >> 16, value >> 8 & 0xFF, value & 0xFF) == (0x4D53, 0xE6, 0)
+    assert ref.block_id(6) == value
+
+
+def test_ids_differ_only_in_the_variant_and_revision_byte():
+    assert ref.block_id(3) >> 16 == ref.block_id(6) >> 16 == 0x4D53
+    assert ref.block_id(3) != ref.block_id(6)
+
+
+def test_entry_count_without_a_product_has_no_id():
+    for entries in (0, 4, 5, 7):
+        with pytest.raises(ValueError):
+            ref.block_id(entries)
+
+
+def test_ids_match_the_rtl_package():
+    package = (Path(__file__).resolve().parent.parent / "rtl" / "msch_pkg.sv").read_text()
+    literals = {int(word.replace("_", ""), 16) for word in re.findall(r"32'h([0-9a-fA-F_]+)", package)}
+    assert {ref.block_id(3), ref.block_id(6)} <= literals
+
+
+def test_register_words_after_reset_match_at_both_depths():
+    base = ref.reset_registers(3)
+    derivative = ref.reset_registers(6)
+    assert set(base) == set(derivative)
+    assert all(base[offset] == derivative[offset] for offset in base if offset != ref.ID_OFFSET)
 
 
 def test_register_words_after_reset():
@@ -268,9 +301,11 @@ def test_marking_vector_fields_decode():
     assert line[:3] == "103"
 
 
-def test_marking_vectors_fit_the_design_queues():
+def marking_depths():
+    """Largest number of requests in one bank, for each committed marking vector."""
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
     lines = [line for line in (cases / "marking.hex").read_text().splitlines() if not line.startswith("//")]
+    depths = []
     for line in lines:
         count = int(line[1:3], 16)
         fields = line[3:3 + 2 * generate_cases.FIELDS]
@@ -278,4 +313,19 @@ def test_marking_vectors_fit_the_design_queues():
         per_bank = [0] * 16
         for request in requests:
             per_bank[int(request[0], 16)] += 1
-        assert max(per_bank) <= generate_cases.ENTRIES
+        depths.append(max(per_bank))
+    return depths
+
+
+def test_marking_vectors_fit_the_design_queues():
+    depths = marking_depths()
+    assert len(depths) == generate_cases.MARKING_BASE + generate_cases.MARKING_DEEP
+    assert max(depths[:generate_cases.MARKING_BASE]) <= generate_cases.ENTRIES
+    assert max(depths) <= generate_cases.DEEP_ENTRIES
+
+
+def test_deep_marking_vectors_hold_four_to_six_requests_in_a_bank():
+    depths = marking_depths()[generate_cases.MARKING_BASE:]
+    assert min(depths) > generate_cases.ENTRIES
+    directed = depths[:generate_cases.MARKING_DEEP_DIRECTED]
+    assert set(range(generate_cases.ENTRIES + 1, generate_cases.DEEP_ENTRIES + 1)) <= set(directed)

@@ -234,9 +234,9 @@ module msch_channel_model #(
     for (int b = 0; b < 16; b++)
       if (eligible[b] && (w_cmd[ch][b] == RD || w_cmd[ch][b] == WR)) begin
         for (int a = 0; a < 16; a++)
-          if (a != b && winner_before(ch, a, b) &&
-              ((w_cmd[ch][b] == RD && holds_write[a]) || (w_cmd[ch][b] == WR && holds_read[a])))
-            eligible[b] = 0;
+          if (a != b && ((w_cmd[ch][b] == RD && holds_write[a]) || (w_cmd[ch][b] == WR && holds_read[a])))
+            if (winner_before(ch, a, b))
+              eligible[b] = 0;
         if (!eligible[b])
           cover_hold[ch]++;
       end

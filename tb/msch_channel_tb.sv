@@ -2,7 +2,7 @@
 
 module msch_channel_tb;
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = msch_pkg::QUEUE_ENTRIES;
   localparam int REQUESTS = 8192;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int SPINE_DELAY = 4;
@@ -164,7 +164,10 @@ module msch_channel_tb;
 
   // marking vectors of the reference model: cap, request count, 64 requests of bank and source, marks, largest and
   // total load per source
-  localparam int MARKING_VECTORS = 128;
+  // Vectors from MARKING_DEEP on hold four to six requests in some bank, so only a queue that deep replays them.
+  localparam int MARKING_VECTORS = 160;
+  localparam int MARKING_DEEP = 128;
+  localparam int MARKING_DEEP_DIRECTED = 12;
   logic [779:0] marking_vector [MARKING_VECTORS];
 
   // bench random numbers: one generator per process, so that every simulator draws the same sequence
@@ -250,6 +253,7 @@ module msch_channel_tb;
   int          sb_issue  [REQUESTS];
   int          replay_mark [REQUESTS];
   int          replayed = 0;
+  int          replayed_depth [ENTRIES + 1];
   int          next_id = 0;
   int          accepted = 0;
   int          issued = 0;
@@ -752,17 +756,17 @@ module msch_channel_tb;
     // accept rate into empty queues
     spine_auto <= 1;
     gen_round_robin <= 1;
-    gen_limit <= 48;
+    gen_limit <= 16 * ENTRIES;
     gen_sent <= 0;
     gen_next_bank <= 0;
     first_accept <= -1;
     wait_cycles(1);
     traffic(100, 16'hffff, 1, 0);
-    wait_cycles(80);
-    accept_interval = real'(last_accept - first_accept) / 47.0;
+    wait_cycles(16 * ENTRIES + 32);
+    accept_interval = real'(last_accept - first_accept) / real'(16 * ENTRIES - 1);
     $display("FIGURE accept_interval %0.2f", accept_interval);
     checks++;
-    if (accepted < 48 || accept_interval > 1.0)
+    if (accepted < 16 * ENTRIES || accept_interval > 1.0)
       fail($sformatf("accept_interval %0.2f over %0d requests, limit 1.0", accept_interval, accepted));
     drain("accept burst");
     gen_limit <= 0;
@@ -870,6 +874,18 @@ module msch_channel_tb;
     traffic(60, 16'hffff, 2, 50);
     wait_cycles(500);
     drain("same-cycle cases");
+
+    // a request written in the PRE cycle of its bank: bank 3 open to row 2a, then a conflict and one more request
+    // two cycles apart, so that the second arrives as the conflict's PRE fires
+    spine_auto <= 0;
+    queue_request(3, 18'h2a, 4, 0, 7, cycle);
+    wait_cycles(80);
+    written_before = model.cover_write_in_pre[0];
+    queue_request(3, 18'h2b, 5, 0, 7, cycle + 1);
+    queue_request(3, 18'h2b, 6, 1, 7, cycle + 3);
+    wait_cycles(40);
+    require(model.cover_write_in_pre[0] - written_before, "request written in the PRE cycle of a row conflict");
+    drain("pre cycle");
     require(model.cover_mark_with_write[0], "mark in the cycle of an arrival");
     require(model.cover_mark_with_issue[0], "mark in the cycle of an issue");
     require(model.cover_rank_with_write[0], "rank update in the cycle of an arrival");
@@ -878,6 +894,8 @@ module msch_channel_tb;
 
   task automatic run_cap();
     int reports_before;
+    int held;
+    int depth;
 
     // full queues in every bank, frozen by a refused command, marked at cap 1, 2 and 7; partial issues between
     // rounds put younger requests into lower slots
@@ -891,7 +909,7 @@ module msch_channel_tb;
       be_ready_percent <= 8'd0;
       gen_next_bank <= 5 * round;
       traffic(100, 16'hffff, 2, 30);
-      wait_cycles(70);
+      wait_cycles(16 * ENTRIES + 22);
       force_mark_cycle <= cycle + 1;
       wait_cycles(8);
       cfg_cap <= (round % 2 == 0) ? 3'd7 : 3'd1;
@@ -919,18 +937,156 @@ module msch_channel_tb;
     wait_cycles(800);
     drain("cap");
 
-    // the directed marking vectors and every eleventh random one
+    // the directed marking vectors and every eleventh random one, each where the queues can hold it
     traffic(0, 16'hffff, 2, 30);
     spine_auto <= 0;
     wait_cycles(1);
     $readmemh("tests/cases/marking.hex", marking_vector);
     replayed = 0;
+    held = 0;
+    for (int d = 0; d <= ENTRIES; d++)
+      replayed_depth[d] = 0;
     for (int index = 0; index < MARKING_VECTORS; index++)
-      if (index < 6 || index % 11 == 7)
-        replay_marking(index);
-    $display("marking vectors replayed: %0d", replayed);
+      if (index < 6 || (index >= MARKING_DEEP && index < MARKING_DEEP + MARKING_DEEP_DIRECTED) || index % 11 == 7) begin
+        depth = bank_depth(marking_vector[index]);
+        if (depth > ENTRIES) begin
+          held++;
+        end else begin
+          replay_marking(index);
+          replayed_depth[depth]++;
+        end
+      end
+    $display("marking vectors replayed: %0d, held back for deeper queues: %0d", replayed, held);
     require(replayed - 16, "marking vectors replayed");
+    for (int d = 4; d <= ENTRIES; d++)
+      require(replayed_depth[d], $sformatf("marking vector with %0d requests in a bank", d));
+
+    // the top slot's entry older than every other, one source bit apart from them, each bank a different bit and
+    // polarity in each round
+    for (int round = 0; round < 8; round++)
+      top_slot_oldest(round);
   endtask
+
+  // Every bank fills and issues all but its youngest request, whose row differs, and is blocked by the back end
+  // before that request's PRE, which a long tRTP delays. New requests then fill the lower slots, and marks at caps 1
+  // to ENTRIES - 1 count each of them behind the top slot's entry only if a source bit is read wrong.
+  task automatic top_slot_oldest(input int round);
+    localparam int FILLER = 5;
+    logic [63:0] ranks;
+    logic [15:0] held_banks;
+    int first;
+    int waited;
+    int top_source [16];
+    int new_source [16];
+
+    for (int b = 0; b < 16; b++) begin
+      int bit_index;
+      bit_index = (b + round) % 4;
+      top_source[b] = ((b + round) % 8 < 4) ? 0 : 15;
+      new_source[b] = top_source[b] ^ (1 << bit_index);
+    end
+    for (int s = 0; s < 16; s++)
+      ranks[4 * s +: 4] = 4'((s == FILLER) ? 0 : (s < FILLER) ? s + 1 : s);
+    force_rank_value <= ranks;
+    force_rank_cycle <= cycle + 1;
+    set_timing(timing_word(17, 17, 39, 5, 19, 4, 32, 40, 12, 12), 300);
+    be_block_hold <= 16'hffff;
+    be_block_request <= 16'hffff;
+    wait_cycles(1);
+    be_block_request <= 16'h0000;
+    waited = 0;
+    while (bank_blocked !== 16'hffff && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (bank_blocked !== 16'hffff)
+      fail($sformatf("top slot round %0d: banks not all blocked", round));
+
+    // fillers, then the top slot's request; the directed list holds 64 requests
+    while (directed_count > 0 || req_valid)
+      wait_cycles(1);
+    first = next_id;
+    for (int b = 0; b < 16; b++) begin
+      for (int i = 0; i < ENTRIES - 1; i++)
+        queue_request(b, 18'h300 + b, i, 0, FILLER, cycle);
+      queue_request(b, 18'h340 + b, ENTRIES - 1, 0, top_source[b], cycle);
+      while (directed_count > 32)
+        wait_cycles(1);
+    end
+    while (directed_count > 0 || req_valid)
+      wait_cycles(1);
+    wait_cycles(4);
+
+    // each bank blocked again once its fillers have issued
+    be_block_hold <= 16'h0000;
+    held_banks = '0;
+    waited = 0;
+    while (held_banks != 16'hffff && waited < 3000) begin
+      logic [15:0] newly;
+      newly = '0;
+      for (int b = 0; b < 16; b++) begin
+        bit done;
+        done = !held_banks[b];
+        for (int i = 0; i < ENTRIES - 1; i++)
+          if (sb_state[first + ENTRIES * b + i] != ISSUED)
+            done = 0;
+        newly[b] = done;
+      end
+      held_banks = held_banks | newly;
+      be_block_hold <= held_banks;
+      be_block_request <= newly;
+      wait_cycles(1);
+      waited++;
+    end
+    be_block_request <= 16'h0000;
+    waited = 0;
+    while (bank_blocked !== 16'hffff && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (held_banks != 16'hffff || bank_blocked !== 16'hffff)
+      fail($sformatf("top slot round %0d: fillers of banks %h not issued", round, ~held_banks));
+    for (int b = 0; b < 16; b++)
+      require(sb_state[first + ENTRIES * b + ENTRIES - 1] == OUTSTANDING,
+              $sformatf("top slot round %0d: bank %0d keeps its youngest request", round, b));
+
+    // new requests in the lower slots, then a mark at every cap that divides them
+    for (int b = 0; b < 16; b++) begin
+      for (int i = 0; i < ENTRIES - 1; i++)
+        queue_request(b, 18'h340 + b, i, 1, new_source[b], cycle);
+      while (directed_count > 32)
+        wait_cycles(1);
+    end
+    while (directed_count > 0 || req_valid)
+      wait_cycles(1);
+    wait_cycles(4);
+    for (int cap = 1; cap < ENTRIES; cap++) begin
+      cfg_cap <= 3'(cap);
+      wait_cycles(2);
+      force_mark_cycle <= cycle + 1;
+      wait_cycles(12);
+    end
+    be_block_hold <= 16'h0000;
+    set_timing(TIMING_RESET, 300);
+    drain($sformatf("top slot round %0d", round));
+  endtask
+
+  function automatic int bank_depth(input logic [779:0] vector);
+    int per_bank [16];
+    int count;
+    int depth;
+    for (int b = 0; b < 16; b++)
+      per_bank[b] = 0;
+    count = int'(vector[775:768]);
+    for (int i = 0; i < count && i < 64; i++)
+      per_bank[vector[256 + 8 * i + 4 +: 4]]++;
+    depth = 0;
+    for (int b = 0; b < 16; b++)
+      depth = (per_bank[b] > depth) ? per_bank[b] : depth;
+    return depth;
+  endfunction
 
   // every bank is held by the back end while the queue is built, so nothing issues before the mark
   task automatic replay_marking(input int index);

@@ -41,7 +41,7 @@ module msch_tb;
   int source_total = 16;
   int field_total = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D530200;
+  localparam logic [31:0] ID_VALUE = msch_pkg::BLOCK_ID;
   localparam logic [29:0] TIMING0_RESET = {6'd19, 6'd5, 6'd39, 6'd17, 6'd17};
   localparam logic [29:0] TIMING1_RESET = {6'd12, 6'd12, 6'd7, 6'd32, 6'd4};
 
@@ -2041,6 +2041,8 @@ module msch_tb;
     int barred [16];
     int barred_by [16];
     int bars [16];
+    int bank_first [16];
+    int live_next [LIVE];
     int last_free;
     bit undecided;
     bit unknown;
@@ -2051,6 +2053,18 @@ module msch_tb;
     if (batch_unknown[k] || class_count[bslot] == 0) begin
       undecided = 1;
       undecided_why[0]++;
+    end
+
+    // live requests chained by bank, in live order
+    if (!undecided) begin
+      for (int b = 0; b < bank_total; b++)
+        bank_first[b] = -1;
+      for (int n = live_count[ch] - 1; n >= 0; n--) begin
+        int b;
+        b = int'(rq_bank[ch][live_ids[ch][n] % RING]);
+        live_next[n] = bank_first[b];
+        bank_first[b] = n;
+      end
     end
 
     last_free = c - 1;
@@ -2070,11 +2084,11 @@ module msch_tb;
           continue;
         candidate = -1;
         candidate_mark = 0;
-        for (int n = 0; n < live_count[ch]; n++) begin
+        for (int n = bank_first[b]; n >= 0; n = live_next[n]) begin
           int r;
           bit mark;
           r = live_ids[ch][n] % RING;
-          if (int'(rq_bank[ch][r]) != b || !valid_before(ch, r, c))
+          if (!valid_before(ch, r, c))
             continue;
           mark = marks[k % 4][i][ch][r];
           if (candidate < 0) begin
@@ -2820,8 +2834,9 @@ module msch_tb;
       fits[h] = alive[h];
       if (alive[h])
         for (int ch = 0; ch < CHANNELS; ch++)
-          if (model_judge[ch] && (ch != 0 || hypothesis_chosen) && port_miss(h * CHANNELS + ch, ch) != "")
-            fits[h] = 0;
+          if (model_judge[ch] && (ch != 0 || hypothesis_chosen))
+            if (port_miss(h * CHANNELS + ch, ch) != "")
+              fits[h] = 0;
       any_fits |= fits[h];
     end
 
@@ -2837,8 +2852,9 @@ module msch_tb;
       end
       open = 0;
       for (int h = 0; h < HYPOTHESES; h++)
-        if (alive[h] && h != first && !same_output(h * CHANNELS + ch, first * CHANNELS + ch))
-          open = 1;
+        if (alive[h] && h != first)
+          if (!same_output(h * CHANNELS + ch, first * CHANNELS + ch))
+            open = 1;
       checks++;
       model_judged++;
       model_open += open;
@@ -3077,11 +3093,14 @@ module msch_tb;
         begin
           bit covered;
           covered = 0;
+          // a function call in a condition is kept apart, because the simulator may evaluate it whatever the
+          // cheap terms before it give
           for (int g = 0; g < HYPOTHESES; g++)
-            if (was_alive[g] && fork_parent[g] == h && fork_file[g] == k && fork_cover[g] == cyc - 1 && quiet(h, k)) begin
-              fork_cover[g] = cyc;
-              covered = 1;
-            end
+            if (was_alive[g] && fork_parent[g] == h && fork_file[g] == k && fork_cover[g] == cyc - 1)
+              if (quiet(h, k)) begin
+                fork_cover[g] = cyc;
+                covered = 1;
+              end
           if (covered)
             continue;
         end
@@ -3192,8 +3211,9 @@ module msch_tb;
       for (int a = 0; a < HYPOTHESES; a++)
         if (alive[a])
           for (int b = a + 1; b < HYPOTHESES; b++)
-            if (alive[b] && digest[a] == digest[b] && spine_same(a, b))
-              alive[b] = 0;
+            if (alive[b] && digest[a] == digest[b])
+              if (spine_same(a, b))
+                alive[b] = 0;
     end
     count = 0;
     for (int h = 0; h < HYPOTHESES; h++)
@@ -3520,6 +3540,8 @@ module msch_tb;
     entries = calibration_accepts - 2;
     expect_true(entries >= 3 && entries <= 6,
                 $sformatf("one bank took %0d requests before req_ready fell", calibration_accepts));
+    expect_true(entries == msch_pkg::QUEUE_ENTRIES,
+                $sformatf("%0d entries per bank, the package sets %0d", entries, msch_pkg::QUEUE_ENTRIES));
     if (entries < 1)
       entries = 4;
     $display("entries per bank: %0d", entries);
@@ -3567,11 +3589,12 @@ module msch_tb;
     wait_cycles(1000);
     drain(3000, "traffic with writes");
 
-    // reads keep a command eligible in nearly every cycle, so the turnover bound is tight
+    // reads keep a command eligible in nearly every cycle, so the turnover bound is tight; batches last longer
+    // with deeper queues, so the window grows with them
     traffic_all(MIXED, 100, 16'hffff, 8, 16'hffff, 0);
     wait_cycles(100);
     turnover_from = cyc;
-    wait_cycles(1700);
+    wait_cycles(1700 * entries / 3);
     turnover_to = cyc;
     drain(3000, "sustained traffic");
 
