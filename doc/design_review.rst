@@ -173,7 +173,7 @@ the flow.
      - Severity
      - Fix
      - Covered by
-   * - E1
+   * - C1
      - Spare flops made after the scan stitch, or kept out of it, stand
        outside every chain. The floorplan check holds every flop to a chain
        and fails, and the flops can't be tested.
@@ -184,7 +184,7 @@ the flow.
      - ``make spares-channel``, ``spares-top`` (every flop on one chain);
        ``check-channel``; scan flush through every chain (``make
        sim-checks``); run 017
-   * - E2
+   * - C2
      - The 20 um reach rule at the top also covers the port buffers in the
        north and south strips. Clusters there would cost more than 2% of the
        top's cell area and branch the clock tree 87 um up the channels.
@@ -193,7 +193,7 @@ the flow.
        and fill are outside it.
      - ``make spares-top`` and ``spares-top-fails`` (a cluster removed); run
        017
-   * - E3
+   * - C3
      - The top's layout and sign-off read partition views from the router's
        extraction, while the partition's hand-off views waited on the top's
        own sign-off report. Built from the signed-off views, the top would wait
@@ -203,7 +203,7 @@ the flow.
        partition's right after its run, and the top is laid out on them.
      - ``make signoff`` order (partition, its sign-off and views, top);
        ``check-views``; runs 017 and 019
-   * - E4
+   * - C4
      - Spares marked ``dont_touch`` before ``global_connect`` stay off VDD and
        VSS, because ``global_connect`` skips a ``dont_touch`` cell.
      - serious
@@ -211,7 +211,7 @@ the flow.
        a spare pin that is not on its supply.
      - ``make spares-channel``, ``spares-top`` (every spare's VDD and VSS
        pins on the supply nets); run 017
-   * - E5
+   * - C5
      - A spare flop on ``clk`` where an APB change needs ``pclk``: the change
        would cross clock domains without a synchronizer or put a ``pclk`` flop
        into a ``clk`` chain.
@@ -415,6 +415,87 @@ closed at the grade (run 028).
        Clocking says so.
      - ``make clock-stages-channel`` (skew 18.4 ps at the tree, 21.2 ps routed,
        run 028); ``make clock-channel`` (limit 100 ps)
+
+Six-entry derivative review
+---------------------------
+
+The plan for the six-entry derivative ``msch_e6`` (ENTRIES = 6, 96 entries a
+channel, 128-word SRAMs, ``clk`` at 1.25 ns), built from the same sources while
+release 2.0 stays buildable, was read against the requirements, the head's RTL,
+testbenches, flow, constraints, design files and sign-off configurations. Two
+syntheses and about 40 short simulations were run in scratch copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan sized the partition from about 5,400 um2 of cells and SRAMs.
+       Synthesis at six entries gives 5,737.1 um2 of cells (41,483 cells) and
+       561.8 um2 of SRAMs, which would start at 61.2% in the planned core and
+       at 82% in the base's fixed core, where the floorplan check wants 52%.
+     - serious
+     - The derivative's core is sized from its own synthesized netlist at 52%,
+       0.94 as high as wide (its own core setting); the specification's sizes
+       follow synthesis.
+     - ``make check-channel VARIANT=e6`` (51.9%) and ``floorplan-check-top``;
+       run 031
+   * - E2
+     - A make variable or a parameter of ``msch`` never reaches sign-off,
+       which elaborates each level at its defaults and instantiates the
+       hardened block without an override: ``msch_channel_e6`` would run its
+       bench, coverage and mutants on three entries while its netlists hold
+       six, and the design files fix 1.111 ns and 64-word SRAMs.
+     - serious
+     - One define, ``MSCH_ENTRIES``, gives the partition's default ENTRIES and
+       the ID to the RTL, both testbenches, synthesis and the equivalence
+       reference; the derivative's design files set it, with 1.25 ns, the
+       128-word SRAMs and their own constraints at 1,250 ps.
+     - sign-off ``lock``, ``design``, ``bench`` and ``equiv`` of both
+       derivative levels; run 031
+   * - E3
+     - The testbenches assume three entries: at six the block workload measures
+       turnover on 3 or 4 batches, the channel order run never writes a request
+       in its bank's PRE cycle, the ID is a constant of the testbench, the
+       reference model and its tests, and the marking vectors hold at most three
+       requests a bank.
+     - serious
+     - The testbenches and the reference model take ENTRIES and the ID from the
+       package; each case is made to hold at both settings, and the base's runs
+       keep their outcome.
+     - every run of both testbenches at both settings; ``make model-test``;
+       run 031
+   * - E4
+     - Every build, stamp, sign-off and hand-off folder was named by its level
+       alone, so a six-entry partition build rewrites the base's folder and
+       the top then sizes its die from the other variant's views.
+     - serious
+     - ``VARIANT`` keys every folder by its level name (``msch_channel_900``,
+       ``msch_channel_e6``) and selects design files, constraints, flow
+       settings and configurations; hand-off files carry the level's name, and
+       the top refuses partition views whose stamp or size is the other
+       variant's.
+     - ``make views-variant`` and ``views-variant-fails``; both variants built
+       in one checkout (run 031)
+   * - E5
+     - ID 0x4D530300 takes the base's next major revision, so a base 3.0
+       would read the same.
+     - minor
+     - 0x4D53E600: 0xE6 in bits 15:8 names the derivative, bits 7:0 its
+       revision.
+     - the block testbench's ID reads and the four-state run at both settings
+   * - E6
+     - Keeping the partition's ``cells`` bound at the base's 48,000, which
+       41,483 synthesized cells meet, was proposed.
+     - minor
+     - Not taken: each level's bound is twice its own planned size, and the
+       derivative's partition is planned at 41,000 cells, so it is 82,000.
+     - sign-off ``size`` of ``msch_channel_e6``
 
 Model checking
 --------------

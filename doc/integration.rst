@@ -202,36 +202,43 @@ Views
 -----
 
 The views of the block and of its partition ``msch_channel`` are written under
-``build/handoff/`` by ``make handoff``, which runs the targets below. Each
+``build/handoff/`` by ``make handoff``, which runs the targets below. Every
+folder and file is named after the level of the variant: the table gives release
+2.0's (``VARIANT=900``), and the six-entry derivative's are the same with
+``msch_e6`` and ``msch_channel_e6`` in place of ``msch_900`` and
+``msch_channel_900``. Each partition's views carry a variant stamp
+(``msch_channel_900.variant``) with the variant, entries, SRAM and outline, which
+the top checks before it reads them. Each
 level's views come from its own layout and sign-off run, the partition's right
 after its run, and the top is laid out and signed off on the partition's views.
 The top's views time the partition through those same views, so the partition's
 files are handed over with them.
 
-============  ==========  ==========  =======================================  ======================
-Level         Corner      Mode        File under ``build/handoff/``            Target
-============  ==========  ==========  =======================================  ======================
-msch          all         all         ``msch/msch.lef``                        handoff-top
-msch          SS          functional  ``msch/msch_ss.lib``                     handoff-top
-msch          TT          functional  ``msch/msch_tt.lib``                     handoff-top
-msch          FF          functional  ``msch/msch_ff.lib``                     handoff-top
-msch          all         all         ``msch/msch.v``                          handoff-layout-top
-msch          all         all         ``msch/msch_channel.v``                  handoff-layout-top
-msch          all         all         ``msch/msch.spef``                       handoff-layout-top
-msch          all         all         ``msch/msch_channel.spef``               handoff-layout-top
-msch          all         all         ``msch/msch.gds``                        handoff-layout-top
-msch          SS, TT, FF  functional  ``msch/msch.func.sdc``                   handoff-sdc-top
-msch          SS, TT, FF  scan shift  ``msch/msch.shift.sdc``                  handoff-sdc-top
-msch_channel  all         all         ``msch_channel/msch_channel.lef``        handoff-layout-channel
-msch_channel  SS          functional  ``msch_channel/msch_channel_ss.lib``     handoff-channel
-msch_channel  TT          functional  ``msch_channel/msch_channel_tt.lib``     handoff-channel
-msch_channel  FF          functional  ``msch_channel/msch_channel_ff.lib``     handoff-channel
-msch_channel  all         all         ``msch_channel/msch_channel.v``          handoff-layout-channel
-msch_channel  all         all         ``msch_channel/msch_channel.spef``       handoff-layout-channel
-msch_channel  all         all         ``msch_channel/msch_channel.gds``        handoff-layout-channel
-msch_channel  SS, TT, FF  functional  ``msch_channel/msch_channel.func.sdc``   handoff-sdc-channel
-msch_channel  SS, TT, FF  scan shift  ``msch_channel/msch_channel.shift.sdc``  handoff-sdc-channel
-============  ==========  ==========  =======================================  ======================
+============  ==========  ==========  ==================================================  ======================
+Level         Corner      Mode        File under ``build/handoff/``                       Target
+============  ==========  ==========  ==================================================  ======================
+msch          all         all         ``msch_900/msch_900.lef``                           handoff-top
+msch          SS          functional  ``msch_900/msch_900_ss.lib``                        handoff-top
+msch          TT          functional  ``msch_900/msch_900_tt.lib``                        handoff-top
+msch          FF          functional  ``msch_900/msch_900_ff.lib``                        handoff-top
+msch          all         all         ``msch_900/msch_900.v``                             handoff-layout-top
+msch          all         all         ``msch_900/msch_channel_900.v``                     handoff-layout-top
+msch          all         all         ``msch_900/msch_900.spef``                          handoff-layout-top
+msch          all         all         ``msch_900/msch_channel_900.spef``                  handoff-layout-top
+msch          all         all         ``msch_900/msch_900.gds``                           handoff-layout-top
+msch          SS, TT, FF  functional  ``msch_900/msch_900.func.sdc``                      handoff-sdc-top
+msch          SS, TT, FF  scan shift  ``msch_900/msch_900.shift.sdc``                     handoff-sdc-top
+msch_channel  all         all         ``msch_channel_900/msch_channel_900.lef``           handoff-layout-channel
+msch_channel  all         all         ``msch_channel_900/msch_channel_900.variant``       handoff-layout-channel
+msch_channel  SS          functional  ``msch_channel_900/msch_channel_900_ss.lib``        handoff-channel
+msch_channel  TT          functional  ``msch_channel_900/msch_channel_900_tt.lib``        handoff-channel
+msch_channel  FF          functional  ``msch_channel_900/msch_channel_900_ff.lib``        handoff-channel
+msch_channel  all         all         ``msch_channel_900/msch_channel_900.v``             handoff-layout-channel
+msch_channel  all         all         ``msch_channel_900/msch_channel_900.spef``          handoff-layout-channel
+msch_channel  all         all         ``msch_channel_900/msch_channel_900.gds``           handoff-layout-channel
+msch_channel  SS, TT, FF  functional  ``msch_channel_900/msch_channel_900.func.sdc``      handoff-sdc-channel
+msch_channel  SS, TT, FF  scan shift  ``msch_channel_900/msch_channel_900.shift.sdc``     handoff-sdc-channel
+============  ==========  ==========  ==================================================  ======================
 
 The top's GDS is merged with the eight partitions' GDS. Its abstract leaves the
 kept M7 bands open between strips of obstruction, and offers the M8 and M9

@@ -3,7 +3,9 @@ Lomma-MSCH interface
 
 This manual lists what is seen at the ports and registers of the block ``msch``
 and of its channel partition ``msch_channel``. Field layouts, the pick order and
-the cycle-level behaviour behind them are in *Lomma-MSCH specification*.
+the cycle-level behaviour behind them are in *Lomma-MSCH specification*. The
+six-entry derivative ``msch_e6`` has the same ports, registers and behaviour with
+``clk`` at 800 MHz, and differs only in its queue depth and ID, as stated below.
 
 
 Block ports
@@ -95,6 +97,16 @@ both are high. ``req_valid`` must stay high with stable header and mask until th
 request is taken. ``cmd_valid``, ``cmd_data`` and ``cmd_mask`` stay stable until
 the command is taken. ``req_ready`` may fall without a request having been taken.
 
+Each channel queues requests per bank, three in a bank in release 2.0 and six in
+the six-entry derivative. The two-request intake buffer ahead of the queues
+accepts a request in every cycle while its head finds a free entry in its bank,
+so a channel accepts requests back to back until its queues are full: 48
+requests (3 in each of the 16 banks) in release 2.0, 96 (6 in each bank) in the
+derivative, plus the two in the buffer. A request to a full bank stops the
+buffer at its head, and requests to other banks wait behind it. Header and mask
+of each queued request stand in one word of each of the channel's two SRAMs,
+48 of 64 words in release 2.0 and 96 of 128 in the derivative.
+
 The APB slave has no wait states: ``apb_pready`` is high in every access phase
 except while the synchronized APB reset is active, when it is low and the access
 waits. ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase in which
@@ -110,7 +122,8 @@ writes.
 =======  ========  ======  ==============================================================
 Offset   Name      Access  Fields (reset value)
 =======  ========  ======  ==============================================================
-0x000    ID        RO      [31:0] identification, 0x4D530200 (revision 2.0)
+0x000    ID        RO      [31:0] identification, 0x4D530200 (revision 2.0);
+                           0x4D53E600 in the six-entry derivative
 0x004    CAP       RW      [2:0] marking cap (4); a write of 0 stores 1
 0x008    TIMEOUT   RW      [15:0] batch timeout in core cycles (1024); 0 turns it off,
                            a write of 1 to 6 stores 7

@@ -991,3 +991,80 @@ low until the chains are stitched. In the partition every scan input and
 output has a buffer at its pin. Spare flops are scan flops like the rest.
 They are created before the chains are stitched, with the enable on
 ``scan_en``, and each joins a chain of its own clock.
+
+
+Six-entry derivative
+--------------------
+
+The six-entry derivative, ``msch_e6``, serves a processor whose traffic needs
+deeper reordering per bank. It is the block of release 2.0 with six entries in
+every bank queue, at 800 MHz (``clk`` at 1.25 ns) for LPDDR5X-8533, and is held
+to every target of the requirements. Modules, instances, ports, clocks, modes,
+reset values and function are release 2.0's. The two variants are built from
+the same sources: the define ``MSCH_ENTRIES`` (3 when unset) gives the
+partition's default ENTRIES and the ID, and the derivative's design files set it
+to 6. The hardened partition is instantiated with no parameter override.
+
+==============================  ======================  ======================
+Item                            Release 2.0             Derivative
+==============================  ======================  ======================
+entries per bank queue          3                       6
+requests a channel holds        48                      96
+SRAMs (header and mask)         fakeregfile_64x64,      fakeregfile_128x64,
+                                48 of 64 words          96 of 128 words
+``clk``                         1.111 ns                1.25 ns
+ID                              0x4D530200              0x4D53E600
+levels                          ``msch_channel_900``    ``msch_channel_e6``
+                                and ``msch_900``        and ``msch_e6``
+==============================  ======================  ======================
+
+Bits 15:8 of the derivative's ID hold 0xE6, which names the six-entry
+derivative, and bits 7:0 its revision, so a later major revision of the base
+never reads the same. The batch ports were sized for six entries from the start:
+a source's largest bank load (at most 6) takes 3 bits, its total (at most 96) 7
+bits, and each combine stage adds one bit, so the block's total (at most 768)
+fits the rank sorter's 10 bits.
+
+The derivative's constraints are release 1.x's: the period of 1,250 ps is split
+half and half between the spine and a partition (625 ps each), the crossings and
+asynchronous inputs are bounded to 1,250 ps in both modes, and ``cmd_ready``
+keeps 760 ps of the period after its 490 ps outside. The other partition budgets
+are those of section Partition budgets.
+
+The derivative's RTL is frozen at the commit that brought in the define, with
+the outline below. A later change to ``rtl/`` that moves the derivative needs a
+reason from a report, a review or a failing test, and the outline stands as the
+goal on ``die_area_um2`` of both levels.
+
+==============================  =====================================
+Outline                         Size
+==============================  =====================================
+partition synthesis             41,483 cells, 6,514 flops, 100 clock
+                                gates; 5,737.1 um2 of cells and
+                                561.8 um2 of SRAMs
+partition core                  113.562 x 106.920 um, 12,142.1 um2,
+                                starting utilization 51.9%
+partition die                   115.722 x 109.080 um, 12,623.0 um2
+block die                       503.226 x 246.240 um, 123,914 um2
+spine between the rows          19.98 um
+channels between partitions     9.99 um
+==============================  =====================================
+
+Both testbenches take ENTRIES and the ID from the package and run every test at
+either setting from the variant's design file. The partition's accept run fills
+16 x ENTRIES entries, its order run writes a request in a row conflict's PRE
+cycle, and its marking vectors include banks of four to six requests, which
+only the six-entry queue replays (one of each depth is required there). The
+block's workload measures turnover on seven batches at both settings.
+
+The core is sized from the synthesized netlist at the starting utilization of
+52%, 0.94 as high as wide as in the base, and the block from the partition's
+abstract with the base's spine, strips, channels and end margins. The
+partition's floorplan, pins, power grid, clock plan with its leaf balance, scan
+chains and spare cells follow the base's scripts, which find every object by
+query. The east SRAM stands 18 nm west of the core's corner: its pins are 24 nm
+long with its M4 supply rails 24 nm behind them, and at the corner no M3 track
+crossed them, so the router reached them from a track inside the SRAM and
+shorted its rails (271 violations). The macro placement therefore puts an M3
+track 17 nm behind the pins' outer end, where the base's east SRAM already has
+one.

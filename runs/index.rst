@@ -319,3 +319,23 @@ um2 (macros aside).
      - 0 / 0
      - 4,402 / 2,485
      - 030_clean_rebuild_900.rst
+   * - 031
+     - both, six-entry derivative
+     - trial and first full pass at 1.25 ns: both levels to GDS and whole sign-off (partition PASS with its record written; top all but ``record``)
+     - +0.102 / +0.063 / +0.064 (flat)
+     - 0
+     - +0.009 / +0.003 / +0.010 (flat)
+     - 0 / 0
+     - 0 / 0
+     - 7,009 / 2,572
+     - 031_derivative_first_pass.rst
+   * - 032
+     - both, 900 MHz grade
+     - clean rebuild of release 2.0 under the variant folders: netlists, DEFs and GDS as run 030's, partition sign-off (PASS, record compared)
+     - +0.076 / not run
+     - 0
+     - +0.012 / not run
+     - 0 / not run
+     - 0 / not run
+     - 4,402 / 2,485
+     - 032_rebuild_900_variants.rst
