@@ -1042,6 +1042,7 @@ Outline                         Size
 partition synthesis             41,483 cells, 6,514 flops, 100 clock
                                 gates; 5,737.1 um2 of cells and
                                 561.8 um2 of SRAMs
+top synthesis                   9,070 cells (planned 9,200)
 partition core                  113.562 x 106.920 um, 12,142.1 um2,
                                 starting utilization 51.9%
 partition die                   115.722 x 109.080 um, 12,623.0 um2
