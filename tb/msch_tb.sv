@@ -4017,6 +4017,44 @@ module msch_tb;
       $display("channel %0d: turnaround holds decided picks for %0d of 240 pairs of banks behind a WR and %0d behind a RD", ch,
                covered[0], covered[1]);
     end
+
+    // The hold is for marked column commands only: a marked PRE bars neither direction. Each bank of every channel
+    // in turn opens a new row and then takes a request to a third row, whose PRE waits for a tRAS of 60. With the
+    // timeout off, no batch starts while that request is marked, so the requests that follow stay unmarked: reads
+    // (the first 16 steps) or writes (the last 16) to the open rows of the next four banks, sent while the first
+    // request's column command still holds back the other direction for a tRTW or tWTR of 40. Each must issue as
+    // soon as its own timers allow, which the block model checks in every cycle.
+    apb_write(12'h008, 32'd0);
+    apb_write(12'h00c, {2'b0, TIMING0_RESET[29:18], 6'd60, TIMING0_RESET[11:0]});
+    apb_write(12'h010, {2'b0, 6'd40, 6'd40, TIMING1_RESET[17:0]});
+    wait_cycles(CONFIG_WINDOW);
+    for (int step = 0; step < 32; step++) begin
+      bit stream_write;
+      stream_write = step >= 16;
+      wait_empty(0, channel_total - 1, 1000);
+      for (int ch = 0; ch < channel_total; ch++) begin
+        int bank;
+        bank = (step + 5 * ch) % 16;
+        row_base[ch][bank] = row_base[ch][bank] + 18'd1;
+        script_push(ch, bank, row_base[ch][bank], bank, stream_write);
+        row_base[ch][bank] = row_base[ch][bank] + 18'd1;
+        script_push(ch, bank, row_base[ch][bank], bank, !stream_write);
+        gen_mode[ch] = SCRIPT;
+      end
+      wait_cycles(55);
+      for (int ch = 0; ch < channel_total; ch++)
+        for (int k = 1; k <= 4; k++) begin
+          int other;
+          other = (step + 5 * ch + k) % 16;
+          script_push(ch, other, row_base[ch][other], other, stream_write);
+        end
+    end
+    wait_empty(0, channel_total - 1, 1000);
+    apb_write(12'h00c, {2'b0, TIMING0_RESET});
+    apb_write(12'h010, {2'b0, TIMING1_RESET});
+    apb_write(12'h008, 32'd400);
+    wait_cycles(CONFIG_WINDOW);
+    drain(3000, "marked PRE ahead of unmarked column commands");
   endtask
 
   task automatic run_load();
