@@ -73,7 +73,8 @@ signoff:
 	@echo "signoff: variant $(VARIANT) started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) final-channel views-channel clock-channel layout-channel slvt-channel check-channel spares-channel
 	$(SIGNOFF) run signoff/$(CHANNEL_LEVEL).toml
-	$(MAKE) handoff-channel partition-power partition-power-fails views-variant views-variant-fails
+	$(MAKE) handoff-channel partition-power partition-power-fails
+	$(MAKE) views-variant views-variant-fails
 	$(MAKE) final-top checks-top spares-top picture-top-routed sim-checks
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml
 	$(MAKE) handoff-top check-views $(SIGNOFF_ABSTRACT_$(VARIANT))
