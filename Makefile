@@ -8,6 +8,7 @@ include flow/flow.mk
 -include sim/bench.mk
 -include flow/handoff.mk
 -include flow/spares.mk
+-include tests/formal/formal.mk
 
 SIGNOFF ?= signoff
 SEED ?= 1
@@ -45,12 +46,13 @@ early: early-channel early-top
 
 # everything that CI runs
 # Each part runs its targets in order, beside the other parts; TARGET@VARIANT runs a target for one variant. The
-# block's function sign-offs take longest, so each has a part of its own.
+# block's function sign-offs and the derivative's flow take longest, so each has a part of its own.
 ci-flow: place-channel check-channel check-channel-fails equivalence-channel early-channel early-top views-variant \
   views-variant-fails spare-mapping-fails
 
 CI_ORDER := function-block@e6 function-block@900 \
-  function-channel@e6+function-channel@900+model-test+floor-mutants@900+floor-mutants@e6 ci-flow@e6+ci-flow@900
+  function-channel@e6+function-channel@900+model-test+floor-mutants@900+floor-mutants@e6 ci-flow@e6 \
+  ci-flow@900+mutant-proofs+mutant-proofs-fails
 
 ci:
 	$(MAKE) -j$(words $(CI_ORDER)) --output-sync=recurse $(addprefix ci-part-,$(CI_ORDER))
