@@ -631,6 +631,24 @@ each of which must start with a PRE; it also starts with a request to row 0 of
 every bank. The config test ends with mixed reads and writes on every channel
 under tWTR and tRTW of 8 and writes both to 0 while their waits still run.
 
+The turnaround test ends with the hold's other side: only a marked column
+command holds the other direction back. With the timeout off, tRAS at 60 and
+tRTW and tWTR at 40, each bank of every channel in turn opens a new row and then
+takes a request to a third row, whose PRE waits for tRAS as the only marked
+request, since no batch starts while it is marked. Reads (the first 16 steps)
+or writes (the last 16) to the open rows of the next four banks then arrive
+unmarked, inside the tRTW or tWTR of the first request's column command, and
+each must issue as soon as its own timers allow.
+
+Two changes that the mutant check draws cannot be caught by any run that starts
+with a reset, and each is answered by a proof instead (``make mutant-proofs``,
+with ``mutant-proofs-fails`` on a change next to it that the proof must find):
+the test enable of a column node's configuration clock gate held at 1, since
+the crossing's shadows change only at a clock edge that also raises
+``cfg_update`` for the next, and bit 2 of a bank's ``act_wait`` cleared where
+the count holds at zero, since after a reset the zero flag is set exactly when
+the count is zero.
+
 Two kinds of cycles stay open in the block's testbench. A configuration write
 crosses from ``pclk`` to ``clk`` through two-flop synchronizers, so the cycle in
 which the core takes it, and which written registers a transfer carries, are
