@@ -339,3 +339,13 @@ um2 (macros aside).
      - 0 / not run
      - 4,402 / 2,485
      - 032_rebuild_900_variants.rst
+   * - 033
+     - both, six-entry derivative
+     - rebuilt to GDS on a new machine; final block bench (last catchable survivor caught, two proved unobservable); whole sign-off of both levels with ``--record`` (PASS, PASS); views read back (partition fails at TT)
+     - +0.102 / +0.063 / +0.064 (flat)
+     - 0
+     - +0.009 / +0.003 / +0.010 (flat)
+     - 0 / 0
+     - 0 / 0
+     - 7,009 / 2,572
+     - 033_derivative_final_bench.rst
