@@ -164,10 +164,18 @@ picked when they are read. At TT sign-off's session picked
 hand-off arrivals, and so the TT view's budgets, and the routed read-back)
 picked ``u_cmd_output.issue_slot[1]``. In the routed session the two arrive
 186.0 and 183.0 ps late and 152.4 and 155.4 ps early, so every budget against
-them is 3 ps apart. Sign-off's session reads the layout database and the
-project's read the routed netlist, and a run with sign-off's cell libraries
-picked the same register as before, so the difference lies in what the
-sessions read; which registers or arrivals move the mean was not found. The
+them is 3 ps apart. Both sessions see the same 6,585 register clock pins;
+read from the layout database in OpenROAD, as sign-off reads it, each arrival
+lies within 0.12 ps of the project's reading of the routed netlist in the
+router's timer, and the mean moves from 169.22 to 169.19 ps. That is enough to
+flip the pick between two registers whose mid-arrivals lie equally near the
+mean but whose early and late arrivals differ by 3 ps: at TT the pick is
+ill-conditioned. (A run with sign-off's cell libraries picked as before.) The
+fix left for the closure is to take each reference register from sign-off's
+own timing facts of the same mode and corner, in the hand-off arrivals and in
+the read-back, rather than picking it again; it would change the derivative's
+TT view, and it needs the 900 MHz grade's picks compared first, since its views
+must not move. The
 ``req_mask[11]`` figure is apart from this: view and routed session count from
 the same register, and the view reads about 4.5 ps optimistic there at every
 corner. The TT view serves the top's typical-corner timing and power; the
