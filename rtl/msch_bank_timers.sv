@@ -103,11 +103,12 @@ module msch_bank_timers
     end
   end
 
-  // channel counters
+  // channel counters; rrd_wait starts at 63, so no ACT leaves within 63 cycles of a reset and no channel spacing
+  // from a command before the reset is cut short (every column command follows an ACT of its bank)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rrd_wait    <= '0;
-      rrd_ready   <= 1'b1;
+      rrd_wait    <= 6'd63;
+      rrd_ready   <= 1'b0;
       faw_wait    <= '0;
       faw_zero    <= '1;
       faw_pointer <= '0;

@@ -11,6 +11,8 @@ module msch_backend #(
   input  logic [15:0] block_request,
   input  logic [15:0] block_hold,
   input  logic [7:0]  block_cycles,
+  // claims raised before a core reset stay raised across it, as a back end that runs on through the reset keeps them
+  input  logic        keep_claims,
   input  logic [59:0] timing,
   input  logic [59:0] timing_alt,
 
@@ -260,13 +262,18 @@ module msch_backend #(
     else if (!armed && low_cycles >= 4)
       armed = 1;
 
-    // every bank unknown once a reset ends
+    // every bank unknown once a reset ends, but a kept claim's bank, which the back end closes itself
     if (armed && rst_n === 1'b1 && rst_n_last !== 1'b1) begin
       for (int b = 0; b < 16; b++) begin
-        bank_state[b] = UNKNOWN;
-        block_state[b] = IDLE;
+        if (keep_claims === 1'b1 && block_state[b] != IDLE) begin
+          if (block_state[b] == DRAIN)
+            bank_state[b] = UNKNOWN;
+        end else begin
+          bank_state[b] = UNKNOWN;
+          block_state[b] = IDLE;
+          next_blocked[b] = 1'b0;
+        end
       end
-      next_blocked = '0;
       held = 0;
     end
     rst_n_last = rst_n;

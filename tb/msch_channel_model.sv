@@ -301,7 +301,7 @@ module msch_channel_model #(
     wr_expired[ch] = 0;
     for (int i = 0; i < 4; i++)
       faw_expired[ch][i] = 0;
-    c_rrd_wait[ch] = 0;
+    c_rrd_wait[ch] = 63;
     for (int i = 0; i < 4; i++)
       c_faw_wait[ch][i] = 0;
     c_faw_pointer[ch] = 0;

@@ -99,6 +99,7 @@ module msch_channel_tb;
   logic [15:0] be_block_request = '0;
   logic [15:0] be_block_hold = '0;
   logic [7:0]  be_block_cycles = 8'd0;
+  logic        be_keep_claims = 1'b0;
   logic [59:0] be_timing_alt = TIMING_RESET;
   logic        taken;
   logic [47:0] taken_data;
@@ -118,6 +119,7 @@ module msch_channel_tb;
     .block_request (be_block_request),
     .block_hold    (be_block_hold),
     .block_cycles  (be_block_cycles),
+    .keep_claims   (be_keep_claims),
     .timing        (cfg_timing),
     .timing_alt    (be_timing_alt),
     .cmd_valid     (cmd_valid),
@@ -1206,6 +1208,109 @@ module msch_channel_tb;
     traffic(80, 16'hffff, 2, 40);
     wait_cycles(300);
     drain("traffic after reset");
+    run_reset_spacing();
+  endtask
+
+  // the next command of the given kind to the given bank taken at the port, or -1 after the limit
+  task automatic wait_taken(input int kind, input int bank, input int limit, output int at);
+    int start;
+    start = cycle;
+    at = -1;
+    while (at < 0 && cycle - start < limit) begin
+      wait_cycles(1);
+      if (taken && int'(taken_data[1:0]) == kind && int'(taken_data[5:2]) == bank)
+        at = taken_cycle;
+    end
+    checks++;
+    if (at < 0)
+      fail($sformatf("no command of kind %0d to bank %0d within %0d cycles", kind, bank, limit));
+  endtask
+
+  // A claim raised before a core reset and held across it, lowered two cycles after the reset with a request to
+  // the claimed bank waiting: the bank is closed and known, so its first command is an ACT, which must keep the
+  // channel spacings from the commands before the reset.
+  task automatic claim_across_reset(input int bank, input int row, input int settle, output int act_at);
+    int pulse;
+    be_block_hold <= 16'(1 << bank);
+    be_block_request <= 16'(1 << bank);
+    wait_cycles(1);
+    be_block_request <= 16'h0000;
+    wait_cycles(settle);
+    checks++;
+    if (bank_blocked[bank] !== 1'b1)
+      fail($sformatf("claim of bank %0d not raised before the reset", bank));
+    pulse = cycle;
+    reset_pulse(2);
+    while (reset_end <= pulse || cycle < reset_end + 2)
+      wait_cycles(1);
+    be_block_hold <= 16'h0000;
+    queue_request(bank, row, 5, 0, 2, cycle);
+    wait_taken(ACT, bank, 200, act_at);
+  endtask
+
+  // Channel spacings across a core reset (interface manual, section Command timing at the port): tRRD from the last
+  // ACT before the reset, tFAW from the first of the last four, and tWTR from a WR, with spacings longer than the
+  // reset and the claim's release take. The back end's rules judge every command; the bench checks the gaps again.
+  task automatic run_reset_spacing();
+    int act_before;
+    int act_first;
+    int act_after;
+    int write_at;
+    int read_at;
+    int at;
+
+    spine_auto <= 0;
+    be_ready_percent <= 8'd100;
+    be_block_rate <= 0;
+    be_block_cycles <= 8'd4;
+    be_keep_claims <= 1'b1;
+
+    // tRRD 40: one read to bank 1, the claim of bank 2 raised two cycles after its ACT
+    set_timing(timing_word(4, 4, 8, 40, 60, 3, 6, 3, 4, 4), 300);
+    wait_cycles(320);
+    queue_request(1, 18'h64, 0, 0, 1, cycle);
+    wait_taken(ACT, 1, 400, act_before);
+    wait_cycles(1);
+    claim_across_reset(2, 18'hc8, 6, act_after);
+    $display("note: ACT to a bank claimed across a reset %0d cycles after the ACT before it (tRRD 40)",
+             act_after - act_before);
+    checks++;
+    if (act_after >= 0 && act_after - act_before < 40)
+      fail($sformatf("ACT at %0d, %0d cycles after the ACT before the reset, tRRD 40", act_after,
+                     act_after - act_before));
+    drain("tRRD across a reset");
+
+    // tFAW 60 after four ACTs 4 cycles apart: banks 4 to 7, then the claim of bank 8
+    set_timing(timing_word(4, 4, 8, 4, 60, 3, 6, 3, 4, 4), 300);
+    wait_cycles(320);
+    for (int b = 4; b < 8; b++)
+      queue_request(b, 18'h1d, 1, 0, 3, cycle);
+    wait_taken(ACT, 4, 400, act_first);
+    wait_taken(ACT, 7, 100, at);
+    claim_across_reset(8, 18'h2e, 6, act_after);
+    $display("note: fifth ACT across a reset %0d cycles after the first of four (tFAW 60)", act_after - act_first);
+    checks++;
+    if (act_after >= 0 && act_after - act_first < 60)
+      fail($sformatf("fifth ACT at %0d, %0d cycles after the first of four before the reset, tFAW 60", act_after,
+                     act_after - act_first));
+    drain("tFAW across a reset");
+
+    // tWTR 50 with tRCD 2: a WR to bank 9, then the claim of bank 10 and a read to it
+    set_timing(timing_word(2, 4, 8, 4, 16, 3, 6, 3, 50, 4), 300);
+    wait_cycles(320);
+    queue_request(9, 18'h3f, 2, 1, 4, cycle);
+    wait_taken(WR, 9, 400, write_at);
+    claim_across_reset(10, 18'h40, 4, act_after);
+    wait_taken(RD, 10, 200, read_at);
+    $display("note: RD across a reset %0d cycles after the WR before it (tWTR 50)", read_at - write_at);
+    checks++;
+    if (read_at >= 0 && read_at - write_at < 50)
+      fail($sformatf("RD at %0d, %0d cycles after the WR before the reset, tWTR 50", read_at, read_at - write_at));
+    drain("tWTR across a reset");
+
+    be_keep_claims <= 1'b0;
+    set_timing(TIMING_RESET, 300);
+    wait_cycles(320);
   endtask
 
   task automatic run_starve();

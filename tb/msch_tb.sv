@@ -143,6 +143,7 @@ module msch_tb;
   logic [15:0] block_request [CHANNELS];
   logic [15:0] block_hold [CHANNELS];
   logic [7:0]  block_cycles = 8'd20;
+  logic        keep_claims = 1'b0;
   logic [59:0] timing_now = {TIMING1_RESET, TIMING0_RESET};
   logic [59:0] timing_alt = {TIMING1_RESET, TIMING0_RESET};
   int backend_commands [CHANNELS];
@@ -159,6 +160,7 @@ module msch_tb;
       .block_request(block_request[c]),
       .block_hold(block_hold[c]),
       .block_cycles(block_cycles),
+      .keep_claims(keep_claims),
       .timing(timing_now),
       .timing_alt(timing_alt),
       .cmd_valid(cmd_valid[c]),
@@ -612,12 +614,14 @@ module msch_tb;
   int reset_rise = -1;
   int reset_exit = -1;
   bit in_reset_zone = 1;
+  bit zone_ready_low = 0;   // every partition has shown req_ready low since rst_n fell
   int partition_exits = 0;
 
   // port view of each bank
   int   port_state [CHANNELS][16];
   logic [17:0] port_row [CHANNELS][16];
   int   port_first_after_reset [CHANNELS][16];
+  int   port_taken [CHANNELS][4][16];   // cycle of the last command of each kind to each bank at the port
   int   last_port_pick [CHANNELS];
 
   // spacing measurements on conflict streams
@@ -772,6 +776,7 @@ module msch_tb;
     end
     kind = int'(data[1:0]);
     bank = int'(data[5:2]);
+    port_taken[ch][kind][bank] = c;
     pick = free_cycles[ch][2];
     read = free_cycles[ch][1];
     appear = free_cycles[ch][0] + 1;
@@ -875,6 +880,7 @@ module msch_tb;
   // reset zone bookkeeping
   task automatic enter_reset_zone();
     in_reset_zone = 1;
+    zone_ready_low = 0;
     reset_fall = cyc;
   endtask
 
@@ -917,8 +923,11 @@ module msch_tb;
       reset_rise = -1;
     end else if (in_reset_zone && reset_rise < 0)
       reset_rise = c;
+    // a reset of a few edges reaches the partitions after rst_n has risen again
+    if (in_reset_zone && seen_req_ready === 8'h00)
+      zone_ready_low = 1;
 
-    if (in_reset_zone && reset_rise >= 0 && seen_req_ready === 8'hff) begin
+    if (in_reset_zone && reset_rise >= 0 && zone_ready_low && seen_req_ready === 8'hff) begin
       if (!armed)
         armed = 1;
       expect_true(c - reset_rise <= 10, $sformatf("partitions left reset %0d cycles after rst_n rose", c - reset_rise));
@@ -3493,6 +3502,8 @@ module msch_tb;
       last_port_pick[ch] = 0;
       exact_spacing[ch] = 0;
       for (int b = 0; b < bank_total; b++) begin
+        for (int k = 0; k < 4; k++)
+          port_taken[ch][k][b] = -1;
         row_base[ch][b] = 18'(scenario_draw());
         pending_count[ch][b] = 0;
         release_cycle[ch][b] = -10;
@@ -4156,6 +4167,151 @@ module msch_tb;
     reset_core({TIMING0_RESET[29:12], 6'd20, TIMING0_RESET[5:0]});
     every_bank(row_base);
     drain(4000, "requests to the rows open before a reset");
+    reset_spacing();
+  endtask
+
+  // rst_n low for the given number of clk edges, with no write; the core takes its reset values until the
+  // transfer that follows the reset
+  task automatic reset_quiet(input int edges);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (edges) @(posedge clk);
+    rst_n <= 1'b1;
+    for (int i = 0; i < config_count; i++)
+      if (config_until[i] > reset_fall + 8)
+        config_until[i] = reset_fall + 8;
+    config_push(3'd4, 16'd1024, {TIMING1_RESET, TIMING0_RESET}, reset_fall, NEVER);
+    config_push(reg_cap, reg_timeout, {reg_timing1, reg_timing0}, cyc, cyc + 12 * 8 + 40);
+  endtask
+
+  // the next command of the given kind to the bank at every channel's port after cycle 'after'
+  task automatic wait_taken_all(input int kind, input int bank, input int after, input int limit,
+                                output int at [CHANNELS]);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      done = 1;
+      for (int ch = 0; ch < channel_total; ch++)
+        if (port_taken[ch][kind][bank] <= after)
+          done = 0;
+    end while (!done && waited < limit);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      at[ch] = (port_taken[ch][kind][bank] > after) ? port_taken[ch][kind][bank] : -1;
+      expect_true(at[ch] >= 0, $sformatf("channel %0d: no command of kind %0d to bank %0d within %0d cycles", ch,
+                                         kind, bank, limit));
+    end
+  endtask
+
+  // In every channel a claim of the bank, raised before a core reset and held across it, falls two cycles after
+  // the partitions leave reset, with a read to that bank presented at once: the bank is closed and known, so its
+  // first command is an ACT, which must keep the channel spacings from the commands before the reset.
+  task automatic claim_across_reset(input int bank, input logic [17:0] row, input int settle,
+                                    output int act_at [CHANNELS]);
+    int mark;
+    mark = cyc;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      block_hold[ch][bank] = 1'b1;
+      block_request[ch][bank] = 1'b1;
+    end
+    wait_cycles(1);
+    for (int ch = 0; ch < channel_total; ch++)
+      block_request[ch] = '0;
+    wait_cycles(settle);
+    for (int ch = 0; ch < channel_total; ch++)
+      expect_true(bank_blocked[16 * ch + bank] === 1'b1,
+                  $sformatf("channel %0d: claim of bank %0d not raised before the reset", ch, bank));
+    reset_quiet(2);
+    wait (!in_reset_zone);
+    wait_cycles(2);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      block_hold[ch][bank] = 1'b0;
+      script_push(ch, bank, row, 2, 0);
+      gen_mode[ch] = SCRIPT;
+    end
+    wait_taken_all(ACT, bank, mark, 300, act_at);
+  endtask
+
+  // Channel spacings across a core reset (interface manual, section Command timing at the port), in every
+  // channel: tRRD from the last ACT before the reset, tFAW from the first of the last four, and tWTR from a WR,
+  // each longer than the reset and the claim's release take. The back ends' rules judge every command against the
+  // parameters in force when the earlier one was taken; the bench checks the gaps again.
+  task automatic reset_spacing();
+    int prior [CHANNELS];
+    int first [CHANNELS];
+    int after [CHANNELS];
+    int write_at [CHANNELS];
+    int read_at [CHANNELS];
+    int mark;
+
+    all_ready(100);
+    keep_claims = 1'b1;
+
+    // tRRD 40: one read to bank 1, the claim of bank 2 raised two cycles after its ACT
+    apb_write(12'h00c, {2'b0, 6'd60, 6'd40, 6'd8, 6'd4, 6'd4});
+    apb_write(12'h010, {2'b0, 6'd4, 6'd4, 6'd3, 6'd6, 6'd3});
+    wait_cycles(CONFIG_WINDOW + 20);
+    mark = cyc;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      script_push(ch, 1, 18'h3ff64, 1, 0);
+      gen_mode[ch] = SCRIPT;
+    end
+    wait_taken_all(ACT, 1, mark, 600, prior);
+    claim_across_reset(2, 18'h3ffc8, 6, after);
+    for (int ch = 0; ch < channel_total; ch++)
+      expect_true(after[ch] < 0 || after[ch] - prior[ch] >= 40,
+                  $sformatf("channel %0d: ACT %0d cycles after the ACT before the reset, tRRD 40", ch,
+                            after[ch] - prior[ch]));
+    $display("note: ACT to a bank claimed across a core reset %0d cycles after the ACT before it in channel 0 (tRRD 40)",
+             after[0] - prior[0]);
+    drain(4000, "tRRD across a core reset");
+
+    // tFAW 60 after four ACTs 4 cycles apart: banks 4 to 7, then the claim of bank 8
+    apb_write(12'h00c, {2'b0, 6'd60, 6'd4, 6'd8, 6'd4, 6'd4});
+    wait_cycles(CONFIG_WINDOW + 20);
+    mark = cyc;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      for (int b = 4; b < 8; b++)
+        script_push(ch, b, 18'h3ff1d, 3, 0);
+      gen_mode[ch] = SCRIPT;
+    end
+    wait_taken_all(ACT, 4, mark, 600, first);
+    wait_taken_all(ACT, 7, mark, 200, prior);
+    claim_across_reset(8, 18'h3ff2e, 6, after);
+    for (int ch = 0; ch < channel_total; ch++)
+      expect_true(after[ch] < 0 || after[ch] - first[ch] >= 60,
+                  $sformatf("channel %0d: fifth ACT %0d cycles after the first of four before the reset, tFAW 60", ch,
+                            after[ch] - first[ch]));
+    $display("note: fifth ACT across a core reset %0d cycles after the first of four in channel 0 (tFAW 60)",
+             after[0] - first[0]);
+    drain(4000, "tFAW across a core reset");
+
+    // tWTR 50 with tRCD 2: a WR to bank 9, then the claim of bank 10 and a read to it
+    apb_write(12'h00c, {2'b0, 6'd16, 6'd4, 6'd8, 6'd4, 6'd2});
+    apb_write(12'h010, {2'b0, 6'd4, 6'd50, 6'd3, 6'd6, 6'd3});
+    wait_cycles(CONFIG_WINDOW + 20);
+    mark = cyc;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      script_push(ch, 9, 18'h3ff3f, 4, 1);
+      gen_mode[ch] = SCRIPT;
+    end
+    wait_taken_all(WR, 9, mark, 600, write_at);
+    claim_across_reset(10, 18'h3ff40, 4, after);
+    wait_taken_all(RD, 10, mark, 300, read_at);
+    for (int ch = 0; ch < channel_total; ch++)
+      expect_true(read_at[ch] < 0 || write_at[ch] < 0 || read_at[ch] - write_at[ch] >= 50,
+                  $sformatf("channel %0d: RD %0d cycles after the WR before the reset, tWTR 50", ch,
+                            read_at[ch] - write_at[ch]));
+    $display("note: RD across a core reset %0d cycles after the WR before it in channel 0 (tWTR 50)",
+             read_at[0] - write_at[0]);
+    drain(4000, "tWTR across a core reset");
+
+    keep_claims = 1'b0;
+    apb_write(12'h00c, {2'b0, TIMING0_RESET});
+    apb_write(12'h010, {2'b0, TIMING1_RESET});
+    wait_cycles(CONFIG_WINDOW + 20);
   endtask
 
   task automatic run_apb_reset();
