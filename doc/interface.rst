@@ -174,6 +174,11 @@ any command to bank b  any to b    2
 RD and WR go only to an open bank at its open row, ACT only to a closed bank,
 and PRE to an open bank or to one whose state is unknown after a reset.
 
+The spacings hold across a core reset: no ACT leaves a channel within 63 cycles
+of the end of its partition's reset, and every RD or WR after the reset follows
+such an ACT, so the first commands after a reset keep every spacing above from
+the commands before it, whichever banks the back end claimed meanwhile.
+
 
 Where requests meet on one resource
 -----------------------------------

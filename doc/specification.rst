@@ -371,15 +371,23 @@ Reset of the partition
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A partition reset empties the queues, the intake buffer and the command output.
-After it every bank is open to an unknown row with ``pre_wait`` at 63 and every
-other counter at 0, because the DRAM may still hold rows opened before the reset
-and the last write's recovery may not have passed. A request to such a bank
-first causes a PRE, no earlier than 63 cycles after the reset, then an ACT after
-tRP. 63 cycles covers every programmable tRAS, tWR, tRTP, tRRD and tFAW.
+After it every bank is open to an unknown row with ``pre_wait`` at 63,
+``rrd_wait`` is at 63 with its flag low, and every other counter is at 0,
+because the DRAM may still hold rows opened before the reset, the last write's
+recovery may not have passed and the commands before the reset still bind the
+channel's spacings. A request to a bank of unknown state first causes a PRE, no
+earlier than 63 cycles after the reset, then an ACT after tRP. A bank claimed
+through ``bank_blocked`` after the reset, or across it, comes back closed and
+known (section Blocked banks), so its first command is an ACT, no earlier than
+63 cycles after the reset. 63 cycles covers every programmable tRAS, tWR and
+tRTP before the first PRE to a bank, and tRRD and tFAW before the first ACT of
+the channel; since every RD or WR after the reset follows an ACT to its bank
+picked after the reset, it also covers tCCD, tWTR and tRTW from the column commands
+before the reset.
 
-The input registers of ``batch_mark`` and ``batch_rank_valid`` are reset with the
-partition, so a mark or rank order sampled at the edge that ends the last reset
-cycle is lost. The spine sends none in that window, since its batch controller
+The input registers of ``batch_mark``, ``batch_rank_valid`` and ``bank_blocked``
+are reset with the partition, so a mark, rank order or claim sampled at the edge
+that ends the last reset cycle is lost. The spine sends none in that window, since its batch controller
 leaves reset with the partitions.
 
 
@@ -538,7 +546,8 @@ Outcome of each reset alone:
   pending. The
   channels accept requests as soon as their reset ends, with the reset values,
   which are safe at both speed grades; the programmed values take force with the
-  next transfer, at most 12 ``pclk`` cycles after the reset ends. An APB access
+  next transfer, at most 12 ``pclk`` cycles after ``rst_n`` rises at the block's
+  port. An APB access
   during the core reset completes normally. A transfer already in progress is
   completed by the core after its reset.
 * ``presetn`` alone: the APB registers return to their reset values and are
@@ -630,6 +639,16 @@ resets the core and then sends one request to every bank at exactly that row,
 each of which must start with a PRE; it also starts with a request to row 0 of
 every bank. The config test ends with mixed reads and writes on every channel
 under tWTR and tRTW of 8 and writes both to 0 while their waits still run.
+
+The partition's reset run and the block's core_reset test (in every channel at
+once) end with three claims held across a core reset of two edges: the back end
+claims a bank just before the reset, keeps the claim through it and lowers it
+two cycles after the partitions leave reset, with a read to that bank waiting.
+The bank's ACT must come at least tRRD 40 after the last ACT before the reset,
+at least tFAW 60 after the first of four ACTs issued 4 cycles apart before it,
+and, with tRCD 2, the read at least tWTR 50 after a WR before it. The back end
+models of both testbenches can keep a claim across a core reset, as a back end
+that runs on through the reset does.
 
 The turnaround test ends with the hold's other side: only a marked column
 command holds the other direction back. With the timeout off, tRAS at 60 and

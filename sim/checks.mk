@@ -178,3 +178,22 @@ xcheck-top-fails: $(BLOCK_GATES) check-cell-models
 	  $(BLOCK_XCHECK_ARGS))
 
 sim-checks-fail: scan-flush-channel-fails scan-flush-top-fails xcheck-channel-fails xcheck-top-fails
+
+# The configuration's return after a core reset (specification, section Configuration): random core resets of 2
+# to 400 edges with APB writes before and during them; every round without a write after rst_n rises must settle
+# the configuration that the core hands on within 12 pclk cycles of the rise. The failing case asks for 4.
+CONFIG_PROBE := tests/probes/config_reset_probe.sv
+CONFIG_PROBE_FILES = $(call json_defines,$(CHECK_TOP_DESIGN)) $(call check_rtl,$(CHECK_TOP_DESIGN)) \
+  $(CHECK_RTL_SRAM_MODELS) tb/msch_apb_master.sv $(CONFIG_PROBE)
+CONFIG_PROBE_ARGS = +period_ns=$(call check_period,$(CHECK_TOP_DESIGN)) +rounds=1000 +seed=11
+.PHONY: config-reset-probe config-reset-probe-fails
+config-reset-probe: check-cell-models
+	@mkdir -p $(CHECK_DIR)
+	$(call sim_check,$(CHECK_DIR)/config_reset_probe.log,PROBE,config_reset_probe,$(CONFIG_PROBE_FILES),\
+	  $(CONFIG_PROBE_ARGS))
+
+config-reset-probe-fails: check-cell-models
+	@mkdir -p $(BAD_DIR)
+	$(call sim_fails,$(BAD_DIR)/config_reset_probe.log,PROBE FAIL: round,config_reset_probe,$(CONFIG_PROBE_FILES),\
+	  $(CONFIG_PROBE_ARGS) +bound_pclk=4)
+
