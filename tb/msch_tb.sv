@@ -3644,6 +3644,17 @@ module msch_tb;
     traffic_all(RANDOM, 90, 16'hffff, 3, 16'hffff, 40);
     traffic(2, RANDOM, 100, 16'h0f0f, 2, 16'h000f, 50);
     wait_cycles(2500);
+    // random claims go on, up to 7,500 cycles more, until every channel has had a bank claimed with its winner ready
+    for (int extra = 0; extra < 30; extra++) begin
+      bit all_seen;
+      all_seen = 1;
+      for (int ch = 0; ch < channel_total; ch++)
+        if (blocked_ready[ch] == 0)
+          all_seen = 0;
+      if (all_seen)
+        break;
+      wait_cycles(250);
+    end
     for (int ch = 0; ch < channel_total; ch++)
       block_rate[ch] = 10'd0;
 
