@@ -64,7 +64,7 @@ reason = "no register has a field above bit 29, and unlisted bits ignore writes"
 # is the grade partition's power_mw from its own sign-off run, and make partition-power fails unless the two agree.
 [power]
 mode = "func"
-macro_mw.msch_channel = 7.49
+macro_mw.msch_channel = 7.51
 
 # scan ports in the functional mode, where they carry no data: the block keeps most of the period
 [[timing.port]]
