@@ -61,18 +61,18 @@ msch_channel_900,timed_endpoints,19058
 msch_channel_900,wire_length_um,172261
 msch_channel_e6,bench_accept_interval,1
 msch_channel_e6,bench_hit_column_interval,3
-msch_channel_e6,cell_area_um2,7008.93
+msch_channel_e6,cell_area_um2,7004.67
 msch_channel_e6,core_area_um2,12142
 msch_channel_e6,die_area_um2,12623
 msch_channel_e6,excepted_endpoints,0
 msch_channel_e6,exceptions,2
-msch_channel_e6,hold_slack_ns,0.009424
+msch_channel_e6,hold_slack_ns,0.010255
 msch_channel_e6,period_ns,1.25
-msch_channel_e6,power_mw,8.05775
-msch_channel_e6,setup_slack_ns,0.101987
-msch_channel_e6,synth_cells,41483
+msch_channel_e6,power_mw,8.25277
+msch_channel_e6,setup_slack_ns,0.108167
+msch_channel_e6,synth_cells,41416
 msch_channel_e6,timed_endpoints,27276
-msch_channel_e6,wire_length_um,313012
+msch_channel_e6,wire_length_um,317318
 msch_e6,bench_accept_interval,1
 msch_e6,bench_hit_column_interval,3
 msch_e6,bench_turnover_cycles,22

@@ -65,7 +65,7 @@ reason = "no register has a field above bit 29, and unlisted bits ignore writes"
 # agree.
 [power]
 mode = "func"
-macro_mw.msch_channel = 8.06
+macro_mw.msch_channel = 8.25
 
 # scan ports in the functional mode, where they carry no data: the block keeps most of the period
 [[timing.port]]
