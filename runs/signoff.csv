@@ -18,19 +18,19 @@ msch,wire_length_um,241040
 msch_900,bench_accept_interval,1
 msch_900,bench_hit_column_interval,3
 msch_900,bench_turnover_cycles,22
-msch_900,cell_area_um2,2485.22
+msch_900,cell_area_um2,2593.13
 msch_900,core_area_um2,83127.9
 msch_900,die_area_um2,83127.9
 msch_900,excepted_endpoints,336
 msch_900,exceptions,14
-msch_900,hold_slack_ns,0.006369
+msch_900,hold_slack_ns,0.006045
 msch_900,max_delays_ns,1.111
 msch_900,period_ns,1.111
-msch_900,power_mw,62.128
-msch_900,setup_slack_ns,0.056119
-msch_900,synth_cells,9222
-msch_900,timed_endpoints,18668
-msch_900,wire_length_um,257233
+msch_900,power_mw,62.5028
+msch_900,setup_slack_ns,0.073474
+msch_900,synth_cells,9226
+msch_900,timed_endpoints,18670
+msch_900,wire_length_um,256188
 msch_channel,bench_accept_interval,1
 msch_channel,bench_hit_column_interval,3
 msch_channel,cell_area_um2,4331.06
