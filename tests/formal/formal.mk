@@ -15,6 +15,9 @@
 # test enable stuck at 1, which lets the rank registers follow their inputs while rank_valid is low, and bit 2 of the
 # count where it counts down rather than where it holds.
 FORMAL_DIR = build/formal
+# Each proof's wall-clock bound; a proof that reaches it fails. Since rrd_wait resets to 63, the proof of the held
+# act_wait bit takes about four minutes alone (236 s of CPU) and passed 600 s only on an idle machine.
+PROOF_WALL_S := 1800
 
 # $(call proof,NAME,TEMPLATE,SOURCE,AFTER,OLD,NEW,VERDICT)
 define proof
@@ -22,7 +25,7 @@ define proof
 	$(PYTHON) tests/formal/change_module.py $(3) $(FORMAL_DIR)/$(1)/changed.sv "$(4)" "$(5)" "$(6)"
 	sed -e 's|@ROOT@|$(CURDIR)|g' -e 's|@CHANGED@|$(CURDIR)/$(FORMAL_DIR)/$(1)/changed.sv|' \
 	  tests/formal/$(2).sby.in > $(FORMAL_DIR)/$(1)/$(2).sby
-	cd $(FORMAL_DIR)/$(1) && timeout 600 sby -f $(2).sby > sby.log 2>&1; \
+	cd $(FORMAL_DIR)/$(1) && timeout $(PROOF_WALL_S) sby -f $(2).sby > sby.log 2>&1; \
 	  status=$$?; tail -n 3 sby.log; \
 	  grep -q "DONE ($(7), rc=" sby.log || { echo "proof $(1): expected $(7), sby exit $$status"; exit 1; }
 	@echo "proof $(1): $(7), as expected"
