@@ -76,19 +76,19 @@ msch_channel_e6,wire_length_um,317318
 msch_e6,bench_accept_interval,1
 msch_e6,bench_hit_column_interval,3
 msch_e6,bench_turnover_cycles,22
-msch_e6,cell_area_um2,2571.74
+msch_e6,cell_area_um2,3168.37
 msch_e6,core_area_um2,123914
 msch_e6,die_area_um2,123914
 msch_e6,excepted_endpoints,336
 msch_e6,exceptions,14
-msch_e6,hold_slack_ns,0.002806
+msch_e6,hold_slack_ns,0.006613
 msch_e6,max_delays_ns,1.25
 msch_e6,period_ns,1.25
-msch_e6,power_mw,66.9495
-msch_e6,setup_slack_ns,0.062685
-msch_e6,synth_cells,9070
+msch_e6,power_mw,68.5181
+msch_e6,setup_slack_ns,0.03302
+msch_e6,synth_cells,9069
 msch_e6,timed_endpoints,18678
-msch_e6,wire_length_um,279509
+msch_e6,wire_length_um,287189
 msch_eco,bench_accept_interval,1
 msch_eco,bench_hit_column_interval,3
 msch_eco,bench_turnover_cycles,22
