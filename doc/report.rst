@@ -322,10 +322,11 @@ cells, as the budget of the next change.
 The 900 MHz grade
 -----------------
 
-Release 2.0 runs ``clk`` at 1.111 ns and is signed off (run 029). The sections
-above describe release 1.3 at 800 MHz; this one says how each target was met at
-900 MHz, and what changed for it. Every figure is run 029's unless another run
-is named.
+Release 2.0 runs ``clk`` at 1.111 ns and was signed off in run 029. The
+sections above describe release 1.3 at 800 MHz; this one says how each target
+was met at 900 MHz, and what changed for it. Every figure is run 029's unless
+another run is named; the head's layout, with command spacing held across a
+core reset, is described at the end of this section.
 
 **Constraints and outline.** The constraints take the new period, with the
 partition's spine-edge ports at half of it (specification, section Partition
@@ -404,6 +405,21 @@ and the four-state reset passed on the final netlists of both levels.
 from each level's sign-off run and read back within 3.7 ps better and 3.6 ps
 worse than the routed netlists, against 5 and 25 ps.
 
+**The head's layout (run 034).** The bank timers' ``rrd_wait`` now resets to
+63, so no ACT leaves within 63 cycles of a partition's reset; both levels were
+laid out again from synthesis with release 2.0's settings, and a spare cluster
+now stands in every box along the spine, since timing repair put a buffer at
+the spine's east end 20.06 um from the nearest spare TIEHI. The partition reads
++88.7 ps of setup and +13.0 ps of hold at sign-off, 221.1 ps of insertion and
+23.7 ps of skew routed; the top +73.5 ps and +6.0 ps; the flat block +73.5 ps at
+SS and +12.7 ps at FF, 410.4 ps of insertion and 41.5 ps of skew. The
+partition draws 7.51 mW and the block 62.50 mW; the static drop is 0.216% and
+0.639%. The top's cell area is 2,593.1 um2, 4.3% above release 2.0's: its hold
+repair after global routing inserted 667 buffers, against 288 with release
+2.0's views, while a ``cmd_ready`` pin stayed under its 10 ps margin. Both
+abstracts are still release 1.3's byte for byte, and the views read back within
+2.6 ps better and 2.5 ps worse.
+
 Not checked at 900 MHz: the functional and metal-only ECO stages, which have
-not run on release 2.0's layout, and everything listed under Estimates and
-what was not checked above, which holds for the grade too.
+not run on release 2.0's layout or the head's, and everything listed under
+Estimates and what was not checked above, which holds for the grade too.

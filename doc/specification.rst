@@ -977,9 +977,9 @@ counted at exactly 1.2 mW each: the flow and sign-off read a run-time copy of
 the macro's Liberty without internal power, and the configuration adds 1.2 mW
 per instance, since the kit's figure (about 4.4 mW at 800 MHz) would overstate
 the drop nearly fourfold. At the 900 MHz grade each SRAM is counted at 1.35 mW,
-the same figure scaled with the clock; the partition then draws 7.49 mW and the
-block 62.1 mW at TT, and the drops are 0.22% in the partition and 0.64% in the
-top. The top counts each partition at the power of the partition's own sign-off
+the same figure scaled with the clock; the partition then draws 7.51 mW and the
+block 62.5 mW at TT, and the drops are 0.22% in the partition and 0.64% in the
+top (run 034). The top counts each partition at the power of the partition's own sign-off
 run. The SRAM views are typical only, so power and drop are estimates.
 
 

@@ -349,3 +349,13 @@ um2 (macros aside).
      - 0 / 0
      - 7,009 / 2,572
      - 033_derivative_final_bench.rst
+   * - 034
+     - both, both variants
+     - command spacing across a core reset: bank timers' reset changed, benches extended; both variants laid out anew from synthesis; whole sign-off of all four levels (PASS), the 900 MHz grade's release runs; views read back
+     - +0.089 / +0.073 / +0.074 (flat, 900); +0.108 / +0.033 / +0.044 (flat, e6)
+     - 0
+     - +0.013 / +0.006 / +0.013 (flat, 900); +0.010 / +6.6 psNS / +0.010 (flat, e6)
+     - 0 / 0
+     - 0 / 0
+     - 4,429 / 2,593 (900); 7,005 / 3,168 (e6)
+     - 034_reset_spacing.rst
